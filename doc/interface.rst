@@ -109,7 +109,11 @@ accepted, and a stream that was already running when reset ended is not.
 ``tower_crossing`` is read only in cycle s.
 
 In normal operation crossings start every 25 cycles with consecutive numbers
-modulo 256.
+modulo 256. The block detects a crossing that is missing in time (see Level-1
+accept and readout) but not a jump in the numbering at normal spacing: after
+crossing N, a crossing N+2 that starts 25 cycles later leaves the flag of N+1
+as it was, and an accept of N+1 then returns the candidates of the previous
+lap.
 
 Every crossing, well formed or malformed, gives exactly one candidate set.
 ``cand_valid`` is 1 in cycle s+46 alone, 25 cycles after the cycle of the last
@@ -291,7 +295,8 @@ Configuration in force
 The register side sends f, g and the threshold to the ``clk`` domain in a
 continuous loop, and the ``clk`` domain loads the last values received at
 each crossing start. Every window of a crossing is judged with the values
-loaded at its start, in all sixteen tiles. A written value is in force for
+loaded at its start, in all sixteen tiles, so a crossing that starts while a
+write is on its way uses either all old or all new values. A written value is in force for
 every crossing that starts at least 20 ``reg_clk`` cycles after the
 write's ``csr_ack``, and for no crossing that started before it. After
 ``rst_n`` alone the crossings use f = 0x80, g = 0x40 and threshold 0x40 until
@@ -317,9 +322,12 @@ it is released. The ``clk`` reset reaches tile (r, c) through the
 configuration pipeline, c+1 cycles after the top, in step with the stream, so
 every tile sees the same crossings. Four cycles cover the two-cycle
 synchroniser and the two cycles for which a list in flight between two tiles
-must meet a tile in reset. Either reset may act alone and the other domain
-carries on. Leaving ``test_mode`` is done with both resets asserted, for at
-least their minimum lengths, across its fall.
+must meet a tile in reset. On the register side, four ``reg_clk`` cycles
+cover the two-cycle synchroniser and the two stages of the acknowledge
+synchroniser, which must hold the ``clk`` side's true acknowledge before the
+register side raises a new request. Either reset may act alone and the other
+domain carries on. To leave ``test_mode``, both resets are asserted before
+its fall and held for at least their minimum lengths after it.
 
 Ports of ``jet_tile``
 ---------------------
@@ -373,7 +381,10 @@ bits     field
 
 The tile's own logic is in reset in every cycle in which its ``cfg_out``
 reset bit is 1. The top drives ``cfg_in`` of tile (r, 0) with its reset
-directly and with the values loaded at each crossing start.
+directly and with the values loaded at each crossing start. A tile judges
+every window of a crossing with the f, g and threshold on ``cfg_in`` in cycle
+u+1 (u as below). The top holds them from u+1 until the next crossing's
+u+1, which is at least u+24, and the tile takes its copy before then.
 
 Tile list (156 bits): four entries of 39 bits, entry 0 (highest rank) at
 ``[38:0]``.

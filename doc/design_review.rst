@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan of ``jet_array`` was reviewed before design work by reviewers who had
+no part in it and worked from the requirements and the plan alone. Every
+finding was shown with a failing case, and the plan was then fixed. Bench runs
+are named by their plusarg in the ``jet_array`` testbench, and flow runs by
+the level and the stage whose result is checked.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - Two equal 3x3 totals on a diagonal each had to beat the other, so
+       neither passed, and with ``>=`` both did.
+     - serious
+     - Neighbours are ordered eta first, then phi. A window must be greater
+       than the four before it and at least equal to the four after it.
+     - ``+test=vectors``, inside a tile, across a row edge and across a
+       column edge
+   * - 2
+     - The next crossing overwrote the own list of columns 0 and 1 before
+       the east list arrived.
+     - serious
+     - Held list, loaded after the crossing's last window and merged when
+       the east list is valid. The east edge ties valid high with an empty
+       list. Its timing was settled by case 1 of the second review.
+     - ``+test=workload``, ``+test=vectors`` with passing windows in the
+       first columns of back-to-back crossings in every column
+   * - 3
+     - After one domain reset alone, the cuts in force and the readback
+       differed.
+     - serious
+     - Continuous four-phase transfer loop with a snapshot on the register
+       side and a load at the crossing boundary.
+     - ``+test=reset_core``, ``+test=reset_reg``
+   * - 4
+     - A kept list behind a closed clock gate kept ET 32767 from an all-ones
+       start through reset, four phantom windows a tile.
+     - serious
+     - Every clock gate opens while its domain's reset is asserted.
+     - every run on the netlists from all ones (sign-off gatesim), a first
+       crossing without towers in ``+test=reset_core``
+   * - 5
+     - Accepts read never-written data after reset, data overwritten by
+       crossing X+256 while waiting, or crossing X-256 while X was in the
+       pipeline.
+     - serious
+     - Written flag per address, cleared by reset and at the crossing start.
+       A stale accept gets a stale header and zero data, and is counted.
+     - ``+test=capture``
+   * - 6
+     - Counters in ``reg_clk`` lost most of a burst of accepts, and a read
+       waiting on ``clk`` hung during ``rst_n``.
+     - serious
+     - Counters count in ``clk`` and are read through a snapshot handshake,
+       answered from the last snapshot while ``clk`` is in reset.
+     - ``+test=backpressure`` with the drop counter read back,
+       ``+test=reset_core`` with a read during ``rst_n``
+   * - 7
+     - A tile of 69.12 x 84.24 um reached 62% from the scan swap alone and
+       67 to 77% after growth, and 84.24 um was off the row grid.
+     - serious
+     - Tile sized for 58% after the swap and growth, about 7,000 um2, redone
+       from the first synthesis.
+     - placed tile, and the utilisation of the routed tile
+   * - 8
+     - A band of 32 um ended at 57 to 60% after the swap, SRAM hold buffers
+       and growth.
+     - serious
+     - Band width derived from the die height and the final top area.
+     - routed top, utilisation
+   * - 9
+     - Buffers for the 55 ps derated hold of 444 SRAM inputs took over 8% of
+       the top's cell area.
+     - serious
+     - SRAM clock pins tapped about 60 ps early, so hold is met without
+       buffers.
+     - routed top, hold-buffer share
+   * - 10
+     - The kit's SRAM model drives its outputs unknown without a read and ORs
+       writes into the old word.
+     - minor
+     - 384-bit read register. The project's simulations use a model that
+       stores writes as written.
+     - ``+test=backpressure`` with ``ro_ready`` stalled across capture writes
+   * - 11
+     - Empty candidates carried a column count, eta and crossing bits.
+     - minor
+     - The count is raised and the fields are formed only where ET is not
+       zero.
+     - ``+test=vectors`` with fewer than eight passing windows, bit for bit
+   * - 12
+     - A one-cycle core reset left an orphan list in the merge chain.
+     - minor
+     - Minimum reset lengths derived from every pipeline and handshake that
+       a reset clears.
+     - ``+test=reset_min``
+   * - 13
+     - Lists carried no crossing number, and a short crossing after reset put
+       the top and the tiles on different crossings.
+     - minor
+     - ``list_crossing`` travels with ``list_valid``. A crossing without
+       exactly 22 valid columns gives an empty list and is counted.
+     - ``+test=random`` with valid runs of 21 and 23 columns,
+       ``+test=reset_core`` with reset released mid-crossing
+   * - 14
+     - Leaving scan shift gave a partial reset from the shifted state of the
+       synchronisers and the reset pipeline.
+     - minor
+     - Both resets are asserted across the fall of ``test_mode``.
+     - scan shift simulation, ending with that sequence
+   * - 15
+     - The streams could not cross the SRAMs on M5 or M7, which are
+       vertical.
+     - minor
+     - Only M6 runs over the SRAM column. Rows 0 and 3 route above and below
+       it.
+     - routed top, global route without overflow over the SRAMs
+   * - 16
+     - The tile's west budget covered only the neighbour case, while data
+       reaches tile (r, 0) about 500 ps after the clock.
+     - minor
+     - Every tile input goes straight to a register, and the maximum input
+       delay comes from the port case.
+     - flat timing
+   * - 17
+     - Hold at the abutments was under-budgeted for slot 0 and the halo.
+     - minor
+     - Hold budget of pin skew, tile skew and OCV, about 100 ps at the fast
+       corner, with the hold buffers planned in the tile.
+     - flat timing, hold at every abutment
+   * - 18
+     - An M4 ring around an SRAM cut its M4 signal pins.
+     - minor
+     - M5 straps onto the SRAM's M4 supply stripes, no ring. SRAMs placed MY
+       with their pins facing east.
+     - routed top, grid and routing checks
+
+Second review
+-------------
+
+A second review of the fixed plan worked crossings, accepts and
+configuration changes through it and found four cases. Each was decided in
+the Interface and is described in the Specification, Crossings and lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 40 26
+
+   * - case
+     - failing case
+     - decision
+     - test
+   * - 1
+     - A crossing truncated after two columns, 23 cycles after a good one,
+       loaded its empty list at s+32+c and overwrote the held list of the
+       good crossing in columns 0 to 2.
+     - Every tile times each crossing from its first column and loads its
+       held list at u+29, empty for a malformed crossing. Starts are at least
+       23 cycles apart, so a held list is always merged first.
+     - ``+test=random`` with a truncated crossing 23 cycles after a good one
+   * - 2
+     - An accept for a crossing that the stream never sent returned the data
+       of the crossing 256 numbers earlier.
+     - A crossing is declared missing 25 cycles after the last start, and
+       every 25 cycles after that, which clears its written flag and is
+       counted. The accept is then read out as stale.
+     - ``+test=capture``
+   * - 3
+     - At the phi seam the sort order and the phi offsets disagree, so equal
+       windows at phi 71 and phi 0 both passed or neither did.
+     - Phi offsets are taken modulo 72 in every tile, so phi 71 wins a tie
+       against phi 0. A ring of equal windows around the whole circle has no
+       winner.
+     - ``+test=vectors`` with seam ties, straight and diagonal, and a full
+       ring
+   * - 4
+     - New cuts reached a tile while the last windows of the old crossing
+       were still being tested.
+     - The boundary is a crossing start at the ports. Every tile latches the
+       values with the crossing's first column and keeps them for the whole
+       crossing.
+     - ``+test=config`` with writes around crossing starts
