@@ -179,10 +179,12 @@ bits     field
 An empty candidate is 48 zero bits. No passing window has ET 0, because the
 threshold test is strict.
 
-Each tile keeps only its own four windows of highest rank. A crossing with
-more than four passing windows in one tile loses the others, even where they
-would rank among the array's eight; the candidates are then the eight highest
-of the sixteen kept windows. The reference model follows this rule.
+Each tile keeps only its own four windows of highest rank, and each list
+merge keeps four, so the list that leaves a row holds the four best of that
+row's kept windows. The candidates are the eight highest of the sixteen
+entries of the four row lists. A crossing with more than four passing windows
+in one tile or one row loses the others, even where they would rank among the
+array's eight. The reference model follows this rule.
 
 ``cand_crossing`` and ``cand_data`` hold their values between crossings and
 are 0 after reset.
@@ -213,6 +215,9 @@ address equal to it, and a written flag per address:
   its ``cand_valid``;
 - reset clears every flag.
 
+Where a clear and a write meet on one address in the same cycle, the clear
+wins, because it belongs to the newer crossing.
+
 A missing crossing is a slot in which the stream sent no crossing. After a
 crossing with number N starts in cycle s, if no crossing starts in cycles s+1
 to s+25, crossing N+1 (modulo 256) is declared missing in cycle s+25, and the
@@ -233,6 +238,15 @@ word      ``ro_data``
 header    ``[7:0]`` accepted crossing number, ``[8]`` stale, others 0
 1 to 6    ``cand_data[64*(k-1) +: 64]`` of the crossing for word k, or 0 when stale
 ========  ==============================================================
+
+An entry leaves the queue when it is read. The readout holds one packet
+beyond the queue: it reads the head entry in a cycle in which its packet
+buffer is empty and no capture write takes place, and the buffer is empty
+again in the cycle after its last word is taken. A stale entry is read in the
+same way, and its data words are sent as zeros. While ``ro_ready`` is 0, at
+most nine accepts are held, one in the packet buffer and eight in the queue.
+From an idle readout, twenty accepts in consecutive cycles with ``ro_ready``
+at 0 leave nine held and eleven dropped.
 
 ``ro_last`` is 1 with word 6. A word is taken at an edge with ``ro_valid``
 and ``ro_ready`` both 1. While ``ro_ready`` is 0, ``ro_valid``, ``ro_data``
@@ -364,7 +378,10 @@ port                       dir    width           function
 
 ``tower_*_out``, ``sum_out`` and ``cfg_out`` are registers loaded from the
 matching inputs at every edge. ``halo_north_out`` and ``halo_south_out`` are
-driven from the same register's slot 0, the lower lane at ``[19:0]``. Every
+driven from the same register's slot 0, the lower lane at ``[19:0]``, so the
+halo of column t is on ``halo_north_in`` and ``halo_south_in`` in cycle
+u+t+1, one cycle after the column is on ``tower_in``. The top's edge-halo
+delay gives rows 0 and 3 the same timing. Every
 input goes straight to a register. ``scan_out`` is 0 in the RTL; the chains
 are stitched in the layout.
 
