@@ -4,7 +4,8 @@ Interface
 This document defines what is seen at the ports of ``jet_array`` and of the
 hardened tile ``jet_tile``, and the register map. It is complete enough to
 build a testbench from. ``LANES`` is the number of eta rows in a tile (package
-``jet_pkg``, value 4); the array covers ``4*LANES`` eta by 72 phi towers.
+``jet_pkg``, value 5); the array covers ``4*LANES`` (20) eta by 72 phi
+towers.
 Cycles are ``clk`` cycles (1.0 ns) unless ``reg_clk`` is named.
 
 Conventions
@@ -395,6 +396,9 @@ bits     field
 [30:16]  ET threshold
 [31]     reset, 1 while the ``clk`` reset acts
 =======  =====================================
+
+``list_out`` and ``list_crossing_out`` hold the last merged list while
+``list_valid_out`` is 0, and are 0 after reset.
 
 The tile's own logic is in reset in every cycle in which its ``cfg_out``
 reset bit is 1. The top drives ``cfg_in`` of tile (r, 0) with its reset
