@@ -1,0 +1,80 @@
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+NUM_CORES = 4
+export NUM_CORES
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+signoff_run = signoff run -j $(NUM_CORES)
+project_checks =
+
+include flow/backend.mk
+
+# synthesis
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 has no scan twin: without it every flop maps to DFFHQN, which
+# the scan swap replaces with SDFH.
+dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+orfs = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(dont_use)'
+
+define synthesise
+rm -rf build/$(1)/orfs
+mkdir -p build/$(1)
+$(orfs) DESIGN_CONFIG=$(CURDIR)/flow/synth/$(1).mk WORK_HOME=$(CURDIR)/build/$(1)/orfs $(2)
+cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/1_synth.v
+cp constraints/$(1).sdc build/$(1)/1_synth.sdc
+cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+tclsh flow/synth/cell_report.tcl build/$(1)/1_synth.v $(1) | tee build/$(1)/cells.txt
+endef
+
+synth_inputs = flow/synth/common.mk flow/synth/$(1).mk flow/synth/cell_report.tcl \
+  constraints/$(1).sdc designs/$(1).json $(call design_files,$(1))
+
+.PHONY: synth synth-tile synth-array
+synth: synth-tile synth-array
+synth-tile: build/jet_tile/1_synth.v
+synth-array: build/jet_array/1_synth.v
+
+build/jet_tile/1_synth.v build/jet_tile/1_synth.sdc &: $(call synth_inputs,jet_tile)
+	$(call synthesise,jet_tile,synth)
+
+# The hardened tile has no LEF at this point, so the array stops at the
+# Yosys netlist and its database is made by the back end.
+build/jet_array/1_synth.v build/jet_array/1_synth.sdc &: $(call synth_inputs,jet_array)
+	$(call synthesise,jet_array,$(CURDIR)/build/jet_array/orfs/results/asap7/jet_array/base/1_2_yosys.v)
+
+# continuous integration
+.PHONY: ci function-check early-tile early-array
+ci: function-check early-tile early-array floorplan-check
+
+function-check:
+	status=0; \
+	$(signoff_run) signoff/jet_tile.toml --only lock,design,bench --out build/ci/jet_tile.function || status=1; \
+	$(signoff_run) signoff/jet_array.toml --only lock,design,bench --out build/ci/jet_array.function || status=1; \
+	exit $$status
+
+early-tile: build/jet_tile/placed.odb
+	$(signoff_run) signoff/jet_tile.toml --early $< --out build/ci/jet_tile.early
+
+early-array: build/jet_array/1_synth.v
+	$(signoff_run) signoff/jet_array.toml --early $< --out build/ci/jet_array.early
+
+# sign-off
+# The array runs even when the tile fails, so that one run shows the
+# failures of both levels.
+.PHONY: signoff signoff-tile signoff-array
+signoff: tile-final array-final $(project_checks)
+	status=0; \
+	$(signoff_run) signoff/jet_tile.toml || status=1; \
+	$(signoff_run) signoff/jet_array.toml || status=1; \
+	exit $$status
+
+signoff-tile: tile-final
+	$(signoff_run) signoff/jet_tile.toml
+
+signoff-array: tile-final array-final
+	$(signoff_run) signoff/jet_array.toml
