@@ -202,7 +202,8 @@ Level-1 accept and readout
 
 Every cycle with ``l1a`` at 1 is one accept of crossing ``l1a_crossing``.
 Accepts wait in a queue of eight entries; an accept that arrives while eight
-entries wait is dropped and counted. While ``rst_n`` is acting accepts are
+entries wait at the start of its cycle is dropped and counted, even if the
+head entry is read in that cycle. While ``rst_n`` is acting accepts are
 ignored and not counted.
 
 The capture buffer keeps one candidate set for each crossing number, at the

@@ -1,7 +1,7 @@
 from collections import deque
 from dataclasses import dataclass
 
-LANES = 4
+LANES = 5
 ROWS = 4
 COLUMNS = 4
 ETA_COUNT = ROWS * LANES
@@ -68,7 +68,7 @@ def stream_phi(column, t):
 
 
 def columns_from_towers(towers):
-    # keys are (eta, phi) with eta -2 to 17 and phi taken modulo 72, values are (em, had)
+    # keys are (eta, phi) with eta -2 to ETA_COUNT + 1 and phi taken modulo 72, values are (em, had)
     words = {}
     for (eta, phi), (em, had) in towers.items():
         words[(eta, phi % PHI_COUNT)] = tower_word(em, had)
@@ -426,25 +426,18 @@ class Packet:
 @dataclass
 class QueueEntry:
     crossing: int
-    accept_cycle: int
     stale: bool
 
 
 @dataclass
-class PacketInFlight:
+class PacketBuffer:
     packet: Packet
-    first_cycle: int
     taken: int = 0
 
 
 class JetArrayModel:
-    # the interface leaves the readout's timing free. This model reads an entry read_delay cycles
-    # after its accept at the earliest, holds at most readout_depth packets that are read and not
-    # yet sent, and sends one word in each cycle with ro_ready from the cycle after the read.
-    def __init__(self, config=Config(), read_delay=1, readout_depth=1):
+    def __init__(self, config=Config()):
         self.config = config
-        self.read_delay = read_delay
-        self.readout_depth = readout_depth
         self.cycle = 0
         self.detector = CrossingDetector()
         self.capture = {}
@@ -461,7 +454,7 @@ class JetArrayModel:
         self.missing_cycle = None
         self.missing_crossing = 0
         self.queue = deque()
-        self.in_flight = deque()
+        self.buffer = None
         self.packets = []
         self.counters = dict.fromkeys(COUNTER_ADDRESSES, 0)
 
@@ -518,20 +511,20 @@ class JetArrayModel:
             writes.add(result.crossing)
 
         # readout words
-        finishing = False
-        if self.in_flight and self.in_flight[0].first_cycle <= cycle and inputs.ro_ready:
-            self.in_flight[0].taken += 1
-            finishing = self.in_flight[0].taken == PACKET_WORDS
+        if self.buffer is not None and inputs.ro_ready:
+            self.buffer.taken += 1
 
-        # queue read, writes have priority
+        # queue read into an empty packet buffer, writes have priority
+        # the header goes out in the cycle after the read, the only timing that keeps one packet every 8 cycles.
+        # an accept is judged against the entries that wait at the start of its cycle, a head read then included.
         waiting = len(self.queue)
-        busy = len(self.in_flight) - (1 if finishing else 0)
-        if (self.queue and self.queue[0].accept_cycle + self.read_delay <= cycle and not writes
-                and busy < self.readout_depth):
-            entry = self.queue.popleft()
-            self.in_flight.append(PacketInFlight(self.read_packet(entry), cycle + 1))
-        if finishing:
-            self.packets.append(self.in_flight.popleft().packet)
+        if self.queue and self.buffer is None and not writes:
+            self.buffer = PacketBuffer(self.read_packet(self.queue.popleft()))
+
+        # the buffer is empty again in the cycle after its last word is taken
+        if self.buffer is not None and self.buffer.taken == PACKET_WORDS:
+            self.packets.append(self.buffer.packet)
+            self.buffer = None
 
         # accepts
         if inputs.l1a:
@@ -539,7 +532,7 @@ class JetArrayModel:
             if waiting >= QUEUE_DEPTH:
                 self.count("CNT_DROPPED")
             else:
-                self.queue.append(QueueEntry(address, cycle, not self.flags[address]))
+                self.queue.append(QueueEntry(address, not self.flags[address]))
                 self.count("CNT_ACCEPTS")
 
         # flag events of this cycle, a clear wins over a write in the same cycle
@@ -591,6 +584,8 @@ class JetTileModel:
         self.crossing_config = self.config
         self.scheduled = {}
         self.lists = []
+        self.list_crossing = 0
+        self.list_data = 0
 
     def step(self, tower_in, tower_valid, tower_crossing, halo_north, halo_south, reset=False):
         cycle = self.cycle
@@ -623,7 +618,9 @@ class JetTileModel:
             start = cycle - END_SLOT
             self.scheduled[start + TILE_LIST_DELAY] = (event.crossing, pack_list(listed))
 
+        # outputs hold between lists
         found = self.scheduled.pop(cycle, None)
         if found is None:
-            return TileOutputs(0, 0, 0)
-        return TileOutputs(1, found[0], found[1])
+            return TileOutputs(0, self.list_crossing, self.list_data)
+        self.list_crossing, self.list_data = found
+        return TileOutputs(1, self.list_crossing, self.list_data)

@@ -1,4 +1,6 @@
 import random
+import re
+from pathlib import Path
 
 import pytest
 
@@ -54,6 +56,12 @@ def diagonal_pair(eta, phi):
 SINGLE = {(6, 30): (200, 400)}
 
 
+def test_lanes_match_the_rtl_package():
+    package = Path(__file__).resolve().parents[1] / "rtl" / "jet_pkg.sv"
+    found = re.findall(r"^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", package.read_text(), re.MULTILINE)
+    assert found == [str(m.LANES)]
+
+
 # windows
 
 def test_single_tower_passes_in_one_window_only():
@@ -73,9 +81,9 @@ def test_single_tower_window_sums():
 @pytest.mark.parametrize("tower, expected", [
     ((0, 30), []),
     ((-1, 30), []),
-    ((15, 30), [(14, 29)]),
-    ((16, 30), [(15, 29)]),
-    ((17, 30), []),
+    ((19, 30), [(18, 29)]),
+    ((20, 30), [(19, 29)]),
+    ((21, 30), []),
 ])
 def test_single_tower_near_array_edge(tower, expected):
     # the winning window of a tower at eta 0 is centred on the south halo row, so no own window passes
@@ -83,10 +91,10 @@ def test_single_tower_near_array_edge(tower, expected):
 
 
 @pytest.mark.parametrize("eta, phi, winner", [
-    (5, 8, (5, 9)),
-    (3, 5, (3, 6)),
-    (9, 17, (9, 18)),
-    (10, 71, (10, 0)),
+    (6, 8, (6, 9)),
+    (4, 5, (4, 6)),
+    (7, 17, (7, 18)),
+    (11, 71, (11, 0)),
 ], ids=["inside_tile", "row_edge", "column_edge", "phi_seam"])
 def test_diagonal_tie_has_one_winner(eta, phi, winner):
     towers = diagonal_pair(eta, phi)
@@ -155,39 +163,39 @@ def test_threshold_boundary():
 def crowded_tile():
     towers = {}
     for phi, et in zip((37, 41, 45, 49, 53), (700, 690, 680, 670, 660)):
-        towers[(5, phi)] = (et // 5, et - et // 5)
-    towers[(8, 39)] = (300, 600)
-    towers[(8, 47)] = (280, 600)
-    towers[(9, 10)] = (150, 500)
+        towers[(6, phi)] = (et // 5, et - et // 5)
+    towers[(9, 39)] = (300, 600)
+    towers[(9, 47)] = (280, 600)
+    towers[(11, 10)] = (150, 500)
     towers[(2, 62)] = (100, 500)
-    towers[(14, 25)] = (50, 500)
+    towers[(17, 25)] = (50, 500)
     return towers
 
 
 def test_tile_keeps_only_its_four():
     config = m.Config(g=255)
     found = passing(crowded_tile(), config)
-    in_tile = [window for window in found if window[0] // 4 == 1 and window[1] // 18 == 2]
+    in_tile = [window for window in found if window[0] // m.LANES == 1 and window[1] // 18 == 2]
     assert len(in_tile) == 7
     expected = (
-        m.Candidate(900, 300, 7, 38),
-        m.Candidate(880, 280, 7, 46),
-        m.Candidate(700, 140, 4, 36),
-        m.Candidate(690, 138, 4, 40),
-        m.Candidate(650, 150, 8, 9),
+        m.Candidate(900, 300, 8, 38),
+        m.Candidate(880, 280, 8, 46),
+        m.Candidate(700, 140, 5, 36),
+        m.Candidate(690, 138, 5, 40),
+        m.Candidate(650, 150, 10, 9),
         m.Candidate(600, 100, 1, 61),
-        m.Candidate(550, 50, 13, 24),
+        m.Candidate(550, 50, 16, 24),
         None,
     )
     assert candidates(crowded_tile(), config) == expected
 
 
 def test_equal_windows_in_one_tile_keep_lowest_phi():
-    towers = {(5, phi): (100, 600) for phi in (37, 41, 45, 49, 53)}
-    towers[(9, 61)] = (100, 600)
-    assert passing(towers) == [(4, 36), (4, 40), (4, 44), (4, 48), (4, 52), (8, 60)]
+    towers = {(6, phi): (100, 600) for phi in (37, 41, 45, 49, 53)}
+    towers[(11, 61)] = (100, 600)
+    assert passing(towers) == [(5, 36), (5, 40), (5, 44), (5, 48), (5, 52), (10, 60)]
     kept = [(c.eta, c.phi) for c in candidates(towers) if c]
-    assert kept == [(4, 36), (4, 40), (4, 44), (4, 48), (8, 60)]
+    assert kept == [(5, 36), (5, 40), (5, 44), (5, 48), (10, 60)]
 
 
 def test_row_list_keeps_four():
@@ -229,6 +237,9 @@ def test_candidate_packing():
     assert m.pack_candidate(None, 0x85) == 0
     data = m.pack_candidates((None, candidate) + (None,) * 6, 0x85)
     assert data == 0x3E80640C305 << 48
+    corner = m.Candidate(et=0x7FFF, em=0x3FFF, eta=m.ETA_COUNT - 1, phi=m.PHI_COUNT - 1)
+    assert m.pack_candidate(corner, 0) == 0xFFFFFFFCE380
+    assert m.unpack_candidate(m.pack_candidate(corner, 0)) == corner
 
 
 def test_list_entry_packing():
@@ -237,6 +248,9 @@ def test_list_entry_packing():
     assert m.unpack_entry(0x1F40321C6) == entry
     assert m.pack_entry(m.ListEntry(0, 5, 1, 1, 1)) == 0
     assert m.pack_list((m.EMPTY_ENTRY, entry, m.EMPTY_ENTRY, m.EMPTY_ENTRY)) == 0x1F40321C6 << 39
+    top_lane = m.ListEntry(et=1, em=0, lane=m.LANES - 1, local_phi=0, count=0)
+    assert m.pack_entry(top_lane) == 0x1000200
+    assert m.unpack_entry(0x1000200) == top_lane
 
 
 def test_port_packing_round_trip():
@@ -245,9 +259,11 @@ def test_port_packing_round_trip():
     packed = m.pack_array_cycle(vectors)
     assert m.unpack_array_cycle(*packed) == vectors
     tower_et, south, north = packed
-    assert (tower_et >> (5 * 80)) & 0xFFFFF == vectors[1][m.HALO + 4]
+    assert tower_et < 1 << 1600 and south < 1 << 160 and north < 1 << 160
+    assert (tower_et >> (5 * 100)) & 0xFFFFF == vectors[1][m.HALO + 5]
+    assert (tower_et >> 1580) == vectors[3][m.HALO + 19]
     assert (south >> 60) & 0xFFFFF == vectors[1][1]
-    assert (north >> (3 * 40)) & 0xFFFFF == vectors[3][18]
+    assert (north >> (3 * 40)) & 0xFFFFF == vectors[3][22]
 
 
 # independent check against a direct computation on the whole phi circle
@@ -276,7 +292,7 @@ def direct_candidates(towers, config):
                 found.append((-et, eta, phi, em))
     tiles = {}
     for item in sorted(found):
-        tiles.setdefault((item[1] // 4, item[2] // 18), []).append(item)
+        tiles.setdefault((item[1] // m.LANES, item[2] // 18), []).append(item)
     rows = {}
     for (row, _), items in tiles.items():
         rows.setdefault(row, []).extend(items[:4])
@@ -287,11 +303,11 @@ def direct_candidates(towers, config):
 def random_clusters(rng, count):
     towers = {}
     for _ in range(count):
-        eta = rng.randrange(-2, 18)
+        eta = rng.randrange(-2, m.ETA_COUNT + 2)
         phi = rng.randrange(72)
         towers[(eta, phi)] = (rng.randrange(1024), rng.randrange(1024))
         for _ in range(rng.randrange(4)):
-            near = (min(17, max(-2, eta + rng.randrange(-1, 2))), (phi + rng.randrange(-1, 2)) % 72)
+            near = (min(m.ETA_COUNT + 1, max(-2, eta + rng.randrange(-1, 2))), (phi + rng.randrange(-1, 2)) % 72)
             towers[near] = (rng.randrange(300), rng.randrange(300))
     return towers
 
@@ -445,6 +461,22 @@ def test_rewrite_while_waiting_is_stale():
     assert valid_cycles(outputs)[0][1:] == (70, 0)
 
 
+def test_clear_wins_over_write_on_one_address():
+    # crossing 30 starts again in the cycle in which the first crossing 30 is written
+    model = m.JetArrayModel()
+    outputs = run(model, idle(1) + stream_inputs(SINGLE, 30) + idle(24) + stream_inputs({}, 30))
+    first = m.evaluate_crossing(m.columns_from_towers(SINGLE), DEFAULT, 30).cand_data
+    assert valid_cycles(outputs) == [(47, 30, first)]
+    assert not model.flags[30]
+    run(model, [accept(30)])
+    settle(model, 60)
+    assert model.flags[30]
+    run(model, [accept(30)])
+    settle(model, 20)
+    assert [p.words for p in model.packets] == [(30 | 0x100,) + (0,) * 6, (30,) + (0,) * 6]
+    assert model.counters["CNT_STALE"] == 1
+
+
 def test_missing_crossing_makes_next_lap_accept_stale():
     model = m.JetArrayModel()
     for number in range(256):
@@ -473,19 +505,20 @@ def test_missing_crossing_makes_next_lap_accept_stale():
     assert model.counters["CNT_STALE"] == 1
 
 
-@pytest.mark.parametrize("depth, queued", [(1, 9), (2, 10)])
-def test_queue_full_drops_accepts(depth, queued):
-    model = m.JetArrayModel(readout_depth=depth)
+def test_queue_full_drops_accepts():
+    model = m.JetArrayModel()
     for number in range(20):
         run(model, idle(1) + stream_inputs({(6, 3 * number): (200, 400)}, number) + idle(2))
     settle(model, 50)
     run(model, [accept(number, 0) for number in range(20)])
     settle(model, 20, ro_ready=0)
-    assert model.counters["CNT_ACCEPTS"] == queued
-    assert model.counters["CNT_DROPPED"] == 20 - queued
+    assert model.counters["CNT_ACCEPTS"] == 9
+    assert model.counters["CNT_DROPPED"] == 11
     assert model.packets == []
+    assert model.buffer.packet.crossing == 0 and model.buffer.taken == 0
+    assert [entry.crossing for entry in model.queue] == list(range(1, 9))
     settle(model, 100)
-    assert [p.crossing for p in model.packets] == list(range(queued))
+    assert [p.crossing for p in model.packets] == list(range(9))
     assert not any(p.stale for p in model.packets)
     for packet in model.packets:
         data = m.evaluate_crossing(m.columns_from_towers({(6, 3 * packet.crossing): (200, 400)}), DEFAULT,
@@ -507,7 +540,7 @@ def test_readout_meets_latency_and_rate():
         finished.append(len(model.packets))
     done = [accepted + 8 + finished.index(count) for count in range(1, 9)]
     assert done[0] - accepted <= 8 + m.PACKET_WORDS - 1
-    assert all(later - earlier <= 8 for earlier, later in zip(done, done[1:]))
+    assert all(later - earlier == 8 for earlier, later in zip(done, done[1:]))
     assert [p.crossing for p in model.packets] == list(range(8))
 
 
@@ -538,7 +571,7 @@ def run_tile(model, cycles):
 
 
 def test_tile_list_at_u_plus_31():
-    towers = {(5, 58): (100, 500), (8, 64): (100, 300), (3, 70): (100, 700), (6, 68): (400, 200)}
+    towers = {(6, 58): (100, 500), (9, 64): (100, 300), (4, 70): (100, 700), (7, 68): (400, 200)}
     model = m.JetTileModel(row=1)
     outputs = run_tile(model, [(0, 0, 0, 0, 0)] * 2 + tile_stream(towers, 1, 0x9C) + [(0, 0, 0, 0, 0)] * 40)
     expected = m.evaluate_crossing(m.columns_from_towers(towers), DEFAULT, 0x9C).tile_lists[(1, 3)]
@@ -547,13 +580,26 @@ def test_tile_list_at_u_plus_31():
     assert listed == [(33, 0x9C, m.pack_list(expected))]
 
 
+def test_tile_list_holds_until_reset():
+    towers = {(6, 58): (100, 500)}
+    model = m.JetTileModel(row=1)
+    outputs = run_tile(model, tile_stream(towers, 1, 0x21) + [(0, 0, 0, 0, 0)] * 40)
+    held = (0x21, m.pack_list(m.evaluate_crossing(m.columns_from_towers(towers), DEFAULT, 0x21).tile_lists[(1, 3)]))
+    assert held[1] != 0
+    assert all((out.list_crossing, out.list_data) == (0, 0) for out in outputs[:31])
+    assert all((out.list_crossing, out.list_data) == held for out in outputs[31:])
+    assert [out.list_valid for out in outputs].count(1) == 1
+    after = [model.step(0, 0, 0, 0, 0, reset=True), model.step(0, 0, 0, 0, 0)]
+    assert [(out.list_valid, out.list_crossing, out.list_data) for out in after] == [(0, 0, 0)] * 2
+
+
 def test_tile_halo_arrives_one_cycle_late():
-    towers = {(8, 60): (100, 500)}
+    towers = {(10, 60): (100, 500)}
     late = run_tile(m.JetTileModel(row=1), tile_stream(towers, 1, 1) + [(0, 0, 0, 0, 0)] * 40)
     early = run_tile(m.JetTileModel(row=1), tile_stream(towers, 1, 1, halo_lag=0) + [(0, 0, 0, 0, 0)] * 40)
     empty = (m.EMPTY_ENTRY,) * 3
-    assert [out.list_data for out in late if out.list_valid] == [m.pack_list((m.ListEntry(600, 100, 3, 5, 0),) + empty)]
-    assert [out.list_data for out in early if out.list_valid] == [m.pack_list((m.ListEntry(600, 100, 3, 4, 0),) + empty)]
+    assert [out.list_data for out in late if out.list_valid] == [m.pack_list((m.ListEntry(600, 100, 4, 5, 0),) + empty)]
+    assert [out.list_data for out in early if out.list_valid] == [m.pack_list((m.ListEntry(600, 100, 4, 4, 0),) + empty)]
 
 
 def test_tile_malformed_gives_empty_list():

@@ -14,6 +14,10 @@ FIRST_CROSSING = 0xF0
 TILE_ROW = 1
 GENERATOR = "tests/cases/gen_vectors.py"
 
+ARRAY_TOWER_BITS = m.ROWS * m.COLUMNS * m.COLUMN_BITS
+ARRAY_HALO_BITS = m.COLUMNS * m.HALO_BITS
+CONTROL_BITS = 16
+
 
 # tower maps
 
@@ -61,9 +65,9 @@ def jets_map(rng, count):
 def crowded_map(rng):
     towers = {}
     for phi in range(0, m.PHI_COUNT, 4):
-        for eta in (1, 5, 9, 13):
+        for row in range(m.ROWS):
             et = rng.randrange(450, 1024)
-            put(towers, eta + 1, phi + 1 + (eta // 4) % 2 * 2, *split(et, 0.3))
+            put(towers, m.LANES * row + 2, phi + 1 + row % 2 * 2, *split(et, 0.3))
     add_noise(rng, towers, 40)
     return towers
 
@@ -75,24 +79,28 @@ def diagonal_pair(towers, eta, phi, scale):
     put(towers, eta + 2, phi - 1, 40 * scale, 60 * scale)
 
 
+TIE_PAIRS = ((6, 8), (4, 25), (7, 17), (11, 71), (9, 44), (14, 53), (1, 35), (16, 62))
+EDGE_SINGLES = ((18, 3), (0, 50), (18, 30))
+
+
 def ties_map():
     towers = {}
-    for eta, phi in ((5, 8), (3, 25), (9, 17), (10, 71), (7, 44), (11, 53), (1, 35), (13, 62)):
+    for eta, phi in TIE_PAIRS:
         diagonal_pair(towers, eta, phi, 2)
-    for eta, phi in ((14, 3), (0, 50), (14, 30)):
+    for eta, phi in EDGE_SINGLES:
         put(towers, eta + 1, phi + 1, 300, 700)
     return towers
 
 
 def seam_map(rng):
     towers = {}
-    put(towers, 8, 71, 200, 400)
+    put(towers, 10, 71, 200, 400)
     put(towers, 2, 0, 250, 450)
-    for eta, phi in ((13, 69), (-1, 40), (16, 2), (0, 35), (15, 18), (12, 53), (4, 54), (9, 17)):
+    for eta, phi in ((16, 69), (-1, 40), (20, 2), (0, 35), (19, 18), (15, 53), (5, 54), (11, 17)):
         add_jet(rng, towers, eta, phi)
     for phi in range(m.PHI_COUNT):
         put(towers, -2, phi, 15, 15)
-        put(towers, 17, phi, 10, 30)
+        put(towers, m.ETA_COUNT + 1, phi, 10, 30)
     return towers
 
 
@@ -130,9 +138,10 @@ def saturated_map():
 
 def block_map():
     towers = {}
-    blocks = ((2, 4, (1023, 1023)), (2, 12, (1023, 0)), (2, 20, (0, 1023)), (6, 30, (1023, 1023)),
-              (10, 40, (1023, 1023)), (14, 50, (1023, 1023)), (6, 60, (1023, 1023)), (10, 68, (700, 1023)))
-    for eta, phi, tower in blocks:
+    blocks = ((0, 4, (1023, 1023)), (0, 12, (1023, 0)), (0, 20, (0, 1023)), (1, 30, (1023, 1023)),
+              (2, 40, (1023, 1023)), (3, 50, (1023, 1023)), (1, 60, (1023, 1023)), (2, 68, (700, 1023)))
+    for row, phi, tower in blocks:
+        eta = m.LANES * row + 2
         for de in (-1, 0, 1):
             for dp in (-1, 0, 1):
                 put(towers, eta + de, phi + dp, *tower)
@@ -257,7 +266,8 @@ def tile_jets(rng, count):
     for _ in range(200):
         if len(centres) == count:
             break
-        eta = rng.choice((-1, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5))
+        doubled = [lane for lane in range(1, m.LANES + 1) for _ in range(2)]
+        eta = rng.choice([-1, 0] + doubled + [m.LANES + 1])
         t = rng.randrange(1, m.STREAM_COLUMNS)
         if all(abs(eta - e) >= 3 or abs(t - p) >= 4 for e, p in centres):
             centres.append((eta, t))
@@ -279,7 +289,7 @@ def tile_ties():
 
 def tile_crowded(rng):
     towers = {}
-    for eta, t in ((1, 3), (1, 11), (1, 19), (4, 7), (4, 15), (2, 21), (3, 0)):
+    for eta, t in ((1, 3), (1, 11), (1, 19), (m.LANES, 7), (m.LANES, 15), (2, 21), (m.LANES - 1, 0)):
         put(towers, eta, t, *split(rng.randrange(350, 1024), rng.choice((0.2, 0.4, 0.5))))
     for _ in range(10):
         put(towers, rng.randrange(-2, m.LANES + 2), rng.randrange(m.STREAM_COLUMNS), rng.randrange(20), rng.randrange(20))
@@ -321,7 +331,9 @@ def tile_blocks():
 
 
 def tile_line(tower_in, valid, crossing, halo_north, halo_south):
-    return (halo_north << 136) | (halo_south << 96) | (tower_in << 16) | (crossing << 8) | valid
+    south = CONTROL_BITS + m.COLUMN_BITS
+    north = south + m.HALO_BITS
+    return (halo_north << north) | (halo_south << south) | (tower_in << CONTROL_BITS) | (crossing << 8) | valid
 
 
 class TileStream:
@@ -399,21 +411,39 @@ def build_tile_stream(rng):
 
 # outputs
 
-def write_hex(name, lines, digits, layout):
+def field(name, width):
+    return (f"{name}[{width - 1}:0]" if width > 1 else name, width)
+
+
+def write_hex(name, lines, fields):
+    bits = sum(width for _, width in fields)
+    digits = (bits + 3) // 4
+    layout = ", ".join(label for label, _ in fields)
     with (HERE / name).open("w") as handle:
+        handle.write(f"// {GENERATOR}: {{{layout}}}, {bits} bits, {digits} hex digits a line\n")
+        for value in lines:
+            assert value < 1 << bits
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_cycles(name, lines, event):
+    with (HERE / name).open("w") as handle:
+        layout = f"stimulus line index of each {event}, the first data line is 0, 32 bits, 8 hex digits a line"
         handle.write(f"// {GENERATOR}: {layout}\n")
         for value in lines:
-            handle.write(f"{value:0{digits}x}\n")
+            handle.write(f"{value:08x}\n")
 
 
 def write_config(name, config):
     with (HERE / name).open("w") as handle:
-        handle.write(f"// {GENERATOR}: f, g, threshold\n")
+        handle.write(f"// {GENERATOR}: f[7:0], g[7:0], threshold[14:0], one field a line\n")
         handle.write(f"{config.f:02x}\n{config.g:02x}\n{config.threshold:04x}\n")
 
 
 def array_stimulus_line(cycle):
-    return ((cycle.tower_halo_north << 1456) | (cycle.tower_halo_south << 1296) | (cycle.tower_et << 16)
+    south = CONTROL_BITS + ARRAY_TOWER_BITS
+    north = south + ARRAY_HALO_BITS
+    return ((cycle.tower_halo_north << north) | (cycle.tower_halo_south << south) | (cycle.tower_et << CONTROL_BITS)
             | ((cycle.tower_crossing & 0xFF) << 8) | (cycle.tower_valid & 1))
 
 
@@ -437,7 +467,12 @@ def check_special_maps():
     for seed in range(20):
         columns = m.columns_from_towers(seam_map(random.Random(seed)))
         found = [(w.eta, w.phi) for w in m.passing_windows(columns, ARRAY_CONFIG)]
-        assert (7, 70) in found and (1, 71) in found
+        assert (9, 70) in found and (1, 71) in found
+
+    columns = m.columns_from_towers(ties_map())
+    found = [(w.eta, w.phi) for w in m.passing_windows(columns, ARRAY_CONFIG)]
+    winners = [(eta, (phi + 1) % m.PHI_COUNT) for eta, phi in TIE_PAIRS] + list(EDGE_SINGLES)
+    assert sorted(found) == sorted(winners)
 
     columns = m.columns_from_towers(boundary_map(ARRAY_CONFIG))
     assert [(w.eta, w.phi) for w in m.passing_windows(columns, ARRAY_CONFIG)] == [(1, 11), (7, 32), (12, 51)]
@@ -468,10 +503,19 @@ def generate_array(rng):
     assert [result.crossing for result in model.results] == [number for _, number in stream.starts]
 
     write_config("array_config.hex", ARRAY_CONFIG)
-    write_hex("array_stimulus.hex", [array_stimulus_line(cycle) for cycle in stream.cycles], 404,
-              "tower_halo_north, tower_halo_south, tower_et, tower_crossing, 7'b0, tower_valid")
-    write_hex("array_expected.hex", expected, 98, "cand_data, cand_crossing")
-    write_hex("array_expected_cycles.hex", expected_cycles, 8, "stimulus line of each cand_valid, from 0")
+    write_hex("array_stimulus.hex", [array_stimulus_line(cycle) for cycle in stream.cycles], [
+        field("tower_halo_north", ARRAY_HALO_BITS),
+        field("tower_halo_south", ARRAY_HALO_BITS),
+        field("tower_et", ARRAY_TOWER_BITS),
+        field("tower_crossing", 8),
+        ("7'b0", 7),
+        field("tower_valid", 1),
+    ])
+    write_hex("array_expected.hex", expected, [
+        field("cand_data", m.CANDIDATE_COUNT * m.CANDIDATE_BITS),
+        field("cand_crossing", 8),
+    ])
+    write_cycles("array_expected_cycles.hex", expected_cycles, "cand_valid")
 
     well_formed = []
     for start, _ in stream.starts:
@@ -507,10 +551,19 @@ def generate_tile(rng):
     assert [start + m.TILE_LIST_DELAY for start in stream.starts] == expected_cycles
 
     write_config("tile_config.hex", TILE_CONFIG)
-    write_hex("tile_stimulus.hex", [tile_line(*line) for line in lines], 54,
-              "40'b0, halo_north_in, halo_south_in, tower_in slot 0, tower_crossing_in, 7'b0, tower_valid_in")
-    write_hex("tile_expected.hex", expected, 41, "list_out, list_crossing_out")
-    write_hex("tile_expected_cycles.hex", expected_cycles, 8, "stimulus line of each list_valid_out, from 0")
+    write_hex("tile_stimulus.hex", [tile_line(*line) for line in lines], [
+        field("halo_north_in", m.HALO_BITS),
+        field("halo_south_in", m.HALO_BITS),
+        field("tower_in", m.COLUMN_BITS),
+        field("tower_crossing_in", 8),
+        ("7'b0", 7),
+        field("tower_valid_in", 1),
+    ])
+    write_hex("tile_expected.hex", expected, [
+        field("list_out", m.KEPT * m.ENTRY_BITS),
+        field("list_crossing_out", 8),
+    ])
+    write_cycles("tile_expected_cycles.hex", expected_cycles, "list_valid_out")
 
     entries = [entry for _, listed in model.lists for entry in listed if entry.et]
     return dict(lines=len(lines), crossings=len(model.lists), lists=len(expected),
