@@ -243,9 +243,9 @@ header    ``[7:0]`` accepted crossing number, ``[8]`` stale, others 0
 
 An entry leaves the queue when it is read. The readout holds one packet
 beyond the queue: it reads the head entry in a cycle in which its packet
-buffer is empty and no capture write takes place, and the buffer is empty
-again in the cycle after its last word is taken. A stale entry is read in the
-same way, and its data words are sent as zeros. While ``ro_ready`` is 0, at
+buffer is free and no capture write takes place, and the buffer is free
+again once the last word of its packet is on its way to the port. A stale
+entry is read in the same way, and its data words are sent as zeros. While ``ro_ready`` is 0, at
 most nine accepts are held, one in the packet buffer and eight in the queue.
 From an idle readout, twenty accepts in consecutive cycles with ``ro_ready``
 at 0 leave nine held and eleven dropped.
@@ -303,7 +303,10 @@ Unused bits read 0. ``CUT_F``, ``CUT_G`` and ``ET_THRESHOLD`` are reset by
 ``rst_n`` and wrap at 16 bits. They are read through a snapshot that the
 ``clk`` domain takes continuously: a read returns the counters as they stood
 at a snapshot taken no more than 12 ``reg_clk`` cycles before its
-``csr_ack``, all six from the same snapshot.
+``csr_ack``, all six from the same snapshot. In the first 12 ``reg_clk``
+cycles after ``reg_rst_n`` has acted, counter reads may return 0 in place of
+a snapshot. While ``rst_n`` acts the snapshot loop stops, and the register
+side goes on answering from the last snapshot it received.
 
 Configuration in force
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +356,6 @@ port                       dir    width           function
 =========================  =====  ==============  =============================================
 ``clk``                    in     1               core clock (south edge)
 ``scan_en``                in     1               scan shift enable (south edge)
-``test_mode``              in     1               test mode (south edge)
 ``tower_in``               in     ``4*20*LANES``  four stream slots, slot k at ``[k*20*LANES +: 20*LANES]``
 ``tower_valid_in``         in     1               stream valid
 ``tower_crossing_in``      in     8               stream crossing number
@@ -366,7 +368,6 @@ port                       dir    width           function
 ``cfg_out``                out    32              the same, one cycle later, east
 ``list_in``                in     156             list from the east tile
 ``list_valid_in``          in     1
-``list_crossing_in``       in     8
 ``list_out``               out    156             merged list to the west
 ``list_valid_out``         out    1
 ``list_crossing_out``      out    8
@@ -379,7 +380,8 @@ port                       dir    width           function
 =========================  =====  ==============  =============================================
 
 ``tower_*_out``, ``sum_out`` and ``cfg_out`` are registers loaded from the
-matching inputs at every edge. ``halo_north_out`` and ``halo_south_out`` are
+matching inputs at every edge. New configuration values appear on ``cfg_in`` of tile (r, 0) in cycle s+1
+of the crossing that loads them. ``halo_north_out`` and ``halo_south_out`` are
 driven from the same register's slot 0, the lower lane at ``[19:0]``, so the
 halo of column t is on ``halo_north_in`` and ``halo_south_in`` in cycle
 u+t+1, one cycle after the column is on ``tower_in``. The top's edge-halo
@@ -431,8 +433,9 @@ highest rank of its 72 (empty for a malformed crossing), is held from cycle
 u+29 until it is merged, and carries the crossing number of cycle u. The list
 merge works as follows:
 
-- ``list_in``, ``list_valid_in`` and ``list_crossing_in`` go into a hop
-  register at every edge;
+- ``list_in`` and ``list_valid_in`` go into a hop register at every edge;
+  the east list's crossing number is not needed, because the merged list
+  carries the own list's;
 - in a cycle v in which the hop register is valid and an own list is held,
   the merge takes both. Entries from the east with ET not zero have their
   column count raised by one; the four of highest rank of the eight leave on

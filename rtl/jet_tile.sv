@@ -3,7 +3,6 @@ module jet_tile
 (
   input  logic                     clk,
   input  logic                     scan_en,
-  input  logic                     test_mode,
   input  logic [STREAM_BITS-1:0]   tower_in,
   input  logic                     tower_valid_in,
   input  logic [CROSSING_BITS-1:0] tower_crossing_in,
@@ -16,7 +15,6 @@ module jet_tile
   output logic [CFG_BITS-1:0]      cfg_out,
   input  logic [LIST_BITS-1:0]     list_in,
   input  logic                     list_valid_in,
-  input  logic [CROSSING_BITS-1:0] list_crossing_in,
   output logic [LIST_BITS-1:0]     list_out,
   output logic                     list_valid_out,
   output logic [CROSSING_BITS-1:0] list_crossing_out,
