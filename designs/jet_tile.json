@@ -40,8 +40,9 @@
     "plusargs": [
       "+test=vectors",
       "+test=random +seed=1",
-      "+test=merge",
-      "+test=reset"
+      "+test=merge +seed=2",
+      "+test=reset",
+      "+test=malformed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -242,10 +242,13 @@ header    ``[7:0]`` accepted crossing number, ``[8]`` stale, others 0
 ========  ==============================================================
 
 An entry leaves the queue when it is read. The readout holds one packet
-beyond the queue: it reads the head entry in a cycle in which its packet
-buffer is free and no capture write takes place, and the buffer is free
-again once the last word of its packet is on its way to the port. A stale
-entry is read in the same way, and its data words are sent as zeros. While ``ro_ready`` is 0, at
+beyond the queue. It reads the head entry in the first cycle that has no
+capture write, no packet read earlier whose header has not yet been on the
+port, and either no word on the port or word 5 or word 6 of the packet
+before on the port. A stale entry is read in the same way, and its data
+words are sent as zeros. With ``ro_ready`` at 1 the header of the next packet
+follows word 6 of the one before without a gap, so the readout sends one
+packet every 7 cycles. While ``ro_ready`` is 0, at
 most nine accepts are held, one in the packet buffer and eight in the queue.
 From an idle readout, twenty accepts in consecutive cycles with ``ro_ready``
 at 0 leave nine held and eleven dropped.
@@ -255,8 +258,7 @@ and ``ro_ready`` both 1. While ``ro_ready`` is 0, ``ro_valid``, ``ro_data``
 and ``ro_last`` hold. Once a header is taken, the six data words follow
 without a gap while ``ro_ready`` stays 1. ``ro_data`` and ``ro_last`` are 0
 while ``ro_valid`` is 0. With the queue empty and ``ro_ready`` at 1, the
-header of an accept is on the port at most 8 cycles after the accept, and
-the readout sustains one packet every 8 cycles. Stale packets are counted
+header of an accept is on the port at most 8 cycles after the accept. Stale packets are counted
 when their entry is read.
 
 Register port

@@ -81,8 +81,13 @@ module tile_list_merge
   );
 
   always_ff @(posedge output_clk) begin
-    list_out <= merged_list;
-    list_crossing_out <= merged_crossing;
+    if (reset) begin
+      list_out <= '0;
+      list_crossing_out <= '0;
+    end else begin
+      list_out <= merged_list;
+      list_crossing_out <= merged_crossing;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,34 @@
+module fakeram_256x64
+(
+   rd_out,
+   addr_in,
+   we_in,
+   wd_in,
+   clk,
+   ce_in
+);
+
+   output reg [63:0] rd_out;
+   input      [7:0]  addr_in;
+   input             we_in;
+   input      [63:0] wd_in;
+   input             clk;
+   input             ce_in;
+
+   reg [63:0] mem [0:255];
+
+   // a write stores the word as given, unlike the kit model, which ORs it in
+   always @(posedge clk)
+   begin
+      if (ce_in && we_in)
+      begin
+         mem[addr_in] <= wd_in;
+         rd_out <= 64'bx;
+      end
+      else if (ce_in)
+         rd_out <= mem[addr_in];
+      else
+         rd_out <= 64'bx;
+   end
+
+endmodule
