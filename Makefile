@@ -13,6 +13,9 @@ signoff_run = signoff run -j $(NUM_CORES)
 project_checks =
 
 include flow/backend.mk
+include flow/top.mk
+include flow/checks.mk
+include flow/check_targets.mk
 
 # synthesis
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
@@ -61,7 +64,7 @@ early-tile: build/jet_tile/placed.odb
 	$(signoff_run) signoff/jet_tile.toml --early $< --out build/ci/jet_tile.early
 
 early-array: build/jet_array/1_synth.v
-	$(signoff_run) signoff/jet_array.toml --early $< --out build/ci/jet_array.early
+	$(signoff_run) signoff/jet_array_early.toml --early $< --out build/ci/jet_array.early
 
 # sign-off
 # The array runs even when the tile fails, so that one run shows the

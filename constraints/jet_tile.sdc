@@ -1,5 +1,5 @@
-# signoff names the mode. The flow times func with scan_en and test_mode
-# left free, so that the shift paths also get hold repair.
+# signoff names the mode. The flow times func with scan_en left free, so
+# that the shift paths also get hold repair.
 set sdc_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
@@ -21,14 +21,10 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 if {$sdc_mode eq "func"} {
   # functional operation holds scan shift off
   set_case_analysis 0 [get_ports scan_en]
-  # functional operation lets the configuration reset act
-  set_case_analysis 0 [get_ports test_mode]
 }
 if {$sdc_mode eq "shift"} {
   # every scan flop takes its scan input
   set_case_analysis 1 [get_ports scan_en]
-  # test mode holds the configuration reset inactive during shift
-  set_case_analysis 1 [get_ports test_mode]
 }
 
 # every port
@@ -62,7 +58,7 @@ set_output_delay {*}$sdc_clk -max $sdc_output_required $sdc_west_out
 set_output_delay {*}$sdc_clk -min $sdc_output_earliest $sdc_west_out
 
 # east edge
-set sdc_east_in [get_ports {list_in* list_valid_in list_crossing_in*}]
+set sdc_east_in [get_ports {list_in* list_valid_in}]
 set sdc_east_out [get_ports {tower_out* tower_valid_out tower_crossing_out* sum_out* cfg_out* scan_out*}]
 set_input_delay {*}$sdc_clk -max $sdc_input_latest $sdc_east_in
 set_input_delay {*}$sdc_clk -min $sdc_input_earliest $sdc_east_in
@@ -78,6 +74,6 @@ set_output_delay {*}$sdc_clk -max $sdc_output_required $sdc_halo_out
 set_output_delay {*}$sdc_clk -min $sdc_output_earliest $sdc_halo_out
 
 # test
-set sdc_test_in [get_ports {scan_en test_mode}]
+set sdc_test_in [get_ports scan_en]
 set_input_delay {*}$sdc_clk -max $sdc_input_latest $sdc_test_in
 set_input_delay {*}$sdc_clk -min $sdc_input_earliest $sdc_test_in

@@ -2,7 +2,7 @@ Specification
 =============
 
 ``jet_array`` finds trackless-jet candidates in one quarter of the
-calorimeter, 16 eta by 72 phi towers, once per bunch crossing of 25 cycles at
+calorimeter, 20 eta by 72 phi towers, once per bunch crossing of 25 cycles at
 1.0 GHz. Sixteen copies of one hardened tile, ``jet_tile``, form a 4 x 4
 array. Rows are eta bands of ``LANES`` lanes and columns are 18-phi sectors.
 A control top in a band on the west side holds the configuration registers,
@@ -24,7 +24,7 @@ levels                      ``jet_tile`` (hardened tile), ``jet_array`` (top)
 clocks                      ``clk`` at 1.0 GHz, ``reg_clk`` at 100 MHz, asynchronous
 resets                      ``rst_n`` for ``clk``, ``reg_rst_n`` for ``reg_clk``
 modes                       ``func``, ``shift``
-sizing parameter            ``LANES`` in package ``jet_pkg``, 4
+sizing parameter            ``LANES`` in package ``jet_pkg``, 5
 memory wrapper              ``sram_256x64`` around ``fakeram_256x64``
 clock gate wrapper          ``clock_gate`` around ``ICGx*``
 ==========================  ====================================================
@@ -338,22 +338,27 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile is sized for 58% after the scan swap, the clock tree and repair, which
-have grown ASAP7 blocks by 8 to 24%. The plan's estimate of the synthesised
-cell area is about 3,380 um2. The swap of about 3,000 flops adds
-3,000 x 0.073 = about 220 um2, and growth takes the result to 3,890 to
-4,460 um2, or 6,700 to 7,700 um2 of tile at 58%. The first outline is
-69.12 x 99.36 um (40 x 1.728 um by 368 rows), 6,868 um2, which holds
-3,980 um2 at 58%. It is an estimate and is redone from the first synthesis.
+have grown ASAP7 blocks by 8 to 24%. The trial synthesis at five lanes gave
+3,024.8 um2 of cells with 3,093 flops. The swap from DFFHQN to SDFH adds
+225.5 um2, and growth at the top of the range takes the total to
+3,250.3 x 1.24 = 4,030 um2, or 6,950 um2 of tile at 58%. The outline is
+70.848 x 99.36 um (41 x 1.728 um by 368 rows), 7,039.5 um2. Its height
+keeps the plan's shape and the row grid, and its width is rounded up to the
+1.728 um step with the tap cells counted.
 
 Inside the tile the lanes are stacked south to north, lane 0 south. Column
 sums and the halo pins sit at the west end, the halo pins near the west
-corners of the north and south edges. The forward, sum and configuration
-registers sit near the east edge and drive the east pins. The merge is near
-the middle and the ``list_out`` register at the west edge. Every tile input
-goes straight to a register.
+corners of the north and south edges. Every tile input goes straight to a
+register, and that register is placed beside its pin. A forwarded signal
+therefore crosses the tile from its input register to the east pin, and the
+register that captures it in the next tile is a tile's width away from the
+one that launched it. This gives every forwarded bit, slot 0 included, a
+tile's width of wire towards its hold time at the abutment. The halo and the
+west-going list are the short crossings left. The merge sits near the
+middle and the ``list_out`` register at the west edge.
 
-The west edge has 582 signal pins (the stream 329, sum 48, configuration 32,
-list 165, scan 8), and the east edge the same number. They are placed on M4
+The west edge has 662 signal pins (the stream 409, sum 48, configuration 32,
+list 165, scan 8), and the east edge nearly the same. They are placed on M4
 and M6, which give 2,070 and 1,552 tracks over 99.36 um. Stream pins are
 interleaved by lane, then bit, then slot, so the one-slot shift is a one-track
 jog and the feedthroughs run straight across the tile.

@@ -1,12 +1,1 @@
-include = "signoff/jet_array.limits.toml"
-design = "designs/jet_array.json"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
+include = ["signoff/jet_array.limits.toml", "signoff/jet_array.common.toml", "signoff/jet_array.flow.toml"]

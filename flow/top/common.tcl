@@ -1,0 +1,258 @@
+proc read_top_views {} {
+  global platform_dir vt_flavours slow_corner sram_master tile_lef tile_lib
+  source $platform_dir/liberty_suppressions.tcl
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour $vt_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/$sram_master.lef
+  read_lef $tile_lef
+
+  set lib_dir $platform_dir/lib/NLDM
+  foreach flavour $vt_flavours {
+    set vt ${flavour}VT
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${slow_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${slow_corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${slow_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${slow_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${slow_corner}_nldm_220123.lib
+  }
+  # only a typical view of the SRAM exists; the SDC derates it
+  read_liberty $lib_dir/$sram_master.lib
+  read_liberty $tile_lib
+}
+
+proc top_timing_setup {} {
+  global platform_dir top_sdc signal_layers clock_layers
+  read_constraints $top_sdc
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc buffer_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Pins that a net reaches through buffers, as {iterms bterms}.
+proc reached {net} {
+  set iterms {}
+  set bterms [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set next [expr {[is_buffer $inst] ? [buffer_output $inst] : "NULL"}]
+    if {$next ne "NULL"} {
+      lassign [reached $next] more_iterms more_bterms
+      lappend iterms {*}$more_iterms
+      lappend bterms {*}$more_bterms
+    } else {
+      lappend iterms $iterm
+    }
+  }
+  return [list $iterms $bterms]
+}
+
+# The port that drives a net through buffers, or NULL.
+proc driving_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $bterm
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return NULL
+    }
+    set net NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+proc east_neighbour {tile} {
+  set net [[$tile findITerm {sum_out[0]}] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [lindex [reached $net] 0] {
+    if {[[$iterm getInst] getMaster] eq [$tile getMaster] && [[$iterm getMTerm] getName] eq {sum_in[0]}} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Rows and columns follow the tower-sum bus: a column-0 tile takes sum_in
+# from the ports, and each tile's sum_out feeds its east neighbour.
+proc tile_grid {block tiles} {
+  set master [[lindex $tiles 0] getMaster]
+  set row_bits 0
+  foreach mterm [$master getMTerms] {
+    if {[string match {sum_in\[*\]} [$mterm getName]]} {
+      incr row_bits
+    }
+  }
+  set grid [dict create]
+  foreach tile $tiles {
+    set port [driving_port [[$tile findITerm {sum_in[0]}] getNet]]
+    if {$port eq "NULL" || ![regexp {^sum_in\[(\d+)\]$} [$port getName] -> bit]} {
+      continue
+    }
+    set row [expr {$bit / $row_bits}]
+    set column 0
+    for {set current $tile} {$current ne "NULL"} {set current [east_neighbour $current]} {
+      dict set grid $row,$column $current
+      incr column
+    }
+  }
+  if {[dict size $grid] != [llength $tiles]} {
+    error "the sum bus places [dict size $grid] of [llength $tiles] tiles"
+  }
+  return $grid
+}
+
+proc grid_size {grid} {
+  set rows 0
+  set columns 0
+  foreach key [dict keys $grid] {
+    lassign [split $key ,] row column
+    set rows [expr {max($rows, $row + 1)}]
+    set columns [expr {max($columns, $column + 1)}]
+  }
+  return [list $rows $columns]
+}
+
+# Boxes of a pin on one layer, in microns and in the tile's own frame.
+proc master_pin_boxes {master pin_name layer_name} {
+  set dbu [[[$master getLib] getTech] getDbUnitsPerMicron]
+  set boxes {}
+  set mterm [$master findMTerm $pin_name]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+  return [lsort -real -index 1 $boxes]
+}
+
+# Channels between the die edge and the tile rows and between rows, as
+# {low high} in microns, from the placed tiles.
+proc channel_ranges {block grid} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [grid_size $grid] rows columns
+  set edges {0.0}
+  for {set row 0} {$row < $rows} {incr row} {
+    set box [[dict get $grid $row,0] getBBox]
+    lappend edges [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+  }
+  lappend edges [expr {double([[$block getDieArea] yMax]) / $dbu}]
+  set ranges {}
+  foreach {low high} $edges {
+    lappend ranges [list $low $high]
+  }
+  return $ranges
+}
+
+# The band's M6 straps continue some of the tiles' own M6 supply pairs, so
+# they meet those pins at the tile edge and miss every tile signal pin. Of
+# the possible phases, take the first that puts a whole pair in every
+# channel, where the rails have no other way up. Returns the VDD offset.
+proc band_m6_offset {block grid} {
+  global tile_master m6_strap_width m6_strap_spacing m6_strap_pitch
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[$block getDataBase] findMaster $tile_master]
+  set lows [lsort -real -unique [lmap box [master_pin_boxes $master VDD M6] {lindex $box 1}]]
+  if {[llength $lows] < 2} {
+    error "the tile has fewer than two M6 VDD straps"
+  }
+  set first [lindex $lows 0]
+  set period [expr {[lindex $lows 1] - $first}]
+  set origin [expr {double([[[dict get $grid 0,0] getBBox] yMin]) / $dbu}]
+  set pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+  set channels [channel_ranges $block $grid]
+  for {set step 0} {$step * $period < $m6_strap_pitch - 1e-6} {incr step} {
+    set offset [expr {fmod($origin + $first + $step * $period, $m6_strap_pitch)}]
+    set covered 1
+    foreach channel $channels {
+      lassign $channel low high
+      set start [expr {$offset + ceil(($low - $offset) / $m6_strap_pitch - 1e-9) * $m6_strap_pitch}]
+      if {$start + $pair > $high} {
+        set covered 0
+      }
+    }
+    if {$covered} {
+      return $offset
+    }
+  }
+  error "no phase of the tile M6 supply pins gives every channel an M6 pair"
+}
+
+proc band_m6_bands {block grid} {
+  global m6_strap_width m6_strap_spacing m6_strap_pitch
+  set height [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPerMicron]}]
+  set offset [band_m6_offset $block $grid]
+  return [strap_bands $offset $m6_strap_width $m6_strap_spacing $m6_strap_pitch $height]
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Soft placement blockages over the inner channels, across the tile
+# columns. They keep the global placer out, and the tree and repair steps can
+# still legalise buffers into them.
+proc channel_blockages {block grid} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [grid_size $grid] rows columns
+  set x0 [[[dict get $grid 0,0] getBBox] xMin]
+  set x1 [[[dict get $grid 0,[expr {$columns - 1}]] getBBox] xMax]
+  foreach channel [lrange [channel_ranges $block $grid] 1 end-1] {
+    lassign $channel low high
+    set blockage [odb::dbBlockage_create $block $x0 [expr {round($low * $dbu)}] $x1 [expr {round($high * $dbu)}]]
+    $blockage setSoft
+  }
+}

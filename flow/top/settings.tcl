@@ -1,0 +1,82 @@
+set top_name jet_array
+set tile_master jet_tile
+set sram_master fakeram_256x64
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set top_dir [setting_from_env TOP_DIR build/jet_array]
+set top_netlist [setting_from_env TOP_NETLIST $top_dir/1_synth.v]
+set top_sdc [setting_from_env TOP_SDC $top_dir/1_synth.sdc]
+set tile_lef [setting_from_env TILE_LEF build/jet_tile/abstract/jet_tile.lef]
+set tile_lib [setting_from_env TILE_LIB build/jet_tile/abstract/jet_tile_ss.lib]
+set top_threads 4
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_flavours {L R SL}
+set slow_corner SS
+
+# floorplan
+set site_name asap7sc7p5t
+set outline_grid_x 1.728
+set outline_grid_y 8.64
+set edge_channel 8.64
+set core_inset 0.54
+set inner_channel_min 4.32
+set channel_max 10.0
+set band_utilisation 0.52
+set band_growth 0.24
+set port_buffer BUFx2_ASAP7_75t_R
+set port_strip 3.456
+set east_margin 3.456
+set sram_grid_x 0.432
+set sram_grid_y 4.32
+set sram_halo_x 0.864
+set sram_halo_y 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_depth 0.24
+set pin_layers {M4 M6}
+set pin_spacing_tracks 1
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.16
+set m5_strap_offset 1.08
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 8.64
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 6.912
+set m8_strap_width 1.6
+set m8_strap_spacing 1.6
+set m8_strap_pitch 12.96
+set m9_strap_width 1.6
+set m9_strap_spacing 1.6
+set m9_strap_pitch 12.8
+set strap_keepout 0.064
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set core_chains {32 33 34}
+set register_chain 35
+set first_stage_pattern *first_stage*
+set chain_max_flops 3000
+set chain_row_height 10.8
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set place_padding 1
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set report_paths 10
