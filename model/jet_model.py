@@ -28,6 +28,12 @@ END_SLOT = STREAM_COLUMNS
 MISSING_INTERVAL = 25
 QUEUE_DEPTH = 8
 PACKET_WORDS = 7
+LAST_WORD = PACKET_WORDS - 1
+READ_WORDS = (5, 6)
+
+# readout pipeline, an accept is readable two cycles after it and a header leaves two cycles after its read
+ACCEPT_TO_READ = 2
+READ_TO_HEADER = 2
 WORD_BITS = 64
 WORD_MASK = (1 << WORD_BITS) - 1
 COUNTER_MASK = 0xFFFF
@@ -414,6 +420,9 @@ class ArrayOutputs:
     cand_valid: int
     cand_crossing: int
     cand_data: int
+    ro_valid: int = 0
+    ro_data: int = 0
+    ro_last: int = 0
 
 
 @dataclass(frozen=True)
@@ -427,12 +436,13 @@ class Packet:
 class QueueEntry:
     crossing: int
     stale: bool
+    readable: int
 
 
 @dataclass
-class PacketBuffer:
+class PortWord:
     packet: Packet
-    taken: int = 0
+    index: int = 0
 
 
 class JetArrayModel:
@@ -454,7 +464,9 @@ class JetArrayModel:
         self.missing_cycle = None
         self.missing_crossing = 0
         self.queue = deque()
-        self.buffer = None
+        self.fetched = None
+        self.header_from = 0
+        self.port = None
         self.packets = []
         self.counters = dict.fromkeys(COUNTER_ADDRESSES, 0)
 
@@ -470,6 +482,12 @@ class JetArrayModel:
             self.detector.reset(inputs.tower_valid)
             self.clear_state()
             return ArrayOutputs(0, 0, 0)
+
+        port = self.port
+        if port is None:
+            ro_valid, ro_data, ro_last = 0, 0, 0
+        else:
+            ro_valid, ro_data, ro_last = 1, port.packet.words[port.index], int(port.index == LAST_WORD)
 
         clears = set()
         writes = set()
@@ -510,21 +528,24 @@ class JetArrayModel:
             self.capture[result.crossing] = result.cand_data
             writes.add(result.crossing)
 
-        # readout words
-        if self.buffer is not None and inputs.ro_ready:
-            self.buffer.taken += 1
-
-        # queue read into an empty packet buffer, writes have priority
-        # the header goes out in the cycle after the read, the only timing that keeps one packet every 8 cycles.
-        # an accept is judged against the entries that wait at the start of its cycle, a head read then included.
+        # head read, after capture writes and once the header of the packet read before has reached the port
+        # an accept is judged against the entries that wait at the start of its cycle, a head read then included
         waiting = len(self.queue)
-        if self.queue and self.buffer is None and not writes:
-            self.buffer = PacketBuffer(self.read_packet(self.queue.popleft()))
+        port_free = port is None or port.index in READ_WORDS
+        if self.queue and self.queue[0].readable <= cycle and not writes and self.fetched is None and port_free:
+            self.fetched = self.read_packet(self.queue.popleft())
+            self.header_from = cycle + READ_TO_HEADER
 
-        # the buffer is empty again in the cycle after its last word is taken
-        if self.buffer is not None and self.buffer.taken == PACKET_WORDS:
-            self.packets.append(self.buffer.packet)
-            self.buffer = None
+        # next word on the port, held while ro_ready is 0
+        if port is not None and inputs.ro_ready:
+            if port.index < LAST_WORD:
+                port.index += 1
+            else:
+                self.packets.append(port.packet)
+                self.port = None
+        if self.port is None and self.fetched is not None and self.header_from <= cycle + 1:
+            self.port = PortWord(self.fetched)
+            self.fetched = None
 
         # accepts
         if inputs.l1a:
@@ -532,7 +553,7 @@ class JetArrayModel:
             if waiting >= QUEUE_DEPTH:
                 self.count("CNT_DROPPED")
             else:
-                self.queue.append(QueueEntry(address, not self.flags[address]))
+                self.queue.append(QueueEntry(address, not self.flags[address], cycle + ACCEPT_TO_READ))
                 self.count("CNT_ACCEPTS")
 
         # flag events of this cycle, a clear wins over a write in the same cycle
@@ -545,7 +566,7 @@ class JetArrayModel:
         for address in clears:
             self.flags[address] = False
 
-        return ArrayOutputs(cand_valid, self.cand_crossing, self.cand_data)
+        return ArrayOutputs(cand_valid, self.cand_crossing, self.cand_data, ro_valid, ro_data, ro_last)
 
     def read_packet(self, entry):
         if entry.stale:

@@ -505,26 +505,75 @@ def test_missing_crossing_makes_next_lap_accept_stale():
     assert model.counters["CNT_STALE"] == 1
 
 
-def test_queue_full_drops_accepts():
-    model = m.JetArrayModel()
-    for number in range(20):
+def taken_words(outputs, inputs):
+    words = []
+    for out, given in zip(outputs, inputs):
+        if out.ro_valid and given.ro_ready:
+            words.append((out.ro_data, out.ro_last))
+    return words
+
+
+def header_cycles(outputs, inputs):
+    # the first cycle of each header on the port
+    cycles = []
+    position = 0
+    held = False
+    for cycle, (out, given) in enumerate(zip(outputs, inputs)):
+        if out.ro_valid and position == 0 and not held:
+            cycles.append(cycle)
+        held = out.ro_valid and not given.ro_ready
+        if out.ro_valid and given.ro_ready:
+            position = 0 if out.ro_last else position + 1
+    return cycles
+
+
+def written_crossings(model, count):
+    for number in range(count):
         run(model, idle(1) + stream_inputs({(6, 3 * number): (200, 400)}, number) + idle(2))
     settle(model, 50)
+
+
+def expected_words(crossing):
+    data = m.evaluate_crossing(m.columns_from_towers({(6, 3 * crossing): (200, 400)}), DEFAULT, crossing).cand_data
+    return [(crossing, 0)] + [((data >> (64 * k)) & m.WORD_MASK, int(k == 5)) for k in range(6)]
+
+
+def test_queue_full_drops_accepts():
+    model = m.JetArrayModel()
+    written_crossings(model, 20)
     run(model, [accept(number, 0) for number in range(20)])
     settle(model, 20, ro_ready=0)
     assert model.counters["CNT_ACCEPTS"] == 9
     assert model.counters["CNT_DROPPED"] == 11
     assert model.packets == []
-    assert model.buffer.packet.crossing == 0 and model.buffer.taken == 0
+    assert model.port.packet.crossing == 0 and model.port.index == 0
     assert [entry.crossing for entry in model.queue] == list(range(1, 9))
-    settle(model, 100)
+    inputs = idle(100)
+    outputs = run(model, inputs)
     assert [p.crossing for p in model.packets] == list(range(9))
     assert not any(p.stale for p in model.packets)
-    for packet in model.packets:
-        data = m.evaluate_crossing(m.columns_from_towers({(6, 3 * packet.crossing): (200, 400)}), DEFAULT,
-                                   packet.crossing).cand_data
-        assert packet.words[0] == packet.crossing
-        assert packet.words[1:] == tuple((data >> (64 * k)) & m.WORD_MASK for k in range(6))
+    assert taken_words(outputs, inputs) == [word for number in range(9) for word in expected_words(number)]
+
+    # after the stalled one, the held packets leave one every 7 cycles
+    headers = header_cycles(outputs, inputs)
+    assert headers[0] == 0 and len(headers) == 9
+    assert [later - earlier for earlier, later in zip(headers[1:], headers[2:])] == [7] * 7
+
+
+def test_accept_meets_the_queue_as_it_stood_at_the_start_of_its_cycle():
+    model = m.JetArrayModel()
+    written_crossings(model, 12)
+    run(model, [accept(number, 0) for number in range(9)])
+    settle(model, 10, ro_ready=0)
+    assert len(model.queue) == 8 and model.port.index == 0
+
+    # words 1 to 5 are taken, so word 5 stays on the port and the head is read in its first cycle
+    run(model, idle(5))
+    assert model.port.index == 5 and len(model.queue) == 8
+    run(model, [accept(9, 0), accept(10, 0)])
+    assert model.counters["CNT_DROPPED"] == 1
+    assert [entry.crossing for entry in model.queue] == list(range(2, 9)) + [10]
+    assert model.fetched.crossing == 1
 
 
 def test_readout_meets_latency_and_rate():
@@ -532,16 +581,30 @@ def test_readout_meets_latency_and_rate():
     for number in range(8):
         run(model, idle(1) + stream_inputs({}, number) + idle(2))
     settle(model, 50)
-    accepted = model.cycle
-    run(model, [accept(number) for number in range(8)])
-    finished = []
-    while len(model.packets) < 8 and len(finished) < 100:
-        model.step(m.ArrayInputs())
-        finished.append(len(model.packets))
-    done = [accepted + 8 + finished.index(count) for count in range(1, 9)]
-    assert done[0] - accepted <= 8 + m.PACKET_WORDS - 1
-    assert all(later - earlier == 8 for earlier, later in zip(done, done[1:]))
+    inputs = [accept(number) for number in range(8)] + idle(80)
+    outputs = run(model, inputs)
+    headers = header_cycles(outputs, inputs)
+    assert headers[0] <= 8
+    assert [later - earlier for earlier, later in zip(headers, headers[1:])] == [7] * 7
+    busy = [out.ro_valid for out in outputs[headers[0]:headers[-1] + 7]]
+    assert all(busy) and not outputs[headers[-1] + 7].ro_valid
+    assert [out.ro_last for out in outputs[headers[0]:headers[0] + 7]] == [0] * 6 + [1]
     assert [p.crossing for p in model.packets] == list(range(8))
+    assert all((out.ro_data, out.ro_last) == (0, 0) for out in outputs if not out.ro_valid)
+
+
+@pytest.mark.parametrize("idle_before, interval", [(15, 8), (14, 7)])
+def test_capture_write_on_word_5_delays_the_next_read(idle_before, interval):
+    model = m.JetArrayModel()
+    written_crossings(model, 2)
+
+    # crossing 2 is written in cycle 46; with the accepts in cycles 37 and 38 that is word 5 of the first packet
+    inputs = stream_inputs({}, 2) + idle(idle_before) + [accept(0), accept(1)] + idle(40)
+    outputs = run(model, inputs)
+    assert valid_cycles(outputs)[0][:2] == (46, 2)
+    headers = header_cycles(outputs, inputs)
+    assert headers == [idle_before + 26, idle_before + 26 + interval]
+    assert [p.crossing for p in model.packets] == [0, 1]
 
 
 # single tile

@@ -6,6 +6,8 @@ module jet_array_tb;
   localparam int LOOP_REG_CYCLES = 20;
   localparam int SNAPSHOT_REG_CYCLES = 12;
   localparam int HEADER_LATENCY = 8;
+  localparam int QUEUE_LATENCY = HEADER_LATENCY - 1;
+  localparam int NEVER_CYCLE = 1 << 30;
   localparam logic [31:0] ID_VALUE = 32'h4A45_5401;
   localparam int MAX_OPTIONS = 6;
   localparam int MAX_LINES = 4096;
@@ -114,6 +116,8 @@ module jet_array_tb;
   bit core_live = 0;
   bit core_was_acting = 0;
   bit rst_ring [4] = '{0, 0, 0, 0};
+  bit test_ring [4] = '{0, 0, 0, 0};
+  bit test_mode_next = 0;
   int core_reset_from = 0;
   int core_reset_cycles = 20;
   int last_core_release = -1;
@@ -189,8 +193,9 @@ module jet_array_tb;
   bit packet_active = 0;
   bit packet_stale = 0;
   int word_index = 0;
-  int buffer_free_from = 0;
+  int read_free_from = 0;
   int write_cycles [$];
+  bit gap_check = 0;
   bit prev_ro_valid = 0;
   bit prev_ro_last = 0;
   logic [63:0] prev_ro_data = '0;
@@ -204,6 +209,7 @@ module jet_array_tb;
   int burst_first = -1;
   int burst_last = -1;
   int burst_packets = 0;
+  int burst_headers [$];
 
   // counter events
   typedef struct {
@@ -225,6 +231,7 @@ module jet_array_tb;
   bit reg_live = 0;
   bit reg_was_acting = 0;
   bit reg_rst_ring [4] = '{0, 0, 0, 0};
+  bit reg_test_ring [4] = '{0, 0, 0, 0};
   int reg_reset_from = 0;
   int reg_reset_cycles = 6;
   realtime reg_reset_end_time = 0.0;
@@ -279,18 +286,18 @@ module jet_array_tb;
       $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cyc, text);
   endfunction
 
-  // resets
+  // resets, held inactive by test_mode
 
   function automatic bit core_acting(int x);
     if (x - 2 < 0)
       return 1;
-    return !rst_ring[(x - 2) & 3];
+    return !rst_ring[(x - 2) & 3] && !test_ring[x & 3];
   endfunction
 
   function automatic bit reg_acting(int k);
     if (k - 2 < 0)
       return 1;
-    return !reg_rst_ring[(k - 2) & 3];
+    return !reg_rst_ring[(k - 2) & 3] && !reg_test_ring[k & 3];
   endfunction
 
   // counter model
@@ -419,6 +426,7 @@ module jet_array_tb;
     low = (cyc >= core_reset_from && cyc < core_reset_from + core_reset_cycles);
     rst_n = !low;
     rst_ring[cyc & 3] = !low;
+    test_ring[cyc & 3] = test_mode;
 
     if (stim_at.exists(cyc)) begin
       cur_beat = stim_at[cyc];
@@ -498,21 +506,44 @@ module jet_array_tb;
 
   // accepts
 
+  // the first cycle from a given one without a capture write
+  function automatic int free_cycle(int from);
+    int x;
+    x = from;
+    foreach (write_cycles[i])
+      if (write_cycles[i] == x)
+        x++;
+    return x;
+  endfunction
+
+  // bounds of the read cycle of the head entry, from the port and the capture writes. An accept
+  // reaches the head one to QUEUE_LATENCY cycles after it, since an idle port shows its header
+  // within HEADER_LATENCY.
+  function automatic int earliest_read(pending_t entry);
+    return free_cycle((entry.accept_cycle + 1 > read_free_from) ? entry.accept_cycle + 1 : read_free_from);
+  endfunction
+
+  function automatic int latest_read(pending_t entry);
+    if (read_free_from >= NEVER_CYCLE)
+      return NEVER_CYCLE;
+    return free_cycle((entry.accept_cycle + QUEUE_LATENCY > read_free_from) ? entry.accept_cycle + QUEUE_LATENCY : read_free_from);
+  endfunction
+
   function automatic void register_accept(logic [7:0] address);
     pending_t entry;
     int high;
     int low;
-    bit head_read;
 
-    // entries waiting at the start of this cycle, where the head may already sit in the packet buffer
+    // entries waiting at the start of this cycle, where the head may already have been read
     high = pending.size();
     low = 0;
     foreach (pending[i])
       if (!pending[i].may_drop)
         low++;
-    head_read = !packet_active && pending.size() > 0 && ((buffer_free_from > pending[0].accept_cycle) ? buffer_free_from : pending[0].accept_cycle) <= cyc - 1;
-    if (head_read)
+    if (pending.size() > 0 && earliest_read(pending[0]) <= cyc - 1)
       low--;
+    if (pending.size() > 0 && latest_read(pending[0]) <= cyc - 1)
+      high--;
     if (low >= 8) begin
       void'(add_event(CNT_DROPPED, cycle_time, later(5), CERTAIN));
       return;
@@ -524,7 +555,7 @@ module jet_array_tb;
     entry.content = stored[address];
     entry.first_event = -1;
     entry.may_drop = (high >= 8);
-    entry.deadline = (high == 0 && !packet_active && ready_mode == 0) ? cyc + HEADER_LATENCY : -1;
+    entry.deadline = (pending.size() == 0 && !packet_active && ready_mode == 0) ? cyc + HEADER_LATENCY : -1;
     if (entry.may_drop) begin
       entry.event_accept = add_event(CNT_ACCEPTS, cycle_time, later(5), POSSIBLE);
       entry.event_drop = add_event(CNT_DROPPED, cycle_time, later(5), POSSIBLE);
@@ -669,7 +700,7 @@ module jet_array_tb;
         end
       end
       write_cycles.push_back(cyc);
-      if (write_cycles.size() > 8)
+      if (write_cycles.size() > 32)
         void'(write_cycles.pop_front());
 
       // a clear in the same cycle belongs to the newer crossing and wins
@@ -737,12 +768,11 @@ module jet_array_tb;
       events[entry.event_drop].state = VOID;
     end
 
-    // the entry was read once the packet buffer was empty, in a cycle without a capture write, before its header showed
-    low_read = (buffer_free_from > entry.accept_cycle) ? buffer_free_from : entry.accept_cycle;
-    foreach (write_cycles[i])
-      if (write_cycles[i] == low_read)
-        low_read++;
-    high_read = cyc - 1;
+    // the entry was read before its header showed, in the first cycle without a capture write once it had reached the head
+    low_read = earliest_read(entry);
+    high_read = latest_read(entry);
+    if (high_read > cyc - 1)
+      high_read = cyc - 1;
     can_stale = entry.clear_at_accept || (entry.first_event >= 0 && entry.first_event <= high_read - 1);
     can_fresh = !entry.clear_at_accept && (entry.first_event < 0 || entry.first_event >= low_read);
     if (ro_data[8] && !can_stale)
@@ -759,8 +789,11 @@ module jet_array_tb;
     if (ro_data[8])
       stale_seen++;
     packets_seen++;
-    if (entry.accept_cycle >= burst_first && entry.accept_cycle <= burst_last)
+    if (entry.accept_cycle >= burst_first && entry.accept_cycle <= burst_last) begin
       burst_packets++;
+      burst_headers.push_back(cyc);
+    end
+    read_free_from = NEVER_CYCLE;
     packet = entry;
     packet_stale = ro_data[8];
     packet_active = 1;
@@ -774,7 +807,8 @@ module jet_array_tb;
         fail("readout not idle while rst_n is acting");
       packet_active = 0;
       word_index = 0;
-      buffer_free_from = cyc;
+      read_free_from = cyc;
+      gap_check = 0;
       prev_ro_valid = 0;
       prev_took_inner = 0;
       return;
@@ -782,6 +816,7 @@ module jet_array_tb;
     if (acting) begin
       prev_ro_valid = 0;
       prev_took_inner = 0;
+      gap_check = 0;
       return;
     end
 
@@ -791,12 +826,17 @@ module jet_array_tb;
       fail("readout word not held while ro_ready was 0");
     if (prev_took_inner && cur_ready && !ro_valid)
       fail("gap inside a packet while ro_ready is 1");
+    if (gap_check && !ro_valid)
+      fail($sformatf("no header right after word 6, though the accept of crossing %0d in cycle %0d waited", pending[0].crossing, pending[0].accept_cycle));
+    gap_check = 0;
 
     took = 0;
     prev_took_inner = 0;
     if (ro_valid) begin
       if (!packet_active)
         identify_packet();
+      if (word_index == 5 && read_free_from > cyc)
+        read_free_from = cyc;
       if (word_index == 0) begin
         if (ro_data[7:0] != packet.crossing || ro_data[63:9] != 0 || ro_last)
           fail($sformatf("bad readout header %h for crossing %0d", ro_data, packet.crossing));
@@ -815,7 +855,9 @@ module jet_array_tb;
         if (word_index == 7) begin
           packet_active = 0;
           word_index = 0;
-          buffer_free_from = cyc + 1;
+
+          // an entry that surely reached the head by word 5 was read then, so its header follows at once
+          gap_check = pending.size() > 0 && !pending[0].may_drop && latest_read(pending[0]) <= cyc - 1;
         end
       end
     end
@@ -848,6 +890,7 @@ module jet_array_tb;
   function automatic void check_core();
     bit acting;
     bit acting_before;
+    test_ring[cyc & 3] = test_mode;
     acting = core_acting(cyc);
     acting_before = core_acting(cyc - 1);
     if (acting && !core_was_acting)
@@ -890,6 +933,10 @@ module jet_array_tb;
     low = (reg_cyc >= reg_reset_from && reg_cyc < reg_reset_from + reg_reset_cycles);
     reg_rst_n = !low;
     reg_rst_ring[reg_cyc & 3] = !low;
+
+    // test_mode changes just after a register clock edge, early in a core cycle
+    test_mode = test_mode_next;
+    reg_test_ring[reg_cyc & 3] = test_mode;
     if (!csr_busy && csr_queue.size() > 0 && reg_cyc >= csr_queue[0].at) begin
       csr_current = csr_queue.pop_front();
       csr_busy = 1;
@@ -1275,10 +1322,12 @@ module jet_array_tb;
       int pick;
       int gap;
       wait_cycle(start - 30);
-      if (i % 4 == 2)
-        tower_source::make_boundary(grid, reg_cuts, 0);
-      else
-        tower_source::make_grid((i % 4 == 0) ? KIND_DIAGONAL : KIND_MIXED, grid);
+      case (i % 4)
+        0: tower_source::make_grid((i % 8 == 0) ? KIND_DIAGONAL : KIND_VERTICAL, grid);
+        1: tower_source::make_grid(KIND_MIXED, grid);
+        2: tower_source::make_boundary(grid, reg_cuts, 0);
+        default: tower_source::make_grid(KIND_STACKED, grid);
+      endcase
       pick = $urandom_range(99, 0);
       run = SPAN;
       if (pick < 5)
@@ -1337,8 +1386,9 @@ module jet_array_tb;
     wait_cycle(first + 60);
     read_counters();
     wait_cycles(200);
-    ready_mode = 2;
-    ready_high_percent = 50;
+
+    // the held packets after the first leave one every 7 cycles once the port takes every word
+    ready_mode = 0;
     while (pending.size() > 0 || packet_active)
       wait_cycles(1);
     wait_reg_cycles(SNAPSHOT_REG_CYCLES + 4);
@@ -1349,6 +1399,17 @@ module jet_array_tb;
       fail($sformatf("%0d of 20 accepts held, expected 9: eight in the queue and one in the packet buffer", burst_packets));
     if (int'(value) != 20 - burst_packets)
       fail($sformatf("CNT_DROPPED %0d, expected %0d", value, 20 - burst_packets));
+    for (int i = 2; i < burst_headers.size(); i++) begin
+      int interval;
+      bit delayed;
+      interval = burst_headers[i] - burst_headers[i-1];
+      delayed = 0;
+      foreach (write_cycles[k])
+        if (write_cycles[k] == burst_headers[i-1] + 5)
+          delayed = 1;
+      if (interval != 7 && !(delayed && interval == 8))
+        fail($sformatf("held packets %0d and %0d leave %0d cycles apart, expected 7", i - 1, i, interval));
+    end
 
     // short bursts with the port toggling, and a stall across capture writes
     for (int round = 0; round < 6; round++) begin
@@ -1373,10 +1434,10 @@ module jet_array_tb;
     int base;
     grid_t grid;
 
-    // an accept before anything is written, and one of crossing 0 before it starts
-    schedule_case(cyc + 10, 8'd200, 1);
-    schedule_case(cyc + 20, 8'd0, 1);
-    s0 = cyc + 60;
+    // every address is unwritten after reset, crossing 0 included before it starts
+    for (int address = 0; address < 256; address++)
+      schedule_case(cyc + 10 + 7 * address, 8'(200 + address), 1);
+    s0 = cyc + 60 + 7 * 256;
     n = 0;
     skipped = 0;
     base = s0;
@@ -1546,16 +1607,18 @@ module jet_array_tb;
         default: begin low = 60; high = 160; end
       endcase
       current = low;
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < 56; i++) begin
         grid_t grid;
         wait_cycle(start - 30);
         tower_source::make_probe(grid, index, kind, low, high);
         schedule_crossing(start, grid, 8'(index), SPAN);
         index++;
 
-        // spacings of 24 and 25 move the crossing starts against the register clock, so some change lands mid-crossing
-        start += $urandom_range(1, 0) ? 24 : 25;
-        if (i < 30 && i % 3 == 1) begin
+        // spacings of 23 to 25 move the crossing starts against the register clock, so some change lands
+        // mid-crossing. Later ones stay at 23, where the next crossing's cuts reach the tiles while the last
+        // windows of the one before are still judged, and the changes come one loop apart.
+        start += (i < 12) ? $urandom_range(25, 23) : 23;
+        if (i < 50 && i % 9 == 1) begin
           current = (current == low) ? high : low;
           fork
             write_probed(kind, current);
@@ -1644,7 +1707,13 @@ module jet_array_tb;
       length = (round == 0) ? 30 : 4;
       from = reg_cyc + 5;
       schedule_reg_reset(from, length);
-      void'(csr_submit(0, 16'h0001, 0, from + length + 2));
+
+      // a write raised while the reset acts is taken after it, otherwise an access comes in the first cycle after it
+      if (round == 0) begin
+        void'(csr_submit(1, 16'h0002, 32'($urandom_range(255, 0)), from + 3));
+        void'(csr_submit(0, 16'h0002, 0, from + 3));
+      end else
+        void'(csr_submit(0, 16'h0001, 0, from + length + 2));
       read_register(16'h0002, value);
       read_register(16'h0003, value);
       read_register(16'h0000, value);
@@ -1703,9 +1772,48 @@ module jet_array_tb;
       while (traffic_busy)
         wait_cycles(5);
     end
+    test_mode_exit();
     drain();
     wait_reg_cycles(SNAPSHOT_REG_CYCLES + 4);
     read_counters();
+  endtask
+
+  task automatic test_mode_exit();
+    logic [31:0] value;
+    int reg_fall;
+
+    // test_mode holds both resets inactive in mid-traffic
+    set_cuts(8'hA8, 8'h58, 15'd50);
+    wait_reg_cycles(LOOP_REG_CYCLES + 5);
+    accept_rate = 30;
+    fork
+      traffic(cyc + 40, 30, 8'd200, KIND_MIXED);
+    join_none
+    test_mode_next = 1;
+    wait_reg_cycles(3);
+    schedule_core_reset(cyc + 100, 60);
+    schedule_reg_reset(reg_cyc + 4, 8);
+    wait_cycles(300);
+    read_register(16'h0001, value);
+    read_counters();
+
+    // both resets are asserted before test_mode falls and held for their minimum lengths after it
+    schedule_core_reset(cyc + 5, 1000);
+    schedule_reg_reset(reg_cyc + 2, 1000);
+    wait_reg_cycles(6);
+    reg_fall = reg_cyc + 1;
+    test_mode_next = 0;
+    wait_reg_cycle(reg_fall);
+    reg_reset_cycles = reg_fall + 4 - reg_reset_from;
+    while (test_mode)
+      @(negedge clk);
+    core_reset_cycles = cyc + 4 - core_reset_from;
+    wait_reg_cycles(8);
+    read_register(16'h0001, value);
+    read_register(16'h0003, value);
+    while (traffic_busy)
+      wait_cycles(5);
+    accept_rate = 0;
   endtask
 
   // watchdog

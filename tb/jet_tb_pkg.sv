@@ -27,6 +27,8 @@ package jet_tb_pkg;
   localparam int KIND_EXTREME = 6;
   localparam int KIND_MIXED = 7;
   localparam int KIND_BOUNDARY = 8;
+  localparam int KIND_VERTICAL = 9;
+  localparam int KIND_STACKED = 10;
 
   typedef logic [19:0] tower_t;
   typedef tower_t view_t [SPAN][EXT];
@@ -397,12 +399,52 @@ package jet_tb_pkg;
       end
     endfunction
 
+    // a tower of the given total with an EM share below half, so the EM cut at its reset value passes
+    static function automatic void put_share(inout grid_t grid, input int x, input int phi, input int total);
+      int em;
+      em = total * $urandom_range(45, 5) / 100;
+      put_tower(grid, x, phi, em, total - em);
+    endfunction
+
+    // equal rows x-1 and x over phi q-1 to q+1, so the windows at (x-1, q) and (x, q) tie and only the lower one passes
+    static function automatic void put_vertical_tie(inout grid_t grid, input int x, input int q);
+      int a;
+      int b;
+      int c;
+      a = $urandom_range(900, 30);
+      b = $urandom_range(a, 1);
+      c = $urandom_range(a, 1);
+      for (int dx = -1; dx <= 0; dx++) begin
+        put_tower(grid, x + dx, q - 1, b * 3 / 10, b - b * 3 / 10);
+        put_tower(grid, x + dx, q, a * 3 / 10, a - a * 3 / 10);
+        put_tower(grid, x + dx, q + 1, c * 3 / 10, c - c * 3 / 10);
+      end
+    endfunction
+
+    // towers in rows x-1, x+1, x+3 and x+5 at phi q and q+1 make the windows at x, x+2 and x+4 of phi q local maxima
+    static function automatic void put_stack(inout grid_t grid, input int x, input int q);
+      for (int row = -1; row <= 5; row += 2)
+        for (int dp = 0; dp <= 1; dp++)
+          if (row > -1 || $urandom_range(1, 0))
+            put_share(grid, x + row, q + dp, $urandom_range(2000, 40));
+    endfunction
+
+    static function automatic int mixed_kind();
+      int choice;
+      choice = $urandom_range(KIND_EXTREME + 2, KIND_WORKLOAD);
+      if (choice == KIND_EXTREME + 1)
+        return KIND_VERTICAL;
+      if (choice == KIND_EXTREME + 2)
+        return KIND_STACKED;
+      return choice;
+    endfunction
+
     static function automatic void make_grid(int kind, output grid_t grid);
       int choice;
       clear_grid(grid);
       choice = kind;
       if (kind == KIND_MIXED)
-        choice = $urandom_range(KIND_EXTREME, KIND_WORKLOAD);
+        choice = mixed_kind();
       case (choice)
         KIND_WORKLOAD: begin
           add_noise(grid, 25, 40);
@@ -424,6 +466,19 @@ package jet_tb_pkg;
           repeat ($urandom_range(20, 6))
             put_peak(grid, 2 + $urandom_range(ETA - 1, 0), 3 * $urandom_range(PHI / 3 - 1, 0), total, em);
         end
+        KIND_VERTICAL: begin
+          int q;
+          q = $urandom_range(PHI - 1, 0);
+          repeat ($urandom_range(5, 2)) begin
+            put_vertical_tie(grid, $urandom_range(EXT - 2, 2), q);
+            q += $urandom_range(12, 6);
+          end
+        end
+        KIND_STACKED:
+          // a column of three passing windows in every tile, at local phi 2, 6, 10 or 14 by row
+          for (int r = 0; r < ROWS; r++)
+            for (int c = 0; c < COLS; c++)
+              put_stack(grid, 2 + LANES * r, SECTOR * c + 2 + 4 * r);
         KIND_SATURATED: begin
           for (int x = 0; x < EXT; x++)
             for (int p = 0; p < PHI; p++)
@@ -477,15 +532,27 @@ package jet_tb_pkg;
               put_tower(grid, x, phi, f * k - step, 256 * k - 8 - f * k + step);
               break;
             end
-        default:
-          // a heavy rim keeps the centre the local maximum against sixteen ring towers of g each, ET 4096
-          if (g > 0 && threshold < 4096) begin
-            put_peak(grid, x, phi, 896, 0, 400);
+        default: begin
+          // ET is 256*m, so a ring of g*m sits exactly on the cut. A heavy rim keeps the centre the
+          // local maximum against the sixteen ring towers, which share the ring evenly.
+          int m;
+          int rim;
+          int ring;
+          int tower_index;
+          m = $urandom_range(16, 13);
+          rim = 400;
+          ring = g * m - step;
+          tower_index = 0;
+          if (g > 0 && threshold < 256 * m) begin
+            put_peak(grid, x, phi, 256 * m - 8 * rim, 0, rim);
             for (int dx = -2; dx <= 2; dx++)
               for (int dp = -2; dp <= 2; dp++)
-                if (dx == -2 || dx == 2 || dp == -2 || dp == 2)
-                  put_tower(grid, x + dx, phi + dp, 0, (dx == 2 && dp == 2) ? g - step : g);
+                if (dx == -2 || dx == 2 || dp == -2 || dp == 2) begin
+                  put_tower(grid, x + dx, phi + dp, 0, ring / 16 + int'(tower_index < ring % 16));
+                  tower_index++;
+                end
           end
+        end
       endcase
     endfunction
 
@@ -501,9 +568,9 @@ package jet_tb_pkg;
           slot = (slot + 1) % 24;
         used[slot] = 1;
         if (tile_only)
-          put_boundary(grid, 4, 2 + 6 * slot, $urandom_range(2, 0), $urandom_range(1, 0), cuts);
+          put_boundary(grid, $urandom_range(LANES + 1, 2), 2 + 6 * slot, $urandom_range(2, 0), $urandom_range(1, 0), cuts);
         else
-          put_boundary(grid, 5 + 6 * (slot % 3), 4 + 9 * (slot / 3), i / 2, i % 2, cuts);
+          put_boundary(grid, 3 + 7 * (slot % 3) + $urandom_range(2, 0), 2 + 9 * (slot / 3) + $urandom_range(4, 0), i / 2, i % 2, cuts);
       end
     endfunction
 
@@ -513,7 +580,7 @@ package jet_tb_pkg;
       clear_grid(grid);
       choice = kind;
       if (kind == KIND_MIXED)
-        choice = $urandom_range(KIND_EXTREME, KIND_WORKLOAD);
+        choice = mixed_kind();
       case (choice)
         KIND_WORKLOAD: begin
           for (int x = 0; x < LANES + 4; x++)
@@ -558,6 +625,19 @@ package jet_tb_pkg;
           em = $urandom_range(40, 10);
           repeat ($urandom_range(9, 3))
             put_peak(grid, 2 + $urandom_range(LANES - 1, 0), 3 * $urandom_range(5, 0), total, em);
+        end
+        KIND_VERTICAL: begin
+          int q;
+          q = $urandom_range(4, 0);
+          repeat ($urandom_range(3, 1)) begin
+            put_vertical_tie(grid, $urandom_range(LANES + 2, 2), q);
+            q += 6;
+          end
+        end
+        KIND_STACKED: begin
+          put_stack(grid, 2, $urandom_range(6, 0));
+          if ($urandom_range(1, 0))
+            put_stack(grid, 2, $urandom_range(15, 11));
         end
         KIND_SATURATED: begin
           for (int x = 0; x < LANES + 4; x++)

@@ -18,7 +18,6 @@ module jet_tile_tb;
 
   // ports
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
   logic [STREAM-1:0] tower_in = '0;
   logic tower_valid_in = 1'b0;
   logic [7:0] tower_crossing_in = '0;
@@ -31,7 +30,6 @@ module jet_tile_tb;
   logic [31:0] cfg_out;
   logic [155:0] list_in = '0;
   logic list_valid_in = 1'b1;
-  logic [7:0] list_crossing_in = '0;
   logic [155:0] list_out;
   logic list_valid_out;
   logic [7:0] list_crossing_out;
@@ -90,7 +88,7 @@ module jet_tile_tb;
   logic [79:0] halo_at [int];
   logic [30:0] cuts_at [int];
   bit reset_at [int];
-  logic [163:0] east_at [int];
+  logic [155:0] east_at [int];
   bit east_mode = 1;
   bit noise = 0;
   logic [30:0] cfg_values;
@@ -114,6 +112,8 @@ module jet_tile_tb;
   typedef struct {
     list_t list;
     logic [7:0] crossing;
+    int start;
+    bit tied;
   } due_t;
 
   bit prev_valid = 0;
@@ -130,6 +130,7 @@ module jet_tile_tb;
   logic [7:0] held_crossing = '0;
   int lists_checked = 0;
   int entries_seen = 0;
+  int latency = 0;
   int live_from = 1000000;
 
   // vectors
@@ -187,16 +188,13 @@ module jet_tile_tb;
     if (east_mode) begin
       list_valid_in = 1'b1;
       list_in = '0;
-      list_crossing_in = 8'($urandom);
     end else if (east_at.exists(cyc)) begin
       list_valid_in = 1'b1;
-      list_in = east_at[cyc][163:8];
-      list_crossing_in = east_at[cyc][7:0];
+      list_in = east_at[cyc];
       east_at.delete(cyc);
     end else begin
       list_valid_in = 1'b0;
       list_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
-      list_crossing_in = 8'($urandom);
     end
 
     tower_ring[cyc & 3] = tower_in;
@@ -225,6 +223,8 @@ module jet_tile_tb;
         due_t entry;
         entry.list = jet_reference::merge_lists(held[0].list, list_t'(list_ring[(cyc - 1) & 3]));
         entry.crossing = held[0].crossing;
+        entry.start = held[0].hold_from - HOLD_LATENCY;
+        entry.tied = east_mode;
         due_at[cyc + 2] = entry;
         void'(held.pop_front());
       end
@@ -341,6 +341,8 @@ module jet_tile_tb;
         fail($sformatf("no list_valid_out for the list of crossing %0d", entry.crossing));
       else begin
         lists_checked++;
+        if (entry.tied && cyc - entry.start > latency)
+          latency = cyc - entry.start;
         if (list_crossing_out != entry.crossing)
           fail($sformatf("list_crossing_out %0d, expected %0d", list_crossing_out, entry.crossing));
         if (list_out != entry.list) begin
@@ -462,6 +464,10 @@ module jet_tile_tb;
     wait_cycle(cyc + 80);
     foreach (due_at[k])
       fail($sformatf("bench: list due in cycle %0d left unchecked", k));
+
+    // cycles from a crossing's first column to its list, with the east list tied valid as in the east tile of a row
+    if (test_name == "vectors")
+      $display("FIGURE cycles %0d", latency);
     $display("checked %0d lists, %0d entries", lists_checked, entries_seen);
     if (lists_checked == 0)
       fail("bench: no list was checked");
@@ -532,10 +538,13 @@ module jet_tile_tb;
       int run;
       int pick;
       wait_cycle(u - 10);
-      if (i % 3 == 1)
-        tower_source::make_boundary(grid, cuts_of(cfg_values), 1);
-      else
-        tower_source::make_tile_grid((i % 3 == 0) ? KIND_DIAGONAL : KIND_MIXED, grid);
+      case (i % 6)
+        0: tower_source::make_tile_grid(KIND_DIAGONAL, grid);
+        1, 4: tower_source::make_boundary(grid, cuts_of(cfg_values), 1);
+        3: tower_source::make_tile_grid(KIND_VERTICAL, grid);
+        5: tower_source::make_tile_grid(KIND_STACKED, grid);
+        default: tower_source::make_tile_grid(KIND_MIXED, grid);
+      endcase
       pick = $urandom_range(99, 0);
       run = SPAN;
       if (pick < 4)
@@ -572,9 +581,9 @@ module jet_tile_tb;
       fork
         begin
           wait_cycle(arrival - 2);
-          east_at[arrival] = {east_list(), 8'($urandom)};
+          east_at[arrival] = east_list();
           if ($urandom_range(2, 0) == 0)
-            east_at[u + 45] = {east_list(), 8'($urandom)};
+            east_at[u + 45] = east_list();
         end
       join_none
       crossing++;
@@ -601,7 +610,7 @@ module jet_tile_tb;
       tower_source::make_tile_grid(KIND_WORKLOAD, grid);
       schedule_crossing(u, grid, crossing, SPAN, 1);
       if (!east_mode)
-        east_at[u + 40 - 4 * (i % 3)] = {east_list(), 8'($urandom)};
+        east_at[u + 40 - 4 * (i % 3)] = east_list();
       from = u + offsets[(i / 2) % 14];
       cycles = 1 + (i / 2) % 5;
       after = u + 25;
