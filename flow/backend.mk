@@ -29,7 +29,9 @@ $(TILE_DIR)/3_1_gpl.odb: $(TILE_DIR)/2_3_pdn.odb flow/tile/global_place.tcl flow
 $(TILE_DIR)/3_2_place.odb: $(TILE_DIR)/3_1_gpl.odb flow/tile/place.tcl flow/common/scan_chains.tcl $(TILE_COMMON)
 	$(call tile_stage,3_2_place,flow/tile/place.tcl)
 
-$(TILE_DIR)/views/jet_tile.lef $(TILE_DIR)/views/jet_tile_ss.lib &: $(TILE_DIR)/3_2_place.odb flow/tile/abstract.tcl $(TILE_COMMON)
+# abstract of the placed tile, for trial runs of the top before the tile is
+# routed; the hand-off views are written from the routed tile
+$(TILE_DIR)/abstract/jet_tile.lef $(TILE_DIR)/abstract/jet_tile_ss.lib &: $(TILE_DIR)/3_2_place.odb flow/tile/abstract.tcl $(TILE_COMMON)
 	$(call tile_stage,abstract,flow/tile/abstract.tcl)
 
 # placed timing in each mode of the SDC, slow corner, estimated parasitics
@@ -49,7 +51,7 @@ tile-floorplan: $(TILE_DIR)/2_3_pdn.odb
 
 tile-place: $(TILE_DIR)/3_2_place.odb
 
-tile-abstract: $(TILE_DIR)/views/jet_tile.lef $(TILE_DIR)/views/jet_tile_ss.lib
+tile-abstract: $(TILE_DIR)/abstract/jet_tile.lef $(TILE_DIR)/abstract/jet_tile_ss.lib
 
 tile-picture: $(TILE_DIR)/jet_tile.png
 
@@ -71,3 +73,76 @@ floorplan-check-case: $(TILE_DIR)/placed.odb flow/check_floorplan.tcl tests/case
 	status=$$?; grep "^floorplan check" $(TILE_DIR)/cases/check_floorplan.log; \
 	test $$status -ne 0 && grep -q "FAIL pins:abutment: .*tower_out\[5\]" $(TILE_DIR)/cases/check_floorplan.log && \
 	grep -q "items, 1 failed" $(TILE_DIR)/cases/check_floorplan.log
+
+# clock tree to GDS and hand-off views
+TILE_FINISH = flow/tile/settings.tcl flow/tile/timing.tcl flow/common/constraints.tcl $(TILE_SDC) $(TILE_DRIVE_SDC)
+TILE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TILE_CELL_LEFS = $(foreach flavour,R L SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TILE_CELL_GDS = $(foreach flavour,R L SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TILE_CORNERS = SS TT FF
+TILE_MODES = func shift
+TILE_VIEWS = $(TILE_DIR)/views/jet_tile.lef $(foreach corner,ss tt ff,$(TILE_DIR)/views/jet_tile_$(corner).lib) \
+	$(TILE_DIR)/views/jet_tile.v $(TILE_DIR)/views/jet_tile.spef
+TILE_FINAL_REPORTS = $(foreach mode,$(TILE_MODES),$(foreach corner,ss tt ff,$(TILE_DIR)/reports/6_final_$(mode)_$(corner).rpt))
+
+$(TILE_DIR)/4_1_cts.odb: $(TILE_DIR)/3_2_place.odb flow/tile/clock_tree.tcl flow/tile/platform.tcl $(TILE_FINISH)
+	$(call tile_stage,4_1_cts,flow/tile/clock_tree.tcl)
+
+$(TILE_DIR)/4_2_repair.odb: $(TILE_DIR)/4_1_cts.odb flow/tile/repair.tcl $(TILE_FINISH)
+	$(call tile_stage,4_2_repair,flow/tile/repair.tcl)
+
+$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_2_repair.odb flow/tile/global_route.tcl $(TILE_FINISH)
+	mkdir -p $(TILE_DIR)/reports
+	$(call tile_stage,5_1_grt,flow/tile/global_route.tcl)
+
+$(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb flow/tile/route.tcl flow/tile/settings.tcl
+	$(call tile_stage,5_2_route,flow/tile/route.tcl)
+
+$(TILE_DIR)/5_3_fill.odb: $(TILE_DIR)/5_2_route.odb flow/tile/fill.tcl flow/tile/settings.tcl
+	$(call tile_stage,5_3_fill,flow/tile/fill.tcl)
+
+$(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef &: \
+		$(TILE_DIR)/5_3_fill.odb flow/tile/final.tcl flow/tile/settings.tcl
+	$(call tile_stage,6_final,flow/tile/final.tcl)
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written there. Cells stay instances of the kit's GDS.
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
+		--output $(TILE_DIR)/klayout.lyt --reference-dir $(TILE_DIR) \
+		--lef-files $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS)
+	klayout -zz -rd design_name=jet_tile -rd in_def=$< -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(TILE_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/logs/6_gds.log 2>&1 || { tail -n 20 $(TILE_DIR)/logs/6_gds.log; exit 1; }
+	! grep -q "ERROR\|WARNING" $(TILE_DIR)/logs/6_gds.log || { grep "ERROR\|WARNING" $(TILE_DIR)/logs/6_gds.log | head; rm -f $@; exit 1; }
+
+# final timing with the extracted parasitics, one mode and corner a session
+$(TILE_DIR)/reports/6_final_%.rpt: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef flow/tile/final_report.tcl $(TILE_FINISH)
+	$(call tile_stage,report_$*,flow/tile/final_report.tcl,SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z))
+
+# views, each Liberty file in a session with its corner alone
+$(TILE_DIR)/views/jet_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef flow/tile/views.tcl $(TILE_FINISH)
+	$(call tile_stage,views_$*,flow/tile/views.tcl,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
+
+$(TILE_DIR)/views/jet_tile.lef: $(TILE_DIR)/views/jet_tile_ss.lib
+
+$(TILE_DIR)/views/jet_tile.v: $(TILE_DIR)/6_final.v
+	cp $< $@
+
+$(TILE_DIR)/views/jet_tile.spef: $(TILE_DIR)/6_final.spef
+	cp $< $@
+
+$(TILE_DIR)/jet_tile_routed.png: $(TILE_DIR)/6_final.odb flow/tile/routed_picture.tcl
+	$(call tile_stage,routed_picture,flow/tile/routed_picture.tcl)
+
+.PHONY: tile-cts tile-route tile-final tile-final-report tile-views
+
+tile-cts: $(TILE_DIR)/4_1_cts.odb
+
+tile-route: $(TILE_DIR)/5_2_route.odb
+
+tile-final: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_DIR)/6_final.v $(TILE_VIEWS)
+
+tile-final-report: $(TILE_FINAL_REPORTS)
+
+tile-views: $(TILE_VIEWS)

@@ -60,7 +60,8 @@ proc strap_bands {offset width spacing pitch extent} {
 }
 
 # Spread pin pairs evenly over the given tracks. Each pair is one pin on each
-# of two opposite edges at the same track, so abutting tiles meet on it.
+# of two opposite edges at the same track, so abutting tiles meet on it. An
+# empty name leaves its edge free on that track.
 proc place_pin_pairs {pairs layer tracks edges depth} {
   set count [llength $pairs]
   set step [expr {double([llength $tracks]) / $count}]
@@ -72,6 +73,9 @@ proc place_pin_pairs {pairs layer tracks edges depth} {
   foreach pair $pairs {
     set track [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
     foreach name $pair edge $edges {
+      if {$name eq ""} {
+        continue
+      }
       lassign $edge side coordinate
       if {$side eq "x"} {
         place_pin -pin_name $name -layer $layer -location [list $coordinate $track] \

@@ -13,7 +13,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-file mkdir $tile_dir/views
-write_abstract_lef -bloat_occupied_layers $tile_dir/views/$tile_name.lef
+file mkdir $tile_dir/abstract
+write_abstract_lef -bloat_occupied_layers $tile_dir/abstract/$tile_name.lef
 write_timing_model -library_name ${tile_name}_[string tolower $slow_corner] -cell_name $tile_name \
-  $tile_dir/views/${tile_name}_[string tolower $slow_corner].lib
+  $tile_dir/abstract/${tile_name}_[string tolower $slow_corner].lib

@@ -97,6 +97,8 @@ set tracks [free_tracks $block $tower_layer y 0 $tile_height {} 0]
 place_pin_pairs $tower_pairs $tower_layer $tracks [list $west $east] $pin_depth
 
 # the other west and east pins, in data-flow order
+# The merge takes the crossing number of the own list, so list_crossing_out
+# has no partner on the east edge.
 set edge_pairs {}
 foreach {west_name east_name} {
   tower_valid_in tower_valid_out
@@ -105,10 +107,14 @@ foreach {west_name east_name} {
   cfg_in cfg_out
   list_out list_in
   list_valid_out list_valid_in
-  list_crossing_out list_crossing_in
+  list_crossing_out {}
   scan_in scan_out
 } {
-  foreach west_bit [port_bits $block $west_name] east_bit [port_bits $block $east_name] {
+  set east_bits {}
+  if {$east_name ne ""} {
+    set east_bits [port_bits $block $east_name]
+  }
+  foreach west_bit [port_bits $block $west_name] east_bit $east_bits {
     lappend edge_pairs [list $west_bit $east_bit]
   }
 }
@@ -140,7 +146,7 @@ for {set index 0} {$index < [llength $tracks]} {incr index} {
   }
 }
 set south_width [expr {[[[ord::get_db_tech] findLayer $south_layer] getWidth] / double($dbu)}]
-foreach name {scan_en clk test_mode} offset [list -$south_spacing_tracks 0 $south_spacing_tracks] {
+foreach name {scan_en clk} offset [list -$south_spacing_tracks 0] {
   set track [lindex $tracks [expr {$middle + $offset}]]
   place_pin -pin_name $name -layer $south_layer -location [list $track 0] \
     -pin_size [list $south_width $pin_depth] -force_to_die_boundary

@@ -17,7 +17,7 @@ set buffer [[ord::get_db] findMaster $scan_buffer]
 stitch_scan_chains $block $scan_segments $scan_column_width $buffer
 
 # buffer_ports leaves out inputs under case analysis
-foreach port {scan_en test_mode} {
+foreach port {scan_en} {
   set loads [[[$block findBTerm $port] getNet] getITerms]
   set buffered [expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
   if {[llength $loads] > 0 && !$buffered} {
@@ -28,7 +28,7 @@ foreach port {scan_en test_mode} {
 # repair_design leaves a net under case analysis alone, so the test
 # controls are freed for it and given their mode values again after.
 set held {}
-foreach port {scan_en test_mode} {
+foreach port {scan_en} {
   set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
   if {$value ne "X"} {
     lappend held $port $value

@@ -1,0 +1,39 @@
+source flow/tile/settings.tcl
+source flow/common/constraints.tcl
+source flow/tile/timing.tcl
+set_thread_count $tile_threads
+
+source $platform_dir/liberty_suppressions.tcl
+read_db $tile_dir/4_1_cts.odb
+read_corners {slow SS fast FF}
+read_tile_constraints 1
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# The -80 ps input budget asks for about 110 ps of delay behind every input
+# at the fast corner. HB4xp67 gives 2.3 times the delay per area of BUFx2,
+# so the hold cells that the platform bars are freed for this repair.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
+
+detailed_placement
+
+# Legalising the hold cells costs the longest input paths a few
+# picoseconds. Only resizing mends them, since removing a buffer would undo
+# the hold repair.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corner_slack {slow fast}
+report_design_area
+report_cell_shares
+
+write_db $tile_dir/4_2_repair.odb
