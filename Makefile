@@ -51,13 +51,16 @@ build/jet_array/1_synth.v build/jet_array/1_synth.sdc &: $(call synth_inputs,jet
 	$(call synthesise,jet_array,$(CURDIR)/build/jet_array/orfs/results/asap7/jet_array/base/1_2_yosys.v)
 
 # continuous integration
-.PHONY: ci function-check early-tile early-array
-ci: function-check early-tile early-array floorplan-check
+.PHONY: ci model-test function-check early-tile early-array
+ci: model-test function-check early-tile early-array floorplan-check
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
 
 function-check:
 	status=0; \
-	$(signoff_run) signoff/jet_tile.toml --only lock,design,bench --out build/ci/jet_tile.function || status=1; \
-	$(signoff_run) signoff/jet_array.toml --only lock,design,bench --out build/ci/jet_array.function || status=1; \
+	$(signoff_run) signoff/jet_tile.toml --only lock,design,bench,mutants --out build/ci/jet_tile.function || status=1; \
+	$(signoff_run) signoff/jet_array.toml --only lock,design,bench,mutants --out build/ci/jet_array.function || status=1; \
 	exit $$status
 
 early-tile: build/jet_tile/placed.odb

@@ -1,8 +1,8 @@
-include = "signoff/jet_tile.limits.toml"
+include = ["signoff/jet_tile.limits.toml", "signoff/jet_tile.flow.toml"]
 design = "designs/jet_tile.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
