@@ -168,26 +168,28 @@ the Interface and is described in the Specification, Crossings and lists.
      - Every tile times each crossing from its first column and loads its
        held list at u+29, empty for a malformed crossing. Starts are at least
        23 cycles apart, so a held list is always merged first.
-     - ``+test=random`` with a truncated crossing 23 cycles after a good one
+     - ``+test=capture``, a crossing whose valid falls after two columns
+       right after a good one, and the tile bench's ``+test=malformed``
    * - 2
      - An accept for a crossing that the stream never sent returned the data
        of the crossing 256 numbers earlier.
      - A crossing is declared missing 25 cycles after the last start, and
        every 25 cycles after that, which clears its written flag and is
        counted. The accept is then read out as stale.
-     - ``+test=capture``
+     - ``+test=capture``, a crossing missing in the second lap, and the
+       model's test of the next-lap accept
    * - 3
      - At the phi seam the sort order and the phi offsets disagree, so equal
        windows at phi 71 and phi 0 both passed or neither did.
      - Phi offsets are taken modulo 72 in every tile, so phi 71 wins a tie
        against phi 0. A ring of equal windows around the whole circle has no
        winner.
-     - ``+test=vectors`` with seam ties, straight and diagonal, and a full
-       ring
+     - ``+test=vectors`` with seam ties, straight and diagonal, and the
+       model's tests of the seam and of a full ring
    * - 4
      - New cuts reached a tile while the last windows of the old crossing
        were still being tested.
-     - The boundary is a crossing start at the ports. Every tile latches the
-       values with the crossing's first column and keeps them for the whole
-       crossing.
+     - The boundary is a crossing start at the ports. Every tile takes the
+       values that arrive with the crossing's first columns into a copy of
+       its own and judges the whole crossing with it.
      - ``+test=config`` with writes around crossing starts
