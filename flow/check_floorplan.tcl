@@ -204,12 +204,14 @@ proc partner {name} {
   return {}
 }
 
+# The merged list carries the own list's crossing number, so
+# list_crossing_out leaves on the west edge with no east partner.
 set facing {west east east west north south south north}
 set checked 0
 set unmatched {}
 dict for {name pin} $pins {
   lassign $pin side layer along
-  if {$side ni {west east north south} || [regexp {^(clk|scan_en|test_mode)$} $name]} {
+  if {$side ni {west east north south} || [regexp {^(clk|scan_en|list_crossing_out(\[\d+\])?)$} $name]} {
     continue
   }
   incr checked
