@@ -338,13 +338,14 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile is sized for 58% after the scan swap, the clock tree and repair, which
-have grown ASAP7 blocks by 8 to 24%. The trial synthesis at five lanes gave
-3,024.8 um2 of cells with 3,093 flops. The swap from DFFHQN to SDFH adds
-225.5 um2, and growth at the top of the range takes the total to
-3,250.3 x 1.24 = 4,030 um2, or 6,950 um2 of tile at 58%. The outline is
-70.848 x 99.36 um (41 x 1.728 um by 368 rows), 7,039.5 um2. Its height
-keeps the plan's shape and the row grid, and its width is rounded up to the
-1.728 um step with the tap cells counted.
+have grown ASAP7 blocks by 8 to 24%. The synthesis of the current RTL at five
+lanes gives 3,069.5 um2 of cells with 3,093 flops (the trial synthesis gave
+3,024.8 um2). The swap from DFFHQN to SDFH adds 225.5 um2, and growth at
+the top of the range takes the total to 3,295 x 1.24 = 4,086 um2, or
+7,045 um2 of tile at 58%. The floorplan stage derives the outline from the
+netlist in this way: 72.576 x 99.36 um (42 x 1.728 um by 368 rows),
+7,211.2 um2. Its height keeps the plan's shape and the row grid, and its
+width is rounded up to the 1.728 um step with the tap cells counted.
 
 Inside the tile the lanes are stacked south to north, lane 0 south. Column
 sums and the halo pins sit at the west end, the halo pins near the west

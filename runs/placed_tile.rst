@@ -11,7 +11,7 @@ database. Times are on four threads of a loaded machine.
 ==============  ===========  =======================================
 stage           time (s)     result
 ==============  ===========  =======================================
-floorplan       9            70.848 x 99.36 um, 7,039.5 um2
+floorplan       9            72.576 x 99.36 um, 7,211.2 um2
 scan swap       0.6          3,093 DFFHQN to SDFH
 power grid      17           supplies connected
 placement       118          48% utilisation, setup WNS +61.9 ps
