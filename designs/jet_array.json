@@ -75,7 +75,8 @@
       "+test=config",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=lanes"
     ]
   },
   "spec": "doc/spec.rst",

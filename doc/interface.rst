@@ -246,9 +246,11 @@ beyond the queue. It reads the head entry in the first cycle that has no
 capture write, no packet read earlier whose header has not yet been on the
 port, and either no word on the port or word 5 or word 6 of the packet
 before on the port. A stale entry is read in the same way, and its data
-words are sent as zeros. With ``ro_ready`` at 1 the header of the next packet
-follows word 6 of the one before without a gap, so the readout sends one
-packet every 7 cycles. While ``ro_ready`` is 0, at
+words are sent as zeros. An accept is read two cycles after its own cycle at
+the earliest. With ``ro_ready`` at 1 the header of the next packet follows
+word 6 of the one before without a gap, so the readout sends one packet every
+7 cycles, unless a capture write falls in the cycle of word 5 and delays the
+read by one cycle. While ``ro_ready`` is 0, at
 most nine accepts are held, one in the packet buffer and eight in the queue.
 From an idle readout, twenty accepts in consecutive cycles with ``ro_ready``
 at 0 leave nine held and eleven dropped.
@@ -257,8 +259,9 @@ at 0 leave nine held and eleven dropped.
 and ``ro_ready`` both 1. While ``ro_ready`` is 0, ``ro_valid``, ``ro_data``
 and ``ro_last`` hold. Once a header is taken, the six data words follow
 without a gap while ``ro_ready`` stays 1. ``ro_data`` and ``ro_last`` are 0
-while ``ro_valid`` is 0. With the queue empty and ``ro_ready`` at 1, the
-header of an accept is on the port at most 8 cycles after the accept. Stale packets are counted
+while ``ro_valid`` is 0. With the queue empty, no packet on its way and ``ro_ready``
+at 1, the header of an accept is on the port at most 8 cycles after the
+accept. Stale packets are counted
 when their entry is read.
 
 Register port

@@ -1635,6 +1635,44 @@ module jet_array_tb;
     read_register(16'h0003, value);
   endtask
 
+  // near ties across every lane edge of every tile, then columns of three passing windows in each tile, few
+  // enough in one crossing that every window that passes reaches the candidates
+  task automatic test_lanes();
+    int start;
+    int pairs;
+    pairs = 4 * (LANES + 1) * 7;
+    start = cyc + 40;
+    for (int i = 0; i < pairs + 48; i++) begin
+      grid_t grid;
+      wait_cycle(start - 30);
+      tower_source::clear_grid(grid);
+      if (i < pairs) begin
+        int pair;
+        int tip;
+        pair = (i / 4) % (LANES + 1);
+        tip = (i / (4 * (LANES + 1))) % 7 - 3;
+        for (int r = 0; r < ROWS; r++) begin
+          tower_source::put_vertical_tie(grid, 2 + LANES * r + pair, SECTOR * (i % 4) + 8, tip);
+          tower_source::put_vertical_tie(grid, 2 + LANES * r + pair, SECTOR * ((i + 2) % 4) + 8, tip);
+        end
+      end else begin
+        int j;
+        int c;
+        int weakest;
+        bit em_bit;
+        j = i - pairs;
+        c = (j / 2) % 4;
+        weakest = (j / 8) % 3;
+        em_bit = 1'((j / 24) % 2);
+        for (int r = j % 2; r < ROWS; r += 2)
+          tower_source::put_ranked_stack(grid, 2 + LANES * r, SECTOR * c + 2 + $urandom_range(12, 0), weakest, em_bit);
+      end
+      schedule_crossing(start, grid, 8'(i), SPAN);
+      start += 25;
+    end
+    wait_cycle(start);
+  endtask
+
   // traffic whose starts fall on a given cycle, so a crossing starts right after a reset
   task automatic aligned_traffic(int anchor, int ahead, int behind, logic [7:0] number, int kind);
     traffic_busy = 1;
@@ -1845,6 +1883,7 @@ module jet_array_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
+      "lanes": test_lanes();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();

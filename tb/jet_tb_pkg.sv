@@ -406,8 +406,9 @@ package jet_tb_pkg;
       put_tower(grid, x, phi, em, total - em);
     endfunction
 
-    // equal rows x-1 and x over phi q-1 to q+1, so the windows at (x-1, q) and (x, q) tie and only the lower one passes
-    static function automatic void put_vertical_tie(inout grid_t grid, input int x, input int q);
+    // equal rows x-1 and x over phi q-1 to q+1 make the windows at (x-1, q) and (x, q) tie, so only the lower
+    // one passes. A small tower below or above tips the pair by tip.
+    static function automatic void put_vertical_tie(inout grid_t grid, input int x, input int q, input int tip);
       int a;
       int b;
       int c;
@@ -419,6 +420,10 @@ package jet_tb_pkg;
         put_tower(grid, x + dx, q, a * 3 / 10, a - a * 3 / 10);
         put_tower(grid, x + dx, q + 1, c * 3 / 10, c - c * 3 / 10);
       end
+      if (tip > 0)
+        put_tower(grid, x + 1, q, 0, tip);
+      else if (tip < 0)
+        put_tower(grid, x - 2, q, 0, -tip);
     endfunction
 
     // towers in rows x-1, x+1, x+3 and x+5 at phi q and q+1 make the windows at x, x+2 and x+4 of phi q local maxima
@@ -427,6 +432,43 @@ package jet_tb_pkg;
         for (int dp = 0; dp <= 1; dp++)
           if (row > -1 || $urandom_range(1, 0))
             put_share(grid, x + row, q + dp, $urandom_range(2000, 40));
+    endfunction
+
+    // the same stack with its weakest window, by ET and then lane, in a chosen lane and with a chosen bit 10 of its EM
+    static function automatic void put_ranked_stack(inout grid_t grid, input int x, input int q, input int weakest, input bit em_bit);
+      int em [4][2];
+      int had [4][2];
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        int window_et [3];
+        int window_em [3];
+        int lowest;
+        for (int row = 0; row < 4; row++)
+          for (int dp = 0; dp < 2; dp++) begin
+            int total;
+            total = (row == 0 && $urandom_range(1, 0)) ? 0 : $urandom_range(2000, 40);
+            em[row][dp] = total * $urandom_range(45, 5) / 100;
+            had[row][dp] = (total - em[row][dp] > 1023) ? 1023 : total - em[row][dp];
+          end
+        for (int k = 0; k < 3; k++) begin
+          window_et[k] = 0;
+          window_em[k] = 0;
+          for (int row = k; row <= k + 1; row++)
+            for (int dp = 0; dp < 2; dp++) begin
+              window_et[k] += em[row][dp] + had[row][dp];
+              window_em[k] += em[row][dp];
+            end
+        end
+        lowest = 2;
+        for (int k = 1; k >= 0; k--)
+          if (window_et[k] < window_et[lowest])
+            lowest = k;
+        if (lowest == weakest && window_em[lowest][10] == em_bit) begin
+          for (int row = 0; row < 4; row++)
+            for (int dp = 0; dp < 2; dp++)
+              put_tower(grid, x - 1 + 2 * row, q + dp, em[row][dp], had[row][dp]);
+          return;
+        end
+      end
     endfunction
 
     static function automatic int mixed_kind();
@@ -466,14 +508,10 @@ package jet_tb_pkg;
           repeat ($urandom_range(20, 6))
             put_peak(grid, 2 + $urandom_range(ETA - 1, 0), 3 * $urandom_range(PHI / 3 - 1, 0), total, em);
         end
-        KIND_VERTICAL: begin
-          int q;
-          q = $urandom_range(PHI - 1, 0);
-          repeat ($urandom_range(5, 2)) begin
-            put_vertical_tie(grid, $urandom_range(EXT - 2, 2), q);
-            q += $urandom_range(12, 6);
-          end
-        end
+        KIND_VERTICAL:
+          // three pairs in every tile column, at random rows, halo rows included
+          for (int q = 2; q < PHI; q += 6)
+            put_vertical_tie(grid, $urandom_range(EXT - 2, 2), q, $urandom_range(6, 0) - 3);
         KIND_STACKED:
           // a column of three passing windows in every tile, at local phi 2, 6, 10 or 14 by row
           for (int r = 0; r < ROWS; r++)
@@ -630,7 +668,7 @@ package jet_tb_pkg;
           int q;
           q = $urandom_range(4, 0);
           repeat ($urandom_range(3, 1)) begin
-            put_vertical_tie(grid, $urandom_range(LANES + 2, 2), q);
+            put_vertical_tie(grid, $urandom_range(LANES + 2, 2), q, $urandom_range(6, 0) - 3);
             q += 6;
           end
         end

@@ -29,4 +29,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the tie that held scan_out[32] low left driving a net of the port's name,
+# with the port on a net of another name
+set db [ord::get_db]
+set port [$block findBTerm {scan_out[32]}]
+set port_net [$port getNet]
+$port_net rename "[$port_net getName]_stitched"
+set port_box [$port getBBox]
+set low [odb::dbNet_create $block case_tie_low]
+set named [odb::dbNet_create $block {scan_out[32]}]
+set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] case_tie]
+set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] case_tie_buffer]
+[$tie findITerm L] connect $low
+[$buffer findITerm A] connect $low
+[$buffer findITerm Y] connect $named
+foreach inst [list $tie $buffer] {
+  $inst setLocation [expr {2 * $dbu}] [$port_box yMin]
+  $inst setPlacementStatus PLACED
+}
+puts "case: scan_out\[32\] left with a tie on a net of its name"
+
 write_db $::env(CASE_DB)
