@@ -501,11 +501,14 @@ run                covers
 ``vectors``        directed windows from the reference model: ties, the phi
                    seam, row and column edges, cuts at their limits, fewer than
                    eight passing windows
-``random``         random towers and cuts, malformed and truncated crossings,
-                   crossings 23 cycles apart
+``random``         random towers and cuts, ties and extreme values
+``lanes``          near-ties at every lane edge of every tile, and columns
+                   of three passing windows
 ``backpressure``   ``ro_ready`` stalls across capture writes, accept bursts
                    and the drop counter
-``capture``        unwritten, rewritten, in-flight and missing crossings
+``capture``        every address unwritten after reset, rewritten, in-flight
+                   and missing crossings, a crossing cut short right after a
+                   good one, valid runs of 21 and 23 columns
 ``registers``      the register map, unmapped addresses and back-to-back
                    transfers
 ``config``         cut writes timed around crossing starts
@@ -515,7 +518,7 @@ run                covers
                    first cycle after it
 ``reset_min``      both resets at their minimum lengths, alone and together,
                    from a random start and in each cycle of a transfer between
-                   the clocks
+                   the clocks, and the exit from ``test_mode``
 =================  ===========================================================
 
 The tile has a bench of its own for gate-level speed.

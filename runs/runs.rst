@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) in ``func`` unless the row says otherwise. Placed figures use
+placement parasitics and ideal clocks; routed figures use the router's
+parasitics. Hold is at the fast corner after repair. The area column is
+standard-cell area without fill.
+
+=====================  =========  ==============  ========  =========  =========  ========  =====  ==========
+run                    level      stage reached   WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC    area (um2)
+=====================  =========  ==============  ========  =========  =========  ========  =====  ==========
+trial synthesis, L=4   jet_tile   synthesis       +145      0          n/a        n/a       n/a    2,609.7
+trial synthesis, L=5   jet_tile   synthesis       n/a       n/a        n/a        n/a       n/a    3,024.8
+trial synthesis, L=5   jet_array  synthesis       +131      0          n/a        n/a       n/a    2,550.4
+first placement        jet_tile   placement       +45.6     0          -70.6      n/a       n/a    3,366.9
+first placement        jet_array  placement       -94.7     -925       +15.2      n/a       n/a    2,982.4
+tile to route          jet_tile   detailed route  -10.8     -35.5      +2.8       0         0      3,713.7
+top placement, fixed   jet_array  placement       +49.0     0          +13.3      n/a       n/a    2,982.4
+=====================  =========  ==============  ========  =========  =========  ========  =====  ==========
+
+Records: Trial synthesis and the choice of LANES; Placed and routed tile;
+Placed top. The tile's routed WNS is the flow's figure at global route; the
+sign-off figures are in the README.
