@@ -32,6 +32,23 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# tiles
+set sdc_constant_slot {}
+foreach sdc_row {0 1 2 3} {
+  foreach sdc_column {0 1 2} {
+    set sdc_tile u_tile_${sdc_row}_${sdc_column}
+    set sdc_slot_width [expr {[llength [get_pins $sdc_tile/tower_out*]] / 4}]
+    for {set sdc_bit [expr {3 * $sdc_slot_width}]} {$sdc_bit < 4 * $sdc_slot_width} {incr sdc_bit} {
+      lappend sdc_constant_slot [get_pins "$sdc_tile/tower_out\[$sdc_bit\]"]
+    }
+  }
+}
+# Slot 3 of tower_out is tied low inside every tile, since the one-slot shift
+# leaves no input slot to fill it, and the tile's timing model has no arc to
+# those pins. The constant stands for the tie, so that slot 3 of tower_in of
+# the tile to the east is not left unconstrained.
+set_case_analysis 0 $sdc_constant_slot
+
 # every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -103,6 +120,10 @@ set_output_delay {*}$sdc_reg_clk -max [sdc_budget 450] [get_ports {scan_out[35]}
 set_output_delay {*}$sdc_reg_clk -min 0 [get_ports {scan_out[35]}]
 
 # resets
+# The timer starts no path at an input without a delay, so each reset
+# counts from an edge of the clock of its synchroniser.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # rst_n and reg_rst_n are asynchronous and enter only two-flop synchronisers,
 # so their route is bounded to one clk period
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n reg_rst_n}]

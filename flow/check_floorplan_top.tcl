@@ -553,6 +553,30 @@ for {set chain 0} {$chain < $tile_chains} {incr chain} {
 }
 verdict scan:rows [expr {$row_faults eq {}}] \
   "$tile_chains chains through the tile rows, $segments a row, [llength $row_faults] faults [lrange $row_faults 0 3]"
+
+# Each output port has one driver, and no other net bears a port's name,
+# which write_verilog would join to the port as a second driver.
+set doubled {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set drivers 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      }
+    }
+  }
+  set named [$block findNet [$bterm getName]]
+  if {$drivers != 1 || ($named ne "NULL" && $named ne $net)} {
+    lappend doubled [$bterm getName]
+  }
+}
+verdict scan:outputs [expr {$doubled eq {}}] \
+  "[llength $doubled] output ports with other than one driver or with a second net of their name [join [lrange $doubled 0 3] {, }]"
 verdict scan:settings [expr {[lsort -integer [concat $core_chains $register_chain]] eq $target_chains && $register_chain == $target_register_chain && $chain_max_flops <= $chain_limit}] \
   "flow stitches chains $core_chains on clk and $register_chain on reg_clk, up to $chain_max_flops flops"
 

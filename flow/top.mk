@@ -1,6 +1,6 @@
 ARRAY_DIR ?= build/jet_array
 ARRAY_NETLIST ?= $(ARRAY_DIR)/1_synth.v
-ARRAY_SDC ?= $(ARRAY_DIR)/1_synth.sdc
+ARRAY_SDC ?= constraints/jet_array.sdc
 TILE_DIR ?= build/jet_tile
 # the placed tile's abstract; a run for hand-off takes the routed tile's
 # views with ARRAY_TILE_VIEWS=$(TILE_DIR)/views
@@ -41,10 +41,19 @@ $(ARRAY_DIR)/3_2_place.odb: $(ARRAY_DIR)/3_1_gpl.odb flow/top/detail_place.tcl $
 $(ARRAY_DIR)/reports/3_2_%.rpt: $(ARRAY_DIR)/3_2_place.odb flow/top/report.tcl $(ARRAY_TIMING)
 	$(call array_stage,report_$*,flow/top/report.tcl,SIGNOFF_MODE=$*)
 
-$(ARRAY_DIR)/jet_array.png: $(ARRAY_DIR)/3_2_place.odb flow/top/picture.tcl
-	$(call array_stage,picture,flow/top/picture.tcl)
+# A trial global route of the placed top, before the clock tree; the log
+# gives the overflow by area of the floorplan.
+$(ARRAY_DIR)/reports/5_1_trial_congestion.rpt: $(ARRAY_DIR)/3_2_place.odb flow/top/route_trial.tcl $(ARRAY_COMMON)
+	$(call array_stage,5_1_route_trial,flow/top/route_trial.tcl)
 
-.PHONY: array-floorplan array-place array-place-report array-picture array-floorplan-check array-floorplan-check-case
+# placed top, drawn large and averaged down to 500 pixels
+$(ARRAY_DIR)/jet_array_placed.png: $(ARRAY_DIR)/3_2_place.odb flow/top/picture.tcl
+	$(call array_stage,picture,flow/top/picture.tcl,TOP_PICTURE=$(ARRAY_DIR)/jet_array_placed_full.png)
+	convert $(ARRAY_DIR)/jet_array_placed_full.png -filter box -resize 500x $@
+	rm $(ARRAY_DIR)/jet_array_placed_full.png
+
+.PHONY: array-floorplan array-place array-place-report array-route-trial array-picture array-floorplan-check \
+	array-floorplan-check-case
 
 array-floorplan: $(ARRAY_DIR)/2_3_pdn.odb
 
@@ -52,15 +61,18 @@ array-place: $(ARRAY_DIR)/3_2_place.odb
 
 array-place-report: $(ARRAY_DIR)/reports/3_2_func.rpt $(ARRAY_DIR)/reports/3_2_shift.rpt
 
-array-picture: $(ARRAY_DIR)/jet_array.png
+array-route-trial: $(ARRAY_DIR)/reports/5_1_trial_congestion.rpt
+
+array-picture: $(ARRAY_DIR)/jet_array_placed.png
 
 array-floorplan-check: $(ARRAY_DIR)/3_2_place.odb flow/check_floorplan_top.tcl $(ARRAY_COMMON)
 	mkdir -p $(ARRAY_DIR)/logs
 	$(ARRAY_ENV) CHECK_DB=$< $(OPENROAD) -exit -no_init flow/check_floorplan_top.tcl > $(ARRAY_DIR)/logs/check_floorplan.log 2>&1; \
 	status=$$?; grep "^floorplan check" $(ARRAY_DIR)/logs/check_floorplan.log; exit $$status
 
-# The case puts one flop into an inner channel and turns one SRAM to R0, and
-# the check must fail on exactly those two items.
+# The case puts one flop into an inner channel, turns one SRAM to R0 and
+# leaves a tie driving a net named scan_out[32], and the check must fail on
+# exactly those three items.
 array-floorplan-check-case: $(ARRAY_DIR)/3_2_place.odb flow/check_floorplan_top.tcl tests/cases/floorplan_top_faults.tcl
 	mkdir -p $(ARRAY_DIR)/cases
 	CASE_SOURCE=$< CASE_DB=$(ARRAY_DIR)/cases/floorplan_top_faults.odb \
@@ -70,4 +82,5 @@ array-floorplan-check-case: $(ARRAY_DIR)/3_2_place.odb flow/check_floorplan_top.
 	status=$$?; grep "^floorplan check" $(ARRAY_DIR)/cases/check_floorplan.log; \
 	test $$status -ne 0 && grep -q "FAIL keepout:channels: .*SDFH" $(ARRAY_DIR)/cases/check_floorplan.log && \
 	grep -q "FAIL macros: .* R0" $(ARRAY_DIR)/cases/check_floorplan.log && \
-	grep -q "items, 2 failed" $(ARRAY_DIR)/cases/check_floorplan.log
+	grep -q "FAIL scan:outputs: .*scan_out\[32\]" $(ARRAY_DIR)/cases/check_floorplan.log && \
+	grep -q "items, 3 failed" $(ARRAY_DIR)/cases/check_floorplan.log

@@ -9,7 +9,7 @@ read_corners {slow SS fast FF}
 read_tile_constraints 1
 set_dont_use $dont_use_cells
 
-# Signals stay on M2 to M6, since the top routes M7 over the tiles.
+# global route, signals on M2 to M6
 set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
 global_route -congestion_report_file $tile_dir/reports/5_1_congestion.rpt -verbose

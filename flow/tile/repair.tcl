@@ -8,6 +8,25 @@ read_db $tile_dir/4_1_cts.odb
 read_corners {slow SS fast FF}
 read_tile_constraints 1
 set_dont_use $dont_use_cells
+
+# Synthesis leaves one tie cell for every constant, which drove the hundred
+# low bits of tower_out slot 3 far past the slew limit. Each load gets a tie
+# of its own.
+set ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        dict set ties [$master getName]/[$mterm getName] 1
+      }
+    }
+  }
+}
+foreach tie [dict keys $ties] {
+  repair_tie_fanout -separation 0.5 $tie
+}
+
 estimate_parasitics -placement
 
 repair_design

@@ -42,20 +42,27 @@ proc read_tile_constraints {drive} {
 # Latency of every register clock pin, taken midway between the early and
 # the late arrival as sign-off does, and the slowest clock-pin slew. With
 # several corners loaded the arrivals would mix them, so this needs one.
+# Behind a clock gate whose test enable is held at 1, OpenSTA passes no
+# edge, so those pins are counted apart.
 proc report_clock_arrivals {} {
   set arrivals {}
   set slew 0.0
+  set unclocked 0
   foreach pin [sta::all_registers -clock_pins] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+      incr unclocked
+      continue
+    }
     lappend arrivals [expr {($late + $early) / 2}]
     set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
-  puts [format "clock: %d register pins, insertion %.1f ps (%.1f to %.1f), spread %.1f ps, clock-pin slew at most %.1f ps" \
-    [llength $arrivals] $mean $low $high [expr {$high - $low}] $slew]
+  puts [format "clock: %d register pins, insertion %.1f ps (%.1f to %.1f), spread %.1f ps, clock-pin slew at most %.1f ps, %d pins without an edge" \
+    [llength $arrivals] $mean $low $high [expr {$high - $low}] $slew $unclocked]
 }
 
 # Shares of the hold buffers in cell area and of SLVT in cells, over every
@@ -70,7 +77,7 @@ proc report_cell_shares {} {
   set hold_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} {
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
       continue
     }
     set size [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]

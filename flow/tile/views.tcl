@@ -16,7 +16,7 @@ read_spef $tile_dir/6_final.spef
 # to the tile's arcs, and would otherwise count them twice.
 set ::clock_tree_built 1
 read_constraints $tile_sdc
-reset_timing_derate
+unset_timing_derate
 read_spef $tile_dir/6_final.spef
 
 file mkdir $tile_dir/views

@@ -29,6 +29,15 @@ proc top_timing_setup {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Ports are buffered and nets repaired before this, with the test ports
+# free, since both steps pass over a net under case analysis.
+proc hold_func_constants {} {
+  global func_constants
+  foreach {port value} $func_constants {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 proc instances_of {block master_name} {
   set found {}
   foreach inst [$block getInsts] {

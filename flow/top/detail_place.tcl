@@ -10,6 +10,8 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 repair_design
+hold_func_constants
+repair_timing -setup -setup_margin $place_setup_margin
 connect_supplies
 
 # The legaliser may use the soft channel blockages, which the repeaters of

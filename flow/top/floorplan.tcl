@@ -350,9 +350,13 @@ puts [format "pins: %d ports at their tile pin, %d more than a track off it, by 
   [llength $direct] $moved $worst_move]
 
 # The remaining ports follow the data flow from south to north: the south
-# edge halo beside row 0, candidates and readout beside the SRAMs with the
-# clock, resets and test ports at mid-height, the register port above them
-# and the north edge halo beside the top row.
+# edge halo beside row 0, candidates and readout beside the SRAMs, and the
+# north edge halo beside the top row. The clock, reset, test, crossing and
+# register ports sit together at mid-height. The crossing tracker's start
+# pulse, taken from tower_valid late in the cycle, loads the status counters,
+# the configuration and the capture flags, so the tracker, its ports and that
+# logic stay in the middle of the band. The tile rows' tower_valid_in have
+# the time to come from there.
 proc ports_matching {names patterns} {
   set found {}
   foreach pattern $patterns {
@@ -377,9 +381,10 @@ set groups [list \
   middle $column_span [concat \
     [lrange $candidate_bits 0 [expr {$half_bits - 1}]] \
     [ports_matching $others {cand_valid cand_crossing* l1a l1a_crossing* ro_*}] \
-    [ports_matching $others {clk rst_n tower_valid tower_crossing* scan_en test_mode scan_in* scan_out*}] \
-    [lrange $candidate_bits $half_bits end] \
-    [ports_matching $others {reg_clk reg_rst_n csr_*}]] \
+    [ports_matching $others {clk rst_n scan_en test_mode scan_in* scan_out*}] \
+    [ports_matching $others {tower_valid tower_crossing*}] \
+    [ports_matching $others {reg_clk reg_rst_n csr_*}] \
+    [lrange $candidate_bits $half_bits end]] \
   north [list [lindex $column_span 1] [expr {$die_height - $edge_channel}]] [ports_matching $others {tower_halo_north*}]]
 
 set grouped 0

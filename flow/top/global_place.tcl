@@ -15,6 +15,7 @@ source flow/top/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 connect_supplies
 
+hold_func_constants
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding \
   -routability_driven -timing_driven
 estimate_parasitics -placement

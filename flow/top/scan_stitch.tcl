@@ -75,6 +75,33 @@ proc output_net {iterm} {
   return $net
 }
 
+# Removes a net that drives nothing, with the buffers and the tie cell
+# that fed it alone.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    set pins [llength [$net getITerms]]
+    if {($driver eq "NULL" && $pins > 0) || ($driver ne "NULL" && $pins > 1)} {
+      return
+    }
+    set next NULL
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {![is_buffer $inst] && [[$inst getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} {
+        return
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc stitch_chain {block index flops} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -88,21 +115,20 @@ proc stitch_chain {block index flops} {
     set net [output_net [$inst findITerm QN]]
   }
 
-  # the tie that held the unstitched output low goes, and the port joins the last flop
+  # The port leaves the net of the tie cell that held it low in the RTL, and
+  # that tie goes with the buffers between it and the port. A buffer left
+  # behind keeps driving a net named after the port, which write_verilog then
+  # gives two drivers.
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
-    set driver [net_driver $old]
     $scan_out disconnect
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE_TIELOW"} {
-      if {[llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy [$driver getInst]
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_unloaded $old
   }
   $scan_out connect $net
+  set named [$block findNet [$scan_out getName]]
+  if {$named ne "NULL" && $named ne $net} {
+    error "a net apart from the port's own is named [$scan_out getName]"
+  }
 }
 
 set block [ord::get_db_block]

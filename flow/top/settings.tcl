@@ -78,5 +78,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 set place_padding 1
+# slack kept in hand for the clock tree and routing
+set place_setup_margin 25
+# Setup is placed and repaired with the test ports at their func values.
+# Left free, they hold the scan enable's tree to the functional input budget
+# of the 1 ns clock, which no mode asks for, and the timing-driven placer
+# then weights that tree above the real paths.
+set func_constants {scan_en 0 test_mode 0}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set report_paths 10
