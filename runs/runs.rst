@@ -22,3 +22,7 @@ top placement, fixed   jet_array  placement       +49.0     0          +13.3    
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
 Placed top. The tile's routed WNS is the flow's figure at global route; the
 sign-off figures are in the README.
+
+The pictures in this folder come from the flow's picture stages (the tile's
+placed and routed pictures and the top's placed one) and are reduced in
+colours with ImageMagick to keep them small.
