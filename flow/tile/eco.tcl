@@ -16,26 +16,61 @@ read_tile_constraints 1
 foreach corner {slow fast} {
   read_spef -corner $corner $tile_dir/5_2_route.spef
 }
-set_dont_use $dont_use_cells
-puts "routed, before the swap"
+puts "routed, before the swaps"
 report_corner_slack {slow fast}
 
 # The input paths carry three HB4xp67 for hold, which at the slow corner can
-# leave them a few picoseconds short. Swapping flavours keeps every cell's
-# outline and pins, so the routing stands. The global router is started
-# because a swap on a routed database crashes in its callback otherwise.
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
-global_route -end_incremental
+# leave them a few picoseconds short. A hold cell on such a path moves from
+# RVT to LVT, which keeps its layout and pins, so the routing stands. The
+# swap is taken back if it leaves the fast corner short of the hold margin.
+# The global router is started because a swap on a routed database crashes
+# in its callback otherwise.
+proc hold_cells_on {endpoint} {
+  set cells {}
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {[string match HB*_ASAP7_75t_R [get_property $inst ref_name]]} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
 
-puts "routed, after the swap"
-report_corner_slack {slow fast}
-report_cell_shares
-foreach corner {slow fast} {
-  if {[worst_slack_at $corner min] < 0} {
-    error "the swap leaves a hold violation at the $corner corner"
+proc setup_slack_at {endpoint} {
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]
+  return [expr {[$path_end slack] * 1e12}]
+}
+
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $setup_margin] {
+  lappend endpoints [$path_end pin]
+}
+
+global_route -start_incremental
+set swapped 0
+foreach endpoint $endpoints {
+  foreach inst [hold_cells_on $endpoint] {
+    if {[setup_slack_at $endpoint] >= $setup_margin} {
+      break
+    }
+    set rvt [get_property $inst ref_name]
+    replace_cell $inst [regsub {_R$} $rvt _L]
+    set hold [lindex [find_timing_paths -path_delay min -scenes fast \
+      -through [get_pins -of_objects $inst -filter "direction == output"]] 0]
+    if {[$hold slack] * 1e12 < $hold_margin} {
+      replace_cell $inst $rvt
+    } else {
+      incr swapped
+    }
   }
 }
+global_route -end_incremental
+puts "swaps: $swapped hold cells from RVT to LVT"
+
+puts "routed, after the swaps"
+report_corner_slack {slow fast}
+report_cell_shares
 
 write_db $tile_dir/5_3_eco.odb

@@ -23,7 +23,7 @@ report_clock_arrivals
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cell_shares
-check_constraints
+check_setup -verbose
 report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count $report_paths -format full_clock_expanded \

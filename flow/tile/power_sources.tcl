@@ -11,7 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set half [expr {$m7_strap_width / 2}]
 set step [expr {$m7_strap_width + $m7_strap_spacing}]
-puts "\[power\]"
+set stream [open $tile_dir/power_sources.toml w]
+puts $stream "\[power\]"
 foreach net {VSS VDD} offset [list 0.0 $step] {
   set rows {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -29,5 +30,6 @@ foreach net {VSS VDD} offset [list 0.0 $step] {
       lappend points [format {["M6", %.3f, %.3f]} $inside $y]
     }
   }
-  puts "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+  puts $stream "sources.$net = \[\n  [join $points ",\n  "]\n\]"
 }
+close $stream
