@@ -138,8 +138,10 @@ $(TILE_DIR)/views/jet_tile.v: $(TILE_DIR)/6_final.v
 $(TILE_DIR)/views/jet_tile.spef: $(TILE_DIR)/6_final.spef
 	cp $< $@
 
+# a palette of 32 colours keeps the picture under 100 kB
 $(TILE_DIR)/jet_tile_routed.png: $(TILE_DIR)/6_final.odb flow/tile/routed_picture.tcl
 	$(call tile_stage,routed_picture,flow/tile/routed_picture.tcl)
+	convert $@ -colors 32 $@
 
 .PHONY: tile-cts tile-route tile-final tile-final-report tile-views
 

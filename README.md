@@ -13,9 +13,13 @@ every later stage is the project's own OpenROAD Tcl.
 
 ![jet_array, placed](runs/jet_array_placed.png)
 
-**The design is not signed off.** The table gives the specification's targets
-against what was measured; open items are listed in `signoff/pending` and
-`tb/pending`.
+**The design is not signed off.** The tile has been routed and run through
+the full sign-off once, which it failed on 4.2 ps of setup at three input
+paths, on the slew limit at about fifty pins, and on the missing record of
+its figures. The top is placed but has no clock tree, routing or GDS yet, so
+`make signoff` stops at the top. The table gives the specification's targets
+against what was measured, and `signoff/pending` lists every open item with
+its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
