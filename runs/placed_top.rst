@@ -43,6 +43,8 @@ after fix      +49.0      0          +13.3       44.3%
 
 Figures are at the slow corner with placement parasitics and ideal clocks,
 the tiles timed by the placed abstract's model. The floorplan check passes 16
-of 16 items. A trial global route over the SRAM column had overflow in the
-first placement, and design review finding 15 (no overflow over the SRAMs)
-stays open until the top is routed.
+of 16 items. A trial global route of the fixed placement (50 iterations, 23 minutes)
+left 212 overflow: 177 over the SRAM column, horizontal on M6, 32 in the
+band, 2 in the tiles and 1 in a channel. The first placement had left 3,894.
+The band's M6 straps still run at an 8.64 um pitch over the SRAMs, where the
+plan keeps them sparse, so design review finding 15 stays open.
