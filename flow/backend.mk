@@ -98,17 +98,11 @@ $(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_2_repair.odb flow/tile/global_route.tcl $
 $(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb flow/tile/route.tcl flow/tile/settings.tcl
 	$(call tile_stage,5_2_route,flow/tile/route.tcl)
 
-$(TILE_DIR)/5_2_route.spef: $(TILE_DIR)/5_2_route.odb flow/tile/extract.tcl flow/tile/settings.tcl
-	$(call tile_stage,5_2_extract,flow/tile/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
-
-$(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_2_route.odb $(TILE_DIR)/5_2_route.spef flow/tile/eco.tcl $(TILE_FINISH)
-	$(call tile_stage,5_3_eco,flow/tile/eco.tcl)
-
-$(TILE_DIR)/5_4_fill.odb: $(TILE_DIR)/5_3_eco.odb flow/tile/fill.tcl flow/tile/settings.tcl
-	$(call tile_stage,5_4_fill,flow/tile/fill.tcl)
+$(TILE_DIR)/5_3_fill.odb: $(TILE_DIR)/5_2_route.odb flow/tile/fill.tcl flow/tile/settings.tcl
+	$(call tile_stage,5_3_fill,flow/tile/fill.tcl)
 
 $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef &: \
-		$(TILE_DIR)/5_4_fill.odb flow/tile/final.tcl flow/tile/settings.tcl
+		$(TILE_DIR)/5_3_fill.odb flow/tile/final.tcl flow/tile/settings.tcl
 	$(call tile_stage,6_final,flow/tile/final.tcl)
 
 # KLayout finds the LEFs relative to the DEF's folder, so the technology

@@ -41,3 +41,15 @@ most 4.2 ps in all. The slew misses sit on a few high-fanout nets that the
 repair after global route did not rebuffer. Both are for an ECO on the routed
 database. The record check needs a run with ``--record``, which waits for a
 clean run. These three items stand in the pending list.
+
+Second run
+----------
+
+The repair stage was reworked: hold cells are swapped to LVT at global route
+instead of after detailed routing (the post-route swap broke six nets), the
+tie cells are split by fanout, and the hold-buffer cells HB4xp67 are freed for
+hold repair only. The rebuilt tile read setup +11.5 ps at SS and hold +2.1 ps
+at FF, with 7.24% of cell area in hold buffers, 183 ps of clock insertion at
+SS and 22.5 ps of register skew. Sign-off then failed only on the two pending
+rows for setup and slew, which no longer failed and were removed, and on the
+record of figures, which stays pending.

@@ -1,7 +1,7 @@
 source flow/tile/settings.tcl
 set_thread_count $tile_threads
 
-read_db $tile_dir/5_3_eco.odb
+read_db $tile_dir/5_2_route.odb
 
 # Plain fillers only: the decap cells carry M1 shapes, which routed wires
 # were not kept clear of. Each gap takes the flavour of its neighbours'
@@ -15,4 +15,4 @@ check_placement -verbose
 global_connect
 report_design_area
 
-write_db $tile_dir/5_4_fill.odb
+write_db $tile_dir/5_3_fill.odb

@@ -1,7 +1,7 @@
 source flow/tile/settings.tcl
 set_thread_count $tile_threads
 
-read_db $tile_dir/5_4_fill.odb
+read_db $tile_dir/5_3_fill.odb
 
 global_connect
 check_power_grid -net VDD

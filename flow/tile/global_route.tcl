@@ -20,12 +20,17 @@ report_corner_slack {slow fast}
 
 # repair on the routed estimate, as after the tree
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 detailed_placement
 global_route -end_incremental -congestion_report_file $tile_dir/reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_setup_around_hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $tile_dir/reports/5_1_congestion_setup.rpt
 
 # The kit's LEF states no antenna rules and the library has no diode, so
 # the check stands alone and must find nothing.

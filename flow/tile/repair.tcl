@@ -42,10 +42,10 @@ set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 detailed_placement
 
 # Legalising the hold cells costs the longest input paths a few
-# picoseconds. Only resizing mends them, since removing a buffer would undo
-# the hold repair.
+# picoseconds. Only resizing and flavour swaps mend them, since removing a
+# buffer would undo the hold repair.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap -verbose
+repair_setup_around_hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

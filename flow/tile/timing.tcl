@@ -111,3 +111,65 @@ proc report_corner_slack {corners} {
       [worst_slack_at $corner min] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
   }
 }
+
+# The input paths carry three HB4xp67 for hold, which at the slow corner can
+# leave them a few picoseconds short of setup. A hold cell on such a path
+# moves from RVT to LVT, which keeps its outline and pins, and the swap is
+# taken back if it leaves the fast corner short of the hold margin.
+proc hold_cells_on {endpoint} {
+  set cells {}
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {[string match HB*_ASAP7_75t_R [get_property $inst ref_name]]} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc setup_slack_at {endpoint} {
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]
+  return [expr {[$path_end slack] * 1e12}]
+}
+
+proc swap_hold_cells_for_setup {} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::setup_margin] {
+    lappend endpoints [$path_end pin]
+  }
+  set swapped 0
+  foreach endpoint $endpoints {
+    foreach inst [hold_cells_on $endpoint] {
+      if {[setup_slack_at $endpoint] >= $::setup_margin} {
+        break
+      }
+      set rvt [get_property $inst ref_name]
+      replace_cell $inst [regsub {_R$} $rvt _L]
+      set hold [lindex [find_timing_paths -path_delay min -scenes fast \
+        -through [get_pins -of_objects $inst -filter "direction == output"]] 0]
+      if {[$hold slack] * 1e12 < $::hold_margin} {
+        replace_cell $inst $rvt
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts "swaps: $swapped hold cells from RVT to LVT on [llength $endpoints] endpoints short of setup"
+}
+
+# Setup repair would size a hold cell up into a plain buffer of the same
+# outline and undo the hold repair, so the hold cells are left alone.
+proc repair_setup_around_hold_cells {} {
+  set hold_cells [get_cells -quiet hold*]
+  if {[llength $hold_cells] > 0} {
+    set_dont_touch $hold_cells
+  }
+  repair_timing -setup -setup_margin $::setup_margin -sequence sizeup,swap,vt_swap -verbose
+  if {[llength $hold_cells] > 0} {
+    unset_dont_touch $hold_cells
+  }
+  swap_hold_cells_for_setup
+}
+

@@ -1,8 +1,0 @@
-source flow/tile/settings.tcl
-set_thread_count $tile_threads
-
-# Extraction drops the router's patches, so this session writes no database.
-read_db $::env(EXTRACT_DB)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)

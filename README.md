@@ -13,18 +13,17 @@ every later stage is the project's own OpenROAD Tcl.
 
 ![jet_array, placed](runs/jet_array_placed.png)
 
-**The design is not signed off.** The tile has been routed and run through
-the full sign-off once, which it failed on 4.2 ps of setup at three input
-paths, on the slew limit at about fifty pins, and on the missing record of
-its figures. The top is placed but has no clock tree, routing or GDS yet, so
+**The design is not signed off.** The routed tile meets setup (+11.5 ps at SS)
+and hold (+2.1 ps at FF) and passes every sign-off check but the record of
+its figures, which waits for a run with `--record`. The top is placed but has no clock tree, routing or GDS yet, so
 `make signoff` stops at the top. The table gives the specification's targets
 against what was measured, and `signoff/pending` lists every open item with
 its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile: -4.2 ps on 3 of 6,191 endpoints (routed, extracted); top: +49.0 ps (placed, ideal clocks) | tile: first full sign-off; top: top placement |
-| hold at FF | slack >= 0 | tile: +0.9 ps | tile: first full sign-off |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile: +11.5 ps (routed, extracted); top: +49.0 ps (placed, ideal clocks) | tile: final sign-off run; top: top placement |
+| hold at FF | slack >= 0 | tile: +2.1 ps | tile: final sign-off run |
 | tile clock, inside the tile | 250 ps insertion, 40 ps skew (plan) | 184 ps mean arrival at SS, 22 ps skew | tile: first full sign-off |
 | array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | not measured: the top has no clock tree yet | open |
 | utilisation | tile 58%, top band 52% | tile 52.2% routed; band 44.3% placed | tile sign-off; top placement |
