@@ -2,9 +2,8 @@ ARRAY_DIR ?= build/jet_array
 ARRAY_NETLIST ?= $(ARRAY_DIR)/1_synth.v
 ARRAY_SDC ?= constraints/jet_array.sdc
 TILE_DIR ?= build/jet_tile
-# the placed tile's abstract; a run for hand-off takes the routed tile's
-# views with ARRAY_TILE_VIEWS=$(TILE_DIR)/views
-ARRAY_TILE_VIEWS ?= $(TILE_DIR)/abstract
+# the routed tile's hand-off views
+ARRAY_TILE_VIEWS ?= $(TILE_DIR)/views
 ARRAY_TILE_LEF ?= $(ARRAY_TILE_VIEWS)/jet_tile.lef
 ARRAY_TILE_LIB ?= $(ARRAY_TILE_VIEWS)/jet_tile_ss.lib
 ARRAY_STAGE_TIMEOUT ?= 3600
@@ -28,7 +27,7 @@ $(ARRAY_DIR)/2_1_floorplan.odb: $(ARRAY_NETLIST) flow/top/floorplan.tcl flow/com
 $(ARRAY_DIR)/2_2_scan.odb: $(ARRAY_DIR)/2_1_floorplan.odb flow/top/scan_swap.tcl $(ARRAY_COMMON)
 	$(call array_stage,2_2_scan,flow/top/scan_swap.tcl)
 
-$(ARRAY_DIR)/2_3_pdn.odb: $(ARRAY_DIR)/2_2_scan.odb flow/top/pdn.tcl $(ARRAY_COMMON)
+$(ARRAY_DIR)/2_3_pdn.odb: $(ARRAY_DIR)/2_2_scan.odb flow/top/pdn.tcl flow/common/pins.tcl $(ARRAY_COMMON)
 	$(call array_stage,2_3_pdn,flow/top/pdn.tcl)
 
 $(ARRAY_DIR)/3_1_gpl.odb: $(ARRAY_DIR)/2_3_pdn.odb flow/top/global_place.tcl flow/top/scan_stitch.tcl $(ARRAY_TIMING)
@@ -51,6 +50,59 @@ $(ARRAY_DIR)/jet_array_placed.png: $(ARRAY_DIR)/3_2_place.odb flow/top/picture.t
 	$(call array_stage,picture,flow/top/picture.tcl,TOP_PICTURE=$(ARRAY_DIR)/jet_array_placed_full.png)
 	convert $(ARRAY_DIR)/jet_array_placed_full.png -filter box -resize 500x $@
 	rm $(ARRAY_DIR)/jet_array_placed_full.png
+
+# clock tree to GDS
+ARRAY_TILE_REPORT ?= $(TILE_DIR)/logs/report_func_ss.log
+ARRAY_FINISH = $(ARRAY_TIMING) $(foreach corner,ss ff,$(ARRAY_TILE_VIEWS)/jet_tile_$(corner).lib)
+ARRAY_PLATFORM = $(FLOW_HOME)/platforms/asap7
+ARRAY_CELL_LEFS = $(foreach flavour,R L SL,$(ARRAY_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+ARRAY_CELL_GDS = $(foreach flavour,R L SL,$(ARRAY_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+ARRAY_TILE_GDS ?= $(TILE_DIR)/6_final.gds
+
+# The tile's insertion delay comes from the log of its slow-corner report.
+$(ARRAY_TILE_REPORT): $(TILE_DIR)/reports/6_final_func_ss.rpt
+
+$(ARRAY_DIR)/4_1_cts.odb: $(ARRAY_DIR)/3_2_place.odb flow/top/clock_tree.tcl $(ARRAY_TIMING) $(TILE_DIR)/reports/6_final_func_ss.rpt
+	$(call array_stage,4_1_cts,flow/top/clock_tree.tcl,TILE_REPORT=$(ARRAY_TILE_REPORT))
+
+$(ARRAY_DIR)/4_2_repair.odb: $(ARRAY_DIR)/4_1_cts.odb flow/top/repair.tcl $(ARRAY_FINISH)
+	$(call array_stage,4_2_repair,flow/top/repair.tcl)
+
+$(ARRAY_DIR)/5_1_grt.odb: $(ARRAY_DIR)/4_2_repair.odb flow/top/global_route.tcl $(ARRAY_FINISH)
+	mkdir -p $(ARRAY_DIR)/reports
+	$(call array_stage,5_1_grt,flow/top/global_route.tcl)
+
+$(ARRAY_DIR)/5_2_route.odb: $(ARRAY_DIR)/5_1_grt.odb flow/top/route.tcl flow/top/settings.tcl
+	$(call array_stage,5_2_route,flow/top/route.tcl)
+
+$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_route.odb flow/top/fill.tcl flow/top/settings.tcl
+	$(call array_stage,5_3_fill,flow/top/fill.tcl)
+
+$(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef &: \
+		$(ARRAY_DIR)/5_3_fill.odb flow/top/final.tcl flow/top/settings.tcl
+	$(call array_stage,6_final,flow/top/final.tcl)
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written there. Cells and tiles stay instances of their GDS; the
+# SRAM has no layout in the kit and stays an empty cell.
+$(ARRAY_DIR)/6_final.gds: $(ARRAY_DIR)/6_final.def $(ARRAY_TILE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ARRAY_PLATFORM)/KLayout/asap7.lyt \
+		--output $(ARRAY_DIR)/klayout.lyt --reference-dir $(ARRAY_DIR) \
+		--lef-files $(ARRAY_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ARRAY_CELL_LEFS) \
+		$(ARRAY_PLATFORM)/lef/fakeram_256x64.lef $(ARRAY_TILE_LEF)
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=jet_array -rd in_def=$< \
+		-rd in_files="$(ARRAY_CELL_GDS) $(ARRAY_TILE_GDS)" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(ARRAY_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ARRAY_DIR)/logs/6_gds.log 2>&1 || { tail -n 20 $(ARRAY_DIR)/logs/6_gds.log; exit 1; }
+	! grep -v "GDS_ALLOW_EMPTY\|fakeram_256x64" $(ARRAY_DIR)/logs/6_gds.log | grep -q "ERROR\|WARNING" || \
+		{ grep "ERROR\|WARNING" $(ARRAY_DIR)/logs/6_gds.log | head; rm -f $@; exit 1; }
+
+.PHONY: array-cts array-repair array-grt array-route array-final
+array-cts: $(ARRAY_DIR)/4_1_cts.odb
+array-repair: $(ARRAY_DIR)/4_2_repair.odb
+array-grt: $(ARRAY_DIR)/5_1_grt.odb
+array-route: $(ARRAY_DIR)/5_2_route.odb
+array-final: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef
 
 .PHONY: array-floorplan array-place array-place-report array-route-trial array-picture array-floorplan-check \
 	array-floorplan-check-case

@@ -265,3 +265,95 @@ proc channel_blockages {block grid} {
     $blockage setSoft
   }
 }
+
+# Slow and fast corners in one session, for repair: the kit's cells of
+# every flavour in use, the tile's view of each corner and the SRAM's only,
+# typical view, which the SDC derates.
+proc read_top_corners {} {
+  global platform_dir vt_flavours sram_master tile_lef tile_lib
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  set lib_dir $platform_dir/lib/NLDM
+  foreach {corner kit_corner} {slow SS fast FF} {
+    foreach flavour $vt_flavours {
+      set vt ${flavour}VT
+      foreach group {AO OA SIMPLE} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_211120.lib.gz
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/$sram_master.lib
+    read_liberty -corner $corner [tile_lib_at $kit_corner]
+  }
+}
+
+# The tile's Liberty view for a kit corner, beside the slow one.
+proc tile_lib_at {kit_corner} {
+  global tile_lib
+  return [regsub {_ss\.lib$} $tile_lib _[string tolower $kit_corner].lib]
+}
+
+# The mode's constraints against the built tree, clock wires on M5.
+proc top_constraints_after_tree {} {
+  global top_sdc platform_dir signal_layers clock_layers
+  set ::clock_tree_built 1
+  read_constraints $top_sdc
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Both sign-off modes hold scan_en and test_mode, so their own paths are
+  # timed in neither. The flow leaves them free only to time the shift
+  # paths, and does not repair their own paths at 1 ns.
+  if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -from [get_ports {scan_en test_mode}]
+  }
+}
+
+proc worst_slack_at {corner side} {
+  set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
+  if {$path eq ""} {
+    return inf
+  }
+  return [format %.2f [expr {[$path slack] * 1e12}]]
+}
+
+proc report_corner_slack {corners} {
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "corner %s: setup WNS %s ps, TNS %.1f ps, hold WNS %s ps, TNS %.1f ps" $corner \
+      [worst_slack_at $corner max] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [worst_slack_at $corner min] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# Shares of the hold buffers in cell area and of SLVT in cells, over every
+# standard cell but taps and fill.
+proc report_cell_shares {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    set size [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $size}]
+    }
+  }
+  puts [format "cells: %d, %.1f um2; hold buffers %d, %.1f um2, %.2f%% of cell area; SLVT %d, %.2f%% of cells" \
+    $cells $area $hold_count $hold_area [expr {100 * $hold_area / $area}] $slvt [expr {100.0 * $slvt / $cells}]]
+}

@@ -1,5 +1,6 @@
 source flow/top/settings.tcl
 source flow/top/common.tcl
+source flow/common/pins.tcl
 set_thread_count $top_threads
 
 read_top_views
@@ -55,6 +56,52 @@ puts [format "pdn: %d channel pins on M5 in %d spans a tile, kept clear of M5 st
 
 set m6_offset [band_m6_offset $block $grid]
 puts [format "pdn: M6 straps from %.3f um, on the tiles' own supply pairs" $m6_offset]
+
+# Over the SRAMs, which block M1 to M4, M6 is the only layer that runs east
+# to west, and the ports of the middle rows cross the column on it. There
+# the band keeps one M6 pair in $sram_m6_keep: obstructions between the kept
+# pairs stop the other straps at the column, and go again after the grid.
+set m6 [[$db getTech] findLayer M6]
+set sram_x0 {}
+set sram_x1 {}
+set sram_y0 {}
+set sram_y1 {}
+foreach inst [instances_of $block $sram_master] {
+  set box [$inst getBBox]
+  lappend sram_x0 [$box xMin]
+  lappend sram_x1 [$box xMax]
+  lappend sram_y0 [$box yMin]
+  lappend sram_y1 [$box yMax]
+}
+set column_x0 [expr {[tcl::mathfunc::min {*}$sram_x0] - round($sram_halo_x * $dbu)}]
+set column_x1 [expr {[tcl::mathfunc::max {*}$sram_x1] + round($sram_halo_x * $dbu)}]
+set column_y0 [tcl::mathfunc::min {*}$sram_y0]
+set column_y1 [tcl::mathfunc::max {*}$sram_y1]
+set kept_pairs {}
+set index 0
+foreach band [band_m6_bands $block $grid] {
+  lassign $band low high
+  set low [expr {round(($low - $strap_keepout) * $dbu)}]
+  set high [expr {round(($high + $strap_keepout) * $dbu)}]
+  if {$high > $column_y0 && $low < $column_y1} {
+    if {$index % $sram_m6_keep == 0} {
+      lappend kept_pairs [list $low $high]
+    }
+    incr index
+  }
+}
+set from $column_y0
+set thinned 0
+foreach pair [concat $kept_pairs [list [list $column_y1 $column_y1]]] {
+  lassign $pair low high
+  if {$low > $from} {
+    lappend obstructions [odb::dbObstruction_create $block $m6 $column_x0 $from $column_x1 $low]
+    incr thinned
+  }
+  set from $high
+}
+puts [format "pdn: %d of %d M6 pairs kept over the SRAM column (%.3f to %.3f um)" \
+  [llength $kept_pairs] $index [expr {double($column_x0) / $dbu}] [expr {double($column_x1) / $dbu}]]
 
 # band, channels and margin
 define_pdn_grid -name top -voltage_domains CORE -pins M9

@@ -10,9 +10,10 @@ proc setting_from_env {name default} {
 set top_dir [setting_from_env TOP_DIR build/jet_array]
 set top_netlist [setting_from_env TOP_NETLIST $top_dir/1_synth.v]
 set top_sdc [setting_from_env TOP_SDC $top_dir/1_synth.sdc]
-set tile_lef [setting_from_env TILE_LEF build/jet_tile/abstract/jet_tile.lef]
-set tile_lib [setting_from_env TILE_LIB build/jet_tile/abstract/jet_tile_ss.lib]
-set top_threads 4
+set tile_lef [setting_from_env TILE_LEF build/jet_tile/views/jet_tile.lef]
+set tile_lib [setting_from_env TILE_LIB build/jet_tile/views/jet_tile_ss.lib]
+set top_threads [setting_from_env TOP_THREADS 4]
+set route_threads [setting_from_env ROUTE_THREADS 8]
 
 # platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -63,6 +64,8 @@ set m9_strap_width 1.6
 set m9_strap_spacing 1.6
 set m9_strap_pitch 12.8
 set strap_keepout 0.064
+# one M6 pair in four over the SRAM column
+set sram_m6_keep 4
 
 # scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -73,8 +76,40 @@ set first_stage_pattern *first_stage*
 set chain_max_flops 3000
 set chain_row_height 10.8
 
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_delay_max 40
+# the trunk runs this far west of the array, the taps this far below the pins
+set clock_trunk_inset 2.0
+set clock_tap_drop 2.16
+# the SRAM clock buffers stand this far east of the SRAM clock pins
+set clock_sram_offset 2.0
+# the SRAM clock pins see the clock this much before the band's registers
+set sram_clock_lead 60
+# The tile's mean clock arrival at its registers behind its clock pin, at
+# the slow corner, from the log of the routed tile's final report.
+set tile_report [setting_from_env TILE_REPORT build/jet_tile/logs/report_func_ss.log]
+proc tile_clock_insertion_of {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp {clock: \d+ register pins, insertion ([\d.]+) ps} $text -> insertion]} {
+    error "$report gives no clock insertion"
+  }
+  return $insertion
+}
+
+# repair margins, in ps
+set setup_margin 10
+set hold_margin 10
+
 # placement
 set signal_layers M2-M7
+# global route capacity held back on every signal layer
+set route_adjustment 0.25
 set clock_layers M4-M7
 set place_density 0.60
 set place_padding 1
