@@ -59,8 +59,8 @@ model-test:
 
 function-check:
 	status=0; \
-	$(signoff_run) signoff/jet_tile.toml --only lock,design,bench,mutants --out build/ci/jet_tile.function || status=1; \
-	$(signoff_run) signoff/jet_array.toml --only lock,design,bench,mutants --out build/ci/jet_array.function || status=1; \
+	$(signoff_run) signoff/jet_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_tile.function || status=1; \
+	$(signoff_run) signoff/jet_array.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_array.function || status=1; \
 	exit $$status
 
 early-tile: build/jet_tile/placed.odb

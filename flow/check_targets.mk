@@ -10,9 +10,10 @@ CHECK_TOP_PLACED ?= build/jet_array/3_2_place.odb
 CHECK_TILE_LAYERS ?= M2-M6 M4-M6
 CHECK_TOP_LAYERS ?= M2-M7 M4-M7
 
-# final views of each level, as a whole signoff run leaves them
-CHECK_TILE_FINAL ?= build/signoff/jet_tile
-CHECK_TOP_FINAL ?= build/signoff/jet_array
+# final data of each level, as the flow writes it: database, netlist and
+# the one extracted SPEF that serves every corner
+CHECK_TILE_FINAL ?= build/jet_tile
+CHECK_TOP_FINAL ?= build/jet_array
 
 placed_dir = $(CHECK_DIR)/placed
 final_dir = $(CHECK_DIR)/final
@@ -58,10 +59,12 @@ flat-timing-placed: $(placed_dir)/jet_tile.v $(placed_dir)/jet_tile.spef $(place
 	done; done; \
 	exit $$status
 
-flat-timing: $(flat_inputs)
+project_checks += flat-timing targets
+
+flat-timing: $(flat_inputs) $(foreach level,$(CHECK_TILE_FINAL) $(CHECK_TOP_FINAL),$(level)/6_final.v $(level)/6_final.spef)
 	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	$(call flat_session,final,$(CHECK_TOP_FINAL)/layout/final.v,$(CHECK_TILE_FINAL)/layout/final.v,$(CHECK_TOP_FINAL)/parasitics/$$corner.spef,$(CHECK_TILE_FINAL)/parasitics/$$corner.spef); \
+	$(call flat_session,final,$(CHECK_TOP_FINAL)/6_final.v,$(CHECK_TILE_FINAL)/6_final.v,$(CHECK_TOP_FINAL)/6_final.spef,$(CHECK_TILE_FINAL)/6_final.spef); \
 	done; done; \
 	exit $$status
 
@@ -79,8 +82,8 @@ endef
 targets-placed: $(CHECK_TILE_PLACED) $(CHECK_TOP_PLACED) flow/check/targets.tcl
 	$(call target_table,placed,$(CHECK_TILE_PLACED),$(CHECK_TOP_PLACED),$(placed_dir)/targets.log)
 
-targets: flow/check/targets.tcl
-	$(call target_table,final,$(CHECK_TILE_FINAL)/layout/final.odb,$(CHECK_TOP_FINAL)/layout/final.odb,$(final_dir)/targets.log)
+targets: flow/check/targets.tcl $(CHECK_TILE_FINAL)/6_final.odb $(CHECK_TOP_FINAL)/6_final.odb flat-timing
+	$(call target_table,final,$(CHECK_TILE_FINAL)/6_final.odb,$(CHECK_TOP_FINAL)/6_final.odb,$(final_dir)/targets.log)
 
 # The case raises tile (3, 1) by 6.48 um, and the table must fail on the
 # channel below it and on the pins of its row neighbours.

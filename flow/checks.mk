@@ -1,6 +1,6 @@
 SCAN_DIR ?= build/scan_shift
-SCAN_TILE_DB ?= build/jet_tile/3_2_place.odb
-SCAN_ARRAY_DB ?= build/jet_array/3_2_place.odb
+SCAN_TILE_DB ?= build/jet_tile/6_final.odb
+SCAN_ARRAY_DB ?= build/jet_array/6_final.odb
 FOURSTATE_DIR ?= build/fourstate
 OPENROAD ?= openroad
 NUM_CORES ?= 4
