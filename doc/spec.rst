@@ -236,6 +236,37 @@ about 2,200 of them on 444 inputs, over the top's hold-buffer share. The read
 path keeps about 800 ps. These figures rest on the typical-only SRAM model
 and are estimates.
 
+As built, the tree has four parts, all fed from the ``clk`` port:
+
+- The tile pins' tree is drawn by the flow: root buffer mid-band at the
+  height midway between the south and north taps, a split buffer for each
+  half, a tap buffer in each of the four channels below the tile rows at the
+  band's east edge, a buffer at the array centre in the channel and one at
+  each column pair's centre, which drives the two pins. Every pin sees the
+  same buffers and wire.
+- The band's registers, clock gates included, hang on leaf trees that the
+  tree builder makes from the port. Its leaves came out up to about 90 ps
+  apart, so each leaf that sees the clock earlier than the latest gets
+  delay buffers ahead of its driver until it is within one buffer.
+- The edge halo registers in the south and north channels have trees of
+  their own, each fed from the tile pins' trunk next to a channel, since
+  from the band's tree they saw the clock up to 120 ps late at the far end
+  of the array.
+- The SRAM clock pins have a buffer each beside the pin, fed from one at
+  the column's centre.
+
+Chains of delay buffers at the root of each part set the arrivals: the
+tiles' registers (the pin's arrival and the tile's own insertion, read from
+the routed tile's report) and the edge registers at the figure that brings
+the mean over every ``clk`` register to 595 ps, the band's registers 40 ps
+before them, and the SRAM pins 60 ps before the band. The 40 ps between the
+band and the tiles serves the stream control ports ``tower_valid`` and
+``tower_crossing``, which fan out from the middle of the band to the four
+column-0 tiles and reach the far rows about 145 ps after the port, 45 ps over
+the crossing in the tile budget; the paths out of the tiles and the fast
+hold into them had the margin. The flow's figures of each run are in its
+record.
+
 ``reg_clk`` has a small tree in the band next to the register block.
 
 Between the clocks, the configuration loop, the status snapshot and the reset
@@ -383,6 +414,14 @@ array's 4 x 69.12 = 276.48 um and an east margin of a few microns for the
 ``sum_out`` and ``scan_out`` buffers and the empty-list ties, the die is
 about 310 x 428 um. These are estimates until the first synthesis.
 
+As built, the top synthesised to 18,214 cells (2,512.6 um2), and with the scan
+swap, the port buffers and 24% growth the flow sizes the band for 3,708.5 um2
+of cells. Sized for 52%, the band was 38.016 um wide; global routing then took
+the band's clock nets on detours of up to 2.3 times their length around its
+vertical congestion. The band is therefore sized for 45%, which gives
+43.2 um, and the die is 336.96 x 427.68 um. The utilisation stays under the
+52% of the specification.
+
 Band
 ~~~~
 
@@ -392,8 +431,12 @@ buffers runs along the west edge, and the top's logic sits between the SRAMs
 and the array. Over the SRAMs only M6 runs east to west (M5 and M7 are
 vertical), about 3,900 tracks over the column's height. Rows 0 and 3 are
 therefore fed above and below the column, only rows 1 and 2 cross it, and the
-band's M6 straps are sparse there. The ports carry about 2,400 signals in
-all.
+band's M6 straps are sparse there: one pair in four stays over the column
+(8 of 30). The ports carry about 2,400 signals in all. Global routing keeps
+the platform's 25% reserve for pin access on M2 to M4 and 10% on M5 to M7,
+which reach no pins over the column; with 25% on every layer, two rounds of
+the router left 5,131 overflow, 3,206 of it over the SRAMs, and with 10%
+above M4, 351.
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -97,7 +97,19 @@ $(ARRAY_DIR)/6_final.gds: $(ARRAY_DIR)/6_final.def $(ARRAY_TILE_GDS)
 	! grep -v "GDS_ALLOW_EMPTY\|fakeram_256x64" $(ARRAY_DIR)/logs/6_gds.log | grep -q "ERROR\|WARNING" || \
 		{ grep "ERROR\|WARNING" $(ARRAY_DIR)/logs/6_gds.log | head; rm -f $@; exit 1; }
 
-.PHONY: array-cts array-repair array-grt array-route array-final
+# routed top, drawn large and averaged down to 500 pixels, 32 colours
+$(ARRAY_DIR)/jet_array_routed.png: $(ARRAY_DIR)/6_final.odb flow/top/routed_picture.tcl
+	$(call array_stage,routed_picture,flow/top/routed_picture.tcl)
+	convert $(ARRAY_DIR)/jet_array_routed_full.png -filter box -resize 500x -colors 32 $@
+	rm $(ARRAY_DIR)/jet_array_routed_full.png
+
+# bump feed points for sign-off's drop; the [power] table of
+# signoff/jet_array.flow.toml is this file's content
+$(ARRAY_DIR)/power_sources.toml: $(ARRAY_DIR)/2_3_pdn.odb flow/top/power_sources.tcl
+	$(call array_stage,power_sources,flow/top/power_sources.tcl)
+
+.PHONY: array-cts array-repair array-grt array-route array-final array-power-sources
+array-power-sources: $(ARRAY_DIR)/power_sources.toml
 array-cts: $(ARRAY_DIR)/4_1_cts.odb
 array-repair: $(ARRAY_DIR)/4_2_repair.odb
 array-grt: $(ARRAY_DIR)/5_1_grt.odb

@@ -49,6 +49,10 @@ proc clock_buffer {name master_name x y input_net} {
   return $inst
 }
 
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 proc output_net {inst} {
   return [[$inst findITerm Y] getNet]
 }
@@ -133,8 +137,48 @@ foreach {edge y} [list south $south_y north $north_y] {
   dict set edge_roots $edge $inst
 }
 
-# the band's leaf trees, clock gates and edge roots included, and the
-# reg_clk tree
+# The band is a strip about 20 um wide beside the SRAM column and 428 um
+# tall, and the tree builder clustered its registers into leaves up to
+# 200 um long there, whose routed wire slowed their clock by up to 170 ps
+# at global route. The band's ungated registers are therefore split into
+# sections by height, each with a root at its centre, under which the
+# builder makes a compact tree.
+set die_height_dbu [[$block getDieArea] yMax]
+set section_sinks [dict create]
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} {
+    continue
+  }
+  set section [expr {min($clock_band_sections - 1, [[$inst getBBox] yMin] * $clock_band_sections / $die_height_dbu)}]
+  dict lappend section_sinks $section $iterm
+}
+set band_section_roots {}
+dict for {section sinks} $section_sinks {
+  set net [odb::dbNet_create $block clk_band_$section]
+  $net setSigType CLOCK
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set master [$db findMaster $clock_root_buffer]
+  set inst [odb::dbInst_create $block $master clktree_band_$section]
+  $inst setLocation [expr {round([mean_of $xs])}] [expr {round([mean_of $ys])}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $clk_net
+  [$inst findITerm Y] connect $net
+  lappend band_section_roots $inst
+}
+puts "clock: the band's ungated registers in [dict size $section_sinks] sections of [lmap section [lsort -integer [dict keys $section_sinks]] {llength [dict get $section_sinks $section]}] registers"
+
+# the band's leaf trees, clock gates, band sections and edge roots
+# included, and the reg_clk tree
 set cts_options [list -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 -repair_clock_nets]
 clock_tree_synthesis -root_buf $clock_root_buffer {*}$cts_options
@@ -241,9 +285,6 @@ proc pin_arrival {iterm} {
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
 }
 
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 # the band's own clk registers, without the macros and the edge registers
 proc band_arrival {} {
@@ -309,14 +350,120 @@ proc remove_chain {buffers loads from} {
   }
 }
 
-# Balance: the band's registers are to see the clock when the tiles'
-# registers do, the pin's arrival plus the tile's own insertion delay. The
-# later side gets nothing; the earlier one a chain of delay buffers at its
-# root, as long as brings it nearest.
+# Leaves: each instance that drives register clock pins of clk, in the
+# band or in one of the edge trees, with those pins.
+proc leaf_structure {} {
+  set leaves [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pins {}
+    set domain band
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[dict exists $::edge_names [$inst getName]]} {
+        set domain [dict get $::edge_names [$inst getName]]
+      }
+    }
+    if {$pins eq {} || [lsearch -exact [lmap clock [get_property [lindex $pins 0] clocks] {get_name $clock}] clk] < 0} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    dict set leaves [$inst getName] [list $domain [$inst findITerm $input] $pins]
+  }
+  return $leaves
+}
+
+proc leaf_arrival {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  return [mean_of $values]
+}
+
+# The tree builder leaves its leaves up to about 130 ps apart. Each leaf
+# that sees the clock earlier than the latest of its tree gets delay
+# buffers ahead of its driver, in rounds, until it is within a buffer.
+proc equalise_leaves {rounds} {
+  set leaves [leaf_structure]
+  set step 24.0
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrival [dict create]
+    set latest [dict create]
+    dict for {name leaf} $leaves {
+      lassign $leaf domain input pins
+      set value [leaf_arrival $pins]
+      dict set arrival $name $value
+      if {![dict exists $latest $domain] || $value > [dict get $latest $domain]} {
+        dict set latest $domain $value
+      }
+    }
+    set changed 0
+    dict for {name leaf} $leaves {
+      lassign $leaf domain input pins
+      set short [expr {[dict get $latest $domain] - [dict get $arrival $name]}]
+      # A leaf is raised only by whole buffers that keep it under the
+      # latest, since one that passed it would move the mark for every other.
+      set count [expr {int(floor($short / $step + 0.25))}]
+      if {$count > 0} {
+        delay_chain clkleaf_${added} [$input getNet] [list $input] $count
+        incr added
+        incr changed $count
+      }
+    }
+    set spread {}
+    dict for {domain value} $latest {
+      set low [tcl::mathfunc::min {*}[lmap name [dict keys $leaves] {
+        expr {[lindex [dict get $leaves $name] 0] eq $domain ? [dict get $arrival $name] : $value}}]]
+      lappend spread [format "%s %.1f to %.1f ps" $domain $low $value]
+    }
+    puts "clock: leaves round $round, [dict size $leaves] leaves, [join $spread {, }]; $changed delay buffers added"
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
+# Targets: the tiles' registers (the edge registers with them) at the
+# insertion delay that the specification sets, the band's registers
+# tile_clock_delay before them, the SRAM pins sram_clock_lead before the
+# band. The mean over every register of the array then lands on the
+# specification's figure. Each tree root gets the chain of delay buffers
+# that brings it nearest its target.
+detailed_placement
+equalise_leaves $clock_leaf_rounds
+set tile_registers [tile_register_count_of $tile_report]
+set register_count 0
+set band_register_count 0
+dict for {name leaf} [leaf_structure] {
+  incr register_count [llength [lindex $leaf 2]]
+  if {[lindex $leaf 0] eq "band"} {
+    incr band_register_count [llength [lindex $leaf 2]]
+  }
+}
+set all_registers [expr {$register_count + [llength $tile_pins] * $tile_registers}]
+set tile_target [expr {$clock_insertion_target + $tile_clock_delay * double($band_register_count) / $all_registers}]
+set band_target [expr {$tile_target - $tile_clock_delay}]
+set sram_target [expr {$band_target - $sram_clock_lead}]
+puts [format "clock: targets, tiles' registers %.1f ps, band %.1f ps, SRAM pins %.1f ps, over %d registers" \
+  $tile_target $band_target $sram_target $all_registers]
+
 lassign [arrivals] band tile sram south north
-puts [format "clock: south edge %.1f ps, north edge %.1f ps" $south $north]
-puts [format "clock: before balancing, band registers %.1f ps, tile pins %.1f ps (registers %.1f ps), SRAM pins %.1f ps" \
-  $band $tile [expr {$tile + $tile_clock_insertion}] $sram]
+puts [format "clock: before the roots' chains, band registers %.1f ps, tile pins %.1f ps (registers %.1f ps), SRAM pins %.1f ps, edges %.1f and %.1f ps" \
+  $band $tile [expr {$tile + $tile_clock_insertion}] $sram $south $north]
 set band_loads $band_roots
 set tile_loads [list [$root findITerm A]]
 set sram_loads [list [$sram_root findITerm A]]
@@ -344,22 +491,16 @@ proc balance {name loads target_of} {
   }
   return [lindex $best 0]
 }
-set band_miss [expr {$band - $tile - $tile_clock_insertion}]
-if {$band_miss < 0} {
-  set delays [balance clkdelay_band $band_loads \
-    [list {band tile sram south north} {expr {$band - $tile - $::tile_clock_insertion}}]]
-} else {
-  set delays [balance clkdelay_tile $tile_loads \
-    [list {band tile sram south north} {expr {$tile + $::tile_clock_insertion - $band}}]]
-}
-# The edge registers follow the tiles' registers.
-set edge_delays {}
+set delays [balance clkdelay_band $band_loads \
+  [list {band tile sram south north} {expr {$band - $::band_target}}]]
+lappend delays [balance clkdelay_tile $tile_loads \
+  [list {band tile sram south north} {expr {$tile + $::tile_clock_insertion - $::tile_target}}]]
 foreach edge {south north} {
-  lappend edge_delays [balance clkdelay_$edge [list [[dict get $edge_roots $edge] findITerm A]] \
-    [list {band tile sram south north} "expr {\$$edge - \$tile - \$::tile_clock_insertion}"]]
+  lappend delays [balance clkdelay_$edge [list [[dict get $edge_roots $edge] findITerm A]] \
+    [list {band tile sram south north} "expr {\$$edge - \$::tile_target}"]]
 }
-set sram_delays [balance clkdelay_sram $sram_loads \
-  [list {band tile sram south north} {expr {$sram - $band + $::sram_clock_lead}}]]
+lappend delays [balance clkdelay_sram $sram_loads \
+  [list {band tile sram south north} {expr {$sram - $::sram_target}}]]
 
 connect_supplies
 detailed_placement
@@ -368,7 +509,7 @@ check_placement -verbose
 lassign [arrivals] band tile sram south north
 puts [format "clock: band registers %.1f ps, tile pins %.1f ps (registers %.1f ps), SRAM pins %.1f ps, edges %.1f and %.1f ps" \
   $band $tile [expr {$tile + $tile_clock_insertion}] $sram $south $north]
-puts "clock: delay buffers $delays at the band or the tiles, $edge_delays at the edges, $sram_delays at the SRAMs"
+puts "clock: delay buffers at the roots of the band, the tiles, the south and north edges and the SRAMs: $delays"
 foreach iterm $tile_pins {
   puts [format "clock: %s/clk %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm]]
 }

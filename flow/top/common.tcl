@@ -311,12 +311,19 @@ proc top_constraints_after_tree {} {
   }
 }
 
+# the worst over every path group
 proc worst_slack_at {corner side} {
-  set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-  if {$path eq ""} {
+  set worst inf
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$worst eq "inf" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq "inf"} {
     return inf
   }
-  return [format %.2f [expr {[$path slack] * 1e12}]]
+  return [format %.2f $worst]
 }
 
 proc report_corner_slack {corners} {
@@ -356,4 +363,49 @@ proc report_cell_shares {} {
   }
   puts [format "cells: %d, %.1f um2; hold buffers %d, %.1f um2, %.2f%% of cell area; SLVT %d, %.2f%% of cells" \
     $cells $area $hold_count $hold_area [expr {100 * $hold_area / $area}] $slvt [expr {100.0 * $slvt / $cells}]]
+}
+
+# Clock arrivals by part of the tree, midway between early and late at one
+# corner (with several loaded, get_property mixes them): the band's and the edge channels' clk registers,
+# the tile clock pins (and the tiles' registers behind them, at the
+# insertion delay given) and the SRAM clock pins. Returns a dict of
+# {min mean max} in ps, and prints it.
+proc clock_parts {tile_insertion {corner slow}} {
+  set block [ord::get_db_block]
+  set tiles [instances_of $block $::tile_master]
+  set array_x0 [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] xMin}]]
+  set parts [dict create band {} edges {} tile_pins {} sram_pins {}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {$name eq $::tile_master || $name eq $::sram_master} {
+      set part [expr {$name eq $::tile_master ? "tile_pins" : "sram_pins"}]
+      set pin [get_pins [$inst getName]/clk]
+    } elseif {[regexp {^(SDF|DFF)} $name]} {
+      set pin [get_pins [$inst getName]/CLK]
+      if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} {
+        continue
+      }
+      set part [expr {[[$inst getBBox] xMin] >= $array_x0 ? "edges" : "band"}]
+    } else {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk $corner]} {
+      error "clock_parts: [get_full_name $pin] has no clk arrival at corner $corner"
+    }
+    dict lappend parts $part [expr {[dict get $times clk $corner] * 1e12}]
+  }
+  set result [dict create]
+  set line {}
+  dict for {part values} $parts {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    dict set result $part [list $low $mean $high]
+    lappend line [format "%s %.1f / %.1f / %.1f" $part $low $mean $high]
+  }
+  lassign [dict get $result tile_pins] low mean high
+  puts "clock arrivals (min / mean / max, ps): [join $line {, }]; tiles' registers [format %.1f [expr {$mean + $tile_insertion}]]"
+  return $result
 }

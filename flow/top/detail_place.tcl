@@ -65,6 +65,28 @@ set left [channel_logic $block $channels]
 if {$left ne {}} {
   error "logic cells in the channels: [lmap inst [lrange $left 0 4] {$inst getName}]"
 }
+
+# The strip west of the SRAM column holds the port buffers. Logic and
+# registers that the placer put there are cut off from the band by the
+# column, so their clock and data cross it twice; they move beside the
+# column's east edge.
+set sram_boxes [lmap inst [instances_of $block $sram_master] {$inst getBBox}]
+set strip [list [[$block getCoreArea] xMin] [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMin}]] \
+  [expr {[tcl::mathfunc::min {*}[lmap box $sram_boxes {$box xMin}]] - round($sram_halo_x * $dbu)}] \
+  [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMax}]]]
+set column_east [expr {[tcl::mathfunc::max {*}[lmap box $sram_boxes {$box xMax}]] + round($sram_halo_x * $dbu)}]
+set moved [channel_logic $block [list $strip]]
+foreach inst $moved {
+  $inst setLocation $column_east [[$inst getBBox] yMin]
+}
+if {$moved ne {}} {
+  puts "place: [llength $moved] logic cells moved from the port strip beside the SRAM column"
+  detailed_placement
+}
+set left [channel_logic $block [list $strip]]
+if {$left ne {}} {
+  error "logic cells in the port strip: [lmap inst [lrange $left 0 4] {$inst getName}]"
+}
 optimize_mirroring
 check_placement -verbose
 foreach net {VDD VSS} {

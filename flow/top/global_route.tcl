@@ -8,17 +8,48 @@ read_top_corners
 top_constraints_after_tree
 set_dont_use $dont_use_cells
 
-# signals on M2 to M7
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# Signals on M2 to M7. M2 to M4 keep the platform's reserve for pin
+# access. Above them the reserve is smaller: over the SRAM column, where M6
+# is the only layer east to west, and along the band, whose vertical
+# through-routes use M5 and M7, no pins are reached. With the platform's
+# 0.25 on every layer, two rounds left 5,131 overflow, 3,206 of it over the
+# SRAMs; with 0.10 above M4, 351.
+set_global_routing_layer_adjustment $route_pin_layers $route_adjustment
+set_global_routing_layer_adjustment $route_upper_layers $upper_route_adjustment
 pin_access
-global_route -congestion_report_file $top_dir/reports/5_1_congestion.rpt -verbose
+set congestion $top_dir/reports/5_1_congestion.rpt
+global_route -congestion_iterations $route_iterations -congestion_report_file $congestion -allow_congestion -verbose
+
+# The router is allowed to finish with overflow so that its report shows
+# where; the stage then fails on any.
+proc overflow_in {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set total 0
+  foreach {match amount} [regexp -all -inline {overflow:(\d+)} $text] {
+    incr total $amount
+  }
+  return $total
+}
+set overflow [overflow_in $congestion]
+puts "global route: overflow $overflow"
+if {$overflow > 0} {
+  error "global route leaves $overflow overflow, listed in $congestion"
+}
 
 estimate_parasitics -global_routing
 puts "global route, before repair"
 report_corner_slack {slow fast}
 
-# repair on the routed estimate
+# Repair on the routed estimate. Nets whose routes came out longer than
+# their placement estimate get repeaters and sizes first.
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_R]

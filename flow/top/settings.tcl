@@ -28,7 +28,11 @@ set edge_channel 8.64
 set core_inset 0.54
 set inner_channel_min 4.32
 set channel_max 10.0
-set band_utilisation 0.52
+# The band is sized for 45%, under the specification's 52%, for its
+# vertical routing: sized for 52% (38.0 um), global route took the band's
+# clock trunk and leaf nets on detours of up to 2.3 times their length
+# around the band's vertical congestion, and spread the clock by 110 ps.
+set band_utilisation 0.45
 set band_growth 0.24
 set port_buffer BUFx2_ASAP7_75t_R
 set port_strip 3.456
@@ -64,6 +68,9 @@ set m9_strap_width 1.6
 set m9_strap_spacing 1.6
 set m9_strap_pitch 12.8
 set strap_keepout 0.064
+# bumps of each rail, for the drop at sign-off
+set bump_pitch 50.0
+set bump_size 16.0
 # one M6 pair in four over the SRAM column
 set sram_m6_keep 4
 
@@ -89,6 +96,21 @@ set clock_tap_drop 2.16
 set clock_sram_offset 2.0
 # the SRAM clock pins see the clock this much before the band's registers
 set sram_clock_lead 60
+# mean clock arrival over every clk register of the array (Specification,
+# Clocks: 595 ps, 565 to 625 ps accepted), and rounds of leaf balancing
+set clock_insertion_target 595
+set clock_leaf_rounds 3
+# sections of the band's ungated registers, by height
+set clock_band_sections 8
+# The tiles' registers see the clock this much after the band's. The
+# stream control ports (tower_valid, tower_crossing) fan out from the middle
+# of the band to the four column-0 tiles and reach the far rows about 145 ps
+# after the port, 45 ps over the crossing that the tile budget allows, and
+# missed setup by up to 54 ps after the first repair, with the clocks
+# balanced. The same run left 68 ps of setup on every path out of the tiles
+# and 53 ps of fast-corner hold on every path into them (placement
+# parasitics), which the offset shares out.
+set tile_clock_delay 40
 # The tile's mean clock arrival at its registers behind its clock pin, at
 # the slow corner, from the log of the routed tile's final report.
 set tile_report [setting_from_env TILE_REPORT build/jet_tile/logs/report_func_ss.log]
@@ -101,6 +123,15 @@ proc tile_clock_insertion_of {report} {
   }
   return $insertion
 }
+proc tile_register_count_of {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp {clock: (\d+) register pins, insertion} $text -> count]} {
+    error "$report gives no register count"
+  }
+  return $count
+}
 
 # repair margins, in ps
 set setup_margin 10
@@ -110,6 +141,10 @@ set hold_margin 10
 set signal_layers M2-M7
 # global route capacity held back on every signal layer
 set route_adjustment 0.25
+set route_pin_layers M2-M4
+set route_upper_layers M5-M7
+set upper_route_adjustment 0.10
+set route_iterations 30
 set clock_layers M4-M7
 set place_density 0.60
 set place_padding 1
