@@ -72,8 +72,11 @@ $(ARRAY_DIR)/5_1_grt.odb: $(ARRAY_DIR)/4_2_repair.odb flow/top/global_route.tcl 
 	mkdir -p $(ARRAY_DIR)/reports
 	$(call array_stage,5_1_grt,flow/top/global_route.tcl)
 
-$(ARRAY_DIR)/5_2_route.odb: $(ARRAY_DIR)/5_1_grt.odb flow/top/route.tcl flow/top/settings.tcl
+$(ARRAY_DIR)/5_2_route.odb: $(ARRAY_DIR)/5_1_margin.odb flow/top/route.tcl flow/top/settings.tcl
 	$(call array_stage,5_2_route,flow/top/route.tcl)
+
+$(ARRAY_DIR)/5_1_margin.odb: $(ARRAY_DIR)/5_1_grt.odb flow/top/margin_straps.tcl flow/top/settings.tcl
+	$(call array_stage,5_1_margin,flow/top/margin_straps.tcl)
 
 $(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_route.odb flow/top/fill.tcl flow/top/settings.tcl
 	$(call array_stage,5_3_fill,flow/top/fill.tcl)
@@ -96,6 +99,14 @@ $(ARRAY_DIR)/6_final.gds: $(ARRAY_DIR)/6_final.def $(ARRAY_TILE_GDS)
 		-r $(FLOW_HOME)/util/def2stream.py > $(ARRAY_DIR)/logs/6_gds.log 2>&1 || { tail -n 20 $(ARRAY_DIR)/logs/6_gds.log; exit 1; }
 	! grep -v "GDS_ALLOW_EMPTY\|fakeram_256x64" $(ARRAY_DIR)/logs/6_gds.log | grep -q "ERROR\|WARNING" || \
 		{ grep "ERROR\|WARNING" $(ARRAY_DIR)/logs/6_gds.log | head; rm -f $@; exit 1; }
+
+# final timing with the extracted parasitics, one mode and corner a session
+ARRAY_FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(ARRAY_DIR)/reports/6_final_$(mode)_$(corner).rpt))
+$(ARRAY_DIR)/reports/6_final_%.rpt: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.spef flow/top/final_report.tcl $(ARRAY_FINISH)
+	$(call array_stage,report_$*,flow/top/final_report.tcl,SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z) TILE_REPORT=$(ARRAY_TILE_REPORT))
+
+.PHONY: array-final-report
+array-final-report: $(ARRAY_FINAL_REPORTS)
 
 # routed top, drawn large and averaged down to 500 pixels, 32 colours
 $(ARRAY_DIR)/jet_array_routed.png: $(ARRAY_DIR)/6_final.odb flow/top/routed_picture.tcl

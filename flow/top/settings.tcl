@@ -145,6 +145,8 @@ set route_pin_layers M2-M4
 set route_upper_layers M5-M7
 set upper_route_adjustment 0.10
 set route_iterations 30
+# detailed routing rounds at most
+set route_end_iteration 40
 set clock_layers M4-M7
 set place_density 0.60
 set place_padding 1
