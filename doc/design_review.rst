@@ -124,8 +124,10 @@ First review
        vertical.
      - minor
      - Only M6 runs over the SRAM column. Rows 0 and 3 route above and below
-       it.
-     - routed top, global route without overflow over the SRAMs
+       it. The band keeps one M6 strap pair in four over the column, and
+       global routing holds back 10% of M5 to M7 there instead of 25%.
+     - routed top, global route without overflow over the SRAMs (first full
+       pass: no overflow anywhere)
    * - 16
      - The tile's west budget covered only the neighbour case, while data
        reaches tile (r, 0) about 500 ps after the clock.

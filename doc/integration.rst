@@ -40,6 +40,12 @@ accepted and at most 100 ps of skew. That matches the link block, so the chip
 clock must reach the ``clk`` pins of both blocks at the same time. The port
 budgets count from the mean clock arrival at the block's registers.
 
+In the first full pass the block measured a mean of 572.1 ps over 52,923
+``clk`` registers at the slow corner, from 506.4 to 611.4 ps, so the skew of
+105.0 ps is 5 ps over the figure above (the project's targets script, flat
+over the top and all 16 tiles). The tiles' registers are clocked about 40 ps
+after the top's own, by design (Specification, Clocks).
+
 ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. No phase relation
 is needed. In scan shift both clocks run at 10 ns.
 

@@ -82,7 +82,9 @@ endef
 targets-placed: $(CHECK_TILE_PLACED) $(CHECK_TOP_PLACED) flow/check/targets.tcl
 	$(call target_table,placed,$(CHECK_TILE_PLACED),$(CHECK_TOP_PLACED),$(placed_dir)/targets.log)
 
-targets: flow/check/targets.tcl $(CHECK_TILE_FINAL)/6_final.odb $(CHECK_TOP_FINAL)/6_final.odb flat-timing
+# The clock rows read the flat session at the slow corner in func, so
+# make signoff runs flat-timing first; a missing file fails the rows.
+targets: flow/check/targets.tcl $(CHECK_TILE_FINAL)/6_final.odb $(CHECK_TOP_FINAL)/6_final.odb
 	$(call target_table,final,$(CHECK_TILE_FINAL)/6_final.odb,$(CHECK_TOP_FINAL)/6_final.odb,$(final_dir)/targets.log)
 
 # The case raises tile (3, 1) by 6.48 um, and the table must fail on the

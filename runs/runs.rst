@@ -17,10 +17,22 @@ first placement        jet_tile   placement       +45.6     0          -70.6    
 first placement        jet_array  placement       -94.7     -925       +15.2      n/a       n/a    2,982.4
 tile to route          jet_tile   detailed route  -10.8     -35.5      +2.8       0         0      3,713.7
 top placement, fixed   jet_array  placement       +49.0     0          +13.3      n/a       n/a    2,982.4
+tile sign-off          jet_tile   GDS             +11.4     0          +2.1       0         0      3,718.5
+top on tile views      jet_array  placement       +25.5     0          n/a        n/a       n/a    n/a
+top first tree         jet_array  repair          -54.3     -766       +5.2       n/a       n/a    3,336.5
+top, 0.25 reserve      jet_array  global route    n/a       n/a        n/a        >0        n/a    n/a
+top, 38 um band        jet_array  global route    -276.5    -7,701     -119.8     0         n/a    n/a
+top, 43.2 um band      jet_array  global route    -20.2     -49.7      +1.1       0         n/a    3,357.1
+top, first route       jet_array  detailed route  n/a       n/a        n/a        0         55     3,357.1
+top sign-off           jet_array  GDS             -36.3     -519       -3.4       0         3      3,357.1
 =====================  =========  ==============  ========  =========  =========  ========  =====  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
-Placed top. The tile's routed WNS is the flow's figure at global route; the
+Placed top; First full sign-off of the tile; First full pass of the top. The
+top's global-route rows give the router's figures before repair for the 38 um
+band (its run stopped there) and after repair for the 43.2 um band; the
+0.25-reserve run was stopped after 30 rounds with overflow left. The
+sign-off row gives sign-off's figures, with DRC as the router's count. The tile's routed WNS is the flow's figure at global route; the
 sign-off figures are in the README.
 
 The pictures in this folder come from the flow's picture stages (the tile's
