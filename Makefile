@@ -73,10 +73,13 @@ early-array: build/jet_array/1_synth.v
 # The array runs even when the tile fails, so that one run shows the
 # failures of both levels.
 .PHONY: signoff signoff-tile signoff-array
-signoff: tile-final array-final $(project_checks)
+# The project's own checks run after sign-off, each whatever the others
+# gave, and the target fails if any of them does.
+signoff: tile-final array-final
 	status=0; \
 	$(signoff_run) signoff/jet_tile.toml || status=1; \
 	$(signoff_run) signoff/jet_array.toml || status=1; \
+	for check in $(project_checks); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 signoff-tile: tile-final
