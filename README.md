@@ -17,8 +17,8 @@ every later stage is the project's own OpenROAD Tcl.
 every check of `signoff run` (SIGNOFF PASS, 27 checks). The top has been
 taken to GDS on the tile's hand-off views and `signoff run` has been run on
 it in full; its failing items stand in `signoff/pending` with their figures
-and are summarised below. The first full pass is recorded in
-`runs/first_full_pass.rst`, and the RTL is frozen (see RTL freeze).
+and are summarised below. The run record First full pass of the top, in
+`runs/`, gives each run of the pass, and the RTL is frozen (see RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ and are summarised below. The first full pass is recorded in
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants 30/30 and 20/20 (tile), 29/30 and 19/20 (array) | function check |
 
 Figures for the top come from the run of `signoff run signoff/jet_array.toml`
-on the routed top recorded in `runs/first_full_pass.rst`, unless the last
+on the routed top that the record First full pass of the top gives, unless the last
 column names another run. Timing that touches the SRAMs rests on their
 typical-only model and is an estimate.
 
