@@ -73,6 +73,13 @@ Verilog, KLayout, Python 3 with pytest, and `signoff`, the sign-off command
 installed on the machine. Only a `signoff` verdict of SIGNOFF PASS counts as
 signed off.
 
+One item of `signoff` cannot serve this design as it stands: its parasitics
+check counts the 7,848 nets between abutting tiles, which meet at their
+shared edge with no wire of the top, as nets without parasitics, although
+its routing check finds no open on them. That item stays open in
+`signoff/pending` as a row whose reason starts with 'tool:', and the targets
+script's check that every inter-tile pin pair lies on one track stands in.
+
 ## Layout of the repository
 
 | folder | contents |
