@@ -93,3 +93,8 @@ max = 25
 [[goal]]
 figure = "bench_max_candidate_latency_cycles"
 max = 26
+
+# outline of 16 tiles at 58%, the band at 52% and the designed channels and east margin
+[[goal]]
+figure = "die_area_um2"
+max = 131500

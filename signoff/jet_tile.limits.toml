@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at 58% utilisation of the routed tile's 3,764 um2 of cells and taps
+[[goal]]
+figure = "die_area_um2"
+max = 6600
