@@ -51,23 +51,36 @@ build/jet_array/1_synth.v build/jet_array/1_synth.sdc &: $(call synth_inputs,jet
 	$(call synthesise,jet_array,$(CURDIR)/build/jet_array/orfs/results/asap7/jet_array/base/1_2_yosys.v)
 
 # continuous integration
-.PHONY: ci model-test function-check early-tile early-array
-ci: model-test function-check early-tile early-array floorplan-check
+# The steps run side by side, each on a fixed thread count. The array's
+# function check, the longest step, takes 8, the tile's takes 3 and the back
+# end its NUM_CORES of 4, which fills the 15 cores of the CI machine.
+CI_JOBS = 6
+CI_TILE_THREADS = 3
+CI_ARRAY_THREADS = 8
+CI_EARLY_THREADS = 2
+
+.PHONY: ci ci-steps model-test function-check function-check-tile function-check-array early-tile early-array
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps
+
+ci-steps: model-test function-check early-tile early-array floorplan-check
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-function-check:
-	status=0; \
-	$(signoff_run) signoff/jet_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_tile.function || status=1; \
-	$(signoff_run) signoff/jet_array.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_array.function || status=1; \
-	exit $$status
+function-check: function-check-tile function-check-array
+
+function-check-tile:
+	signoff run -j $(CI_TILE_THREADS) signoff/jet_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_tile.function
+
+function-check-array:
+	signoff run -j $(CI_ARRAY_THREADS) signoff/jet_array.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_array.function
 
 early-tile: build/jet_tile/placed.odb
-	$(signoff_run) signoff/jet_tile.toml --early $< --out build/ci/jet_tile.early
+	signoff run -j $(CI_EARLY_THREADS) signoff/jet_tile.toml --early $< --out build/ci/jet_tile.early
 
 early-array: build/jet_array/1_synth.v
-	$(signoff_run) signoff/jet_array_early.toml --early $< --out build/ci/jet_array.early
+	signoff run -j $(CI_EARLY_THREADS) signoff/jet_array_early.toml --early $< --out build/ci/jet_array.early
 
 # sign-off
 # The array runs even when the tile fails, so that one run shows the

@@ -146,3 +146,37 @@ fourstate-case: designs/jet_array.json $(fourstate_rtl) $(fourstate_bench) $(pat
 	grep -q 'csr_rdata is unknown (counter read)' $(FOURSTATE_DIR)/cases/counter_no_reset.log
 	grep -q '^FOURSTATE FAIL: 2 errors, 0 unknown' $(FOURSTATE_DIR)/cases/pending_no_reset.log
 	grep -q 'error: readout sent 0 words' $(FOURSTATE_DIR)/cases/pending_no_reset.log
+
+# utilisation window of the targets table
+OUTLINE_TILE_DB ?= build/jet_tile/6_final.odb
+OUTLINE_TOP_DB ?= build/jet_array/6_final.odb
+outline_dir = $(CHECK_DIR)/outline
+
+# outline NAME TILE_PERCENT BAND_PERCENT: both levels redrawn to those
+# utilisations, and the targets table on them with its exit code at the end
+# of its log
+define outline
+CASE_SOURCE=$(OUTLINE_TILE_DB) CASE_DB=$(outline_dir)/$(1)_tile.odb CASE_UTILISATION=$(2) \
+	$(OPENROAD) -exit -no_init tests/cases/targets_outline.tcl > $(outline_dir)/$(1)_tile.log 2>&1
+CASE_SOURCE=$(OUTLINE_TOP_DB) CASE_DB=$(outline_dir)/$(1)_top.odb CASE_UTILISATION=$(3) \
+	$(OPENROAD) -exit -no_init tests/cases/targets_outline.tcl > $(outline_dir)/$(1)_top.log 2>&1
+grep -h '^case' $(outline_dir)/$(1)_tile.log $(outline_dir)/$(1)_top.log
+TARGET_STAGE=case TARGET_TILE_DB=$(outline_dir)/$(1)_tile.odb TARGET_TOP_DB=$(outline_dir)/$(1)_top.odb \
+	TARGET_CLOCK=$(final_dir)/func_SS/clock.txt \
+	$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/check/targets.tcl > $(outline_dir)/$(1).log 2>&1; \
+	echo "targets exit $$?" >> $(outline_dir)/$(1).log; grep -E '^(tile|band) utilisation' $(outline_dir)/$(1).log
+endef
+
+# The tile is redrawn 0.5 points over its window and the band 0.5 under it,
+# and both rows must fail. Redrawn to the middle of each window, both pass.
+.PHONY: targets-outline-case
+targets-outline-case: $(OUTLINE_TILE_DB) $(OUTLINE_TOP_DB) flow/check/targets.tcl tests/cases/targets_outline.tcl
+	rm -rf $(outline_dir)
+	mkdir -p $(outline_dir)
+	$(call outline,wrong,58.5,50.5)
+	$(call outline,right,57.5,51.5)
+	grep -q '^tile utilisation .* FAIL *58\.5% ' $(outline_dir)/wrong.log
+	grep -q '^band utilisation .* FAIL *50\.5% ' $(outline_dir)/wrong.log
+	! grep -qx 'targets exit 0' $(outline_dir)/wrong.log
+	grep -q '^tile utilisation .* PASS *57\.5% ' $(outline_dir)/right.log
+	grep -q '^band utilisation .* PASS *51\.5% ' $(outline_dir)/right.log

@@ -92,13 +92,16 @@ set tile_dbu [$tile_block getDbUnitsPerMicron]
 set dbu [$top_block getDbUnitsPerMicron]
 
 # tile utilisation
+# The outline is sized for the specification's figure, so a level that falls
+# more than one point below it is as wrong as one above it.
 set die [$tile_block getDieArea]
 set tile_area [expr {double([$die dx]) * [$die dy] / ($tile_dbu * $tile_dbu)}]
 set used [expr {[dict get $tile_cells cell_area] + [dict get $tile_cells tap_area]}]
-target "tile utilisation" "at most 58%" \
-  [format "%.1f%% (cells %.1f, taps %.1f, tile %.1f um2)" [expr {100 * $used / $tile_area}] \
+set tile_utilisation [expr {$used / $tile_area}]
+target "tile utilisation" "57.0% to 58.0%" \
+  [format "%.1f%% (cells %.1f, taps %.1f, tile %.1f um2)" [expr {100 * $tile_utilisation}] \
     [dict get $tile_cells cell_area] [dict get $tile_cells tap_area] $tile_area] \
-  [expr {$used / $tile_area <= 0.58}]
+  [expr {$tile_utilisation >= 0.57 && $tile_utilisation <= 0.58}]
 
 # tile grid of the top
 set tiles [dict create]
@@ -148,11 +151,12 @@ foreach inst [$top_block getInsts] {
   }
 }
 set band_used [expr {[dict get $top_cells cell_area] + [dict get $top_cells tap_area] + $sram_area}]
-target "band utilisation" "at most 52%" \
+set band_utilisation [expr {$band_used / $band_area}]
+target "band utilisation" "51.0% to 52.0%" \
   [format "%.1f%% (top cells %.1f with taps %.1f, of them %.1f east of the band, SRAMs %.1f, band %s x %s um)" \
-    [expr {100 * $band_used / $band_area}] [dict get $top_cells cell_area] [dict get $top_cells tap_area] \
+    [expr {100 * $band_utilisation}] [dict get $top_cells cell_area] [dict get $top_cells tap_area] \
     $outside $sram_area [microns $top_block [expr {$band_east - [$die xMin]}]] [microns $top_block [$die dy]]] \
-  [expr {$band_used / $band_area <= 0.52}]
+  [expr {$band_utilisation >= 0.51 && $band_utilisation <= 0.52}]
 
 # channels
 set widest 0
