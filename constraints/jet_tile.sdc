@@ -43,7 +43,7 @@ if {$sdc_mode eq "shift"} {
   set sdc_input_latest 4100
   set sdc_output_required 6000
 }
-set sdc_input_earliest -80
+set sdc_input_earliest -40
 set sdc_output_earliest 0
 
 source /opt/signoff/sdc.tcl

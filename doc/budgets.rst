@@ -17,6 +17,9 @@ figure                                         value        source
 ``clk`` period, ``shift``                      10000 ps     clock plan
 skew between tile clock pins                   30 ps        clock plan
 skew inside a tile                             40 ps        clock plan
+skew between tile clock pins, as built         5 ps         designed tree, pins within 0.5 ps
+                                                            at SS in the first full pass
+skew inside a tile, as built                   25 ps        22.5 ps in the first full pass
 on-chip variation on unshared clock branches   30 ps        5% early and 5% late on about
                                                             300 ps
 array input budget, streams and bus, ``func``  400 ps       Specification, Timing budgets
@@ -26,8 +29,11 @@ port buffer and route across the band          about 100 ps floorplan, band abou
                                                             and load
 =============================================  ===========  ==================================
 
-The two skews are the slow-corner targets of the clock plan. They are used
-unchanged at the fast corner, which leaves the hold budget on the safe side.
+The two skews of the clock plan set the setup side. The hold side uses the
+skews of the tree as built, since a hold budget taken from the plan's
+figures put about 470 ps of hold buffers at the slow corner on inputs that
+meet their capture register close to the pin, and the first full pass still
+left at least 108 ps of hold slack at every abutment at the fast corner.
 
 Inputs
 ------
@@ -40,11 +46,12 @@ latest input on every edge. In ``shift`` the same route after the 4 ns port
 budget gives 4100 ps.
 
 The earliest input is a neighbour's clock-to-output less the hold budget at
-the abutment. The hold budget is the skew between tile pins, the skew inside
-a tile and the variation on the unshared branches, 30 + 40 + 30 = 100 ps. The
-fastest scan flop of the kit gives its QN 22.9 ps after the clock, so the
-earliest input is 22.9 - 100 = -77 ps, taken as -80 ps. The hold budget does
-not depend on the period, so ``shift`` has the same figure.
+the abutment. The hold budget is the skew between tile pins and the skew
+inside a tile as built, and the variation on the unshared branches,
+5 + 25 + 30 = 60 ps. The fastest scan flop of the kit gives its QN 22.9 ps
+after the clock, so the earliest input is 22.9 - 60 = -37 ps, taken as
+-40 ps. The hold budget does not depend on the period, so ``shift`` has the
+same figure.
 
 A negative earliest input means that the tile itself delays an input that
 meets its capture register close to the pin. Slot 0 and the halo do so, and
@@ -68,7 +75,7 @@ buffers.
 
 No output may change before the tile's mean clock arrival, which is an
 earliest output of 0 ps. A neighbour then sees the change no earlier than
--60 ps (the pin skew and the variation), inside the -80 ps budget.
+-35 ps (the pin skew and the variation), inside the -40 ps budget.
 
 Budgets
 -------
@@ -76,8 +83,8 @@ Budgets
 =======  ===============  =============  ================  ====================
 mode     input earliest   input latest   output earliest   output delay (max)
 =======  ===============  =============  ================  ====================
-func     -80 ps           500 ps         0 ps              600 ps
-shift    -80 ps           4100 ps        0 ps              6000 ps
+func     -40 ps           500 ps         0 ps              600 ps
+shift    -40 ps           4100 ps        0 ps              6000 ps
 =======  ===============  =============  ================  ====================
 
 Every tile input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads

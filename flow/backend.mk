@@ -20,7 +20,7 @@ $(TILE_DIR)/2_1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.t
 $(TILE_DIR)/2_2_scan.odb: $(TILE_DIR)/2_1_floorplan.odb flow/tile/scan_swap.tcl flow/tile/settings.tcl
 	$(call tile_stage,2_2_scan,flow/tile/scan_swap.tcl)
 
-$(TILE_DIR)/2_3_pdn.odb: $(TILE_DIR)/2_2_scan.odb flow/tile/pdn.tcl flow/tile/settings.tcl
+$(TILE_DIR)/2_3_pdn.odb: $(TILE_DIR)/2_2_scan.odb flow/tile/pdn.tcl flow/tile/pins.tcl flow/common/pins.tcl flow/tile/settings.tcl
 	$(call tile_stage,2_3_pdn,flow/tile/pdn.tcl)
 
 $(TILE_DIR)/3_1_gpl.odb: $(TILE_DIR)/2_3_pdn.odb flow/tile/global_place.tcl flow/common/port_registers.tcl $(TILE_COMMON)
@@ -45,7 +45,8 @@ $(TILE_DIR)/jet_tile.png: $(TILE_DIR)/3_2_place.odb flow/tile/picture.tcl
 $(TILE_DIR)/placed.odb: $(TILE_DIR)/3_2_place.odb
 	cp $< $@
 
-.PHONY: tile-floorplan tile-place tile-place-report tile-abstract tile-picture floorplan-check floorplan-check-case
+.PHONY: tile-floorplan tile-place tile-place-report tile-abstract tile-picture floorplan-check floorplan-check-case \
+	floorplan-check-strap-case
 
 tile-floorplan: $(TILE_DIR)/2_3_pdn.odb
 
@@ -73,6 +74,17 @@ floorplan-check-case: $(TILE_DIR)/placed.odb flow/check_floorplan.tcl tests/case
 	status=$$?; grep "^floorplan check" $(TILE_DIR)/cases/check_floorplan.log; \
 	test $$status -ne 0 && grep -q "FAIL pins:abutment: .*tower_out\[5\]" $(TILE_DIR)/cases/check_floorplan.log && \
 	grep -q "items, 1 failed" $(TILE_DIR)/cases/check_floorplan.log
+
+# The case puts cfg_in[0] on the first M6 track beside a VDD strap, and the
+# check must fail on that pin's keep-out.
+floorplan-check-strap-case: $(TILE_DIR)/placed.odb flow/check_floorplan.tcl tests/cases/floorplan_pin_beside_strap.tcl
+	mkdir -p $(TILE_DIR)/cases
+	CASE_SOURCE=$< CASE_DB=$(TILE_DIR)/cases/floorplan_pin_beside_strap.odb \
+		$(OPENROAD) -exit -no_init tests/cases/floorplan_pin_beside_strap.tcl > $(TILE_DIR)/cases/floorplan_pin_beside_strap.log 2>&1
+	$(TILE_ENV) CHECK_DB=$(TILE_DIR)/cases/floorplan_pin_beside_strap.odb $(OPENROAD) -exit -no_init flow/check_floorplan.tcl \
+		> $(TILE_DIR)/cases/check_floorplan_strap.log 2>&1; \
+	status=$$?; grep "^floorplan check" $(TILE_DIR)/cases/check_floorplan_strap.log; \
+	test $$status -ne 0 && grep -q "FAIL keepout:straps: .*cfg_in\[0\]" $(TILE_DIR)/cases/check_floorplan_strap.log
 
 # clock tree to GDS and hand-off views
 TILE_FINISH = flow/tile/settings.tcl flow/tile/timing.tcl flow/common/constraints.tcl $(TILE_SDC) $(TILE_DRIVE_SDC)

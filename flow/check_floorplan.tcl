@@ -122,7 +122,8 @@ foreach bterm [$block getBTerms] {
       if {![dict exists $supply_boxes [$layer getName]]} {
         continue
       }
-      set spacing [$layer getSpacing]
+      # one free track between a pin and a strap
+      set spacing [expr {2 * [$layer getPitch] - [$layer getWidth]}]
       foreach strap [dict get $supply_boxes [$layer getName]] {
         set gap_x [expr {max([$strap xMin] - [$box xMax], [$box xMin] - [$strap xMax])}]
         set gap_y [expr {max([$strap yMin] - [$box yMax], [$box yMin] - [$strap yMax])}]
@@ -134,7 +135,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict keepout:straps [expr {$crowded eq {}}] \
-  "[llength $crowded] signal pins closer than the layer spacing to a supply strap [lrange $crowded 0 4]"
+  "[llength $crowded] signal pins without a free track to the nearest supply strap [lrange $crowded 0 4]"
 
 # pin sides, layers and tracks
 proc expected_side {name} {

@@ -48,6 +48,34 @@ proc free_tracks {block layer_name direction low high bands keepout} {
   return $tracks
 }
 
+# Extents across the strap direction of every supply strap that the grid
+# drew on one layer: y for horizontal straps, x for vertical ones.
+proc supply_bands {block layer_name direction} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bands {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {$direction eq "y"} {
+          lappend bands [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        } else {
+          lappend bands [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        }
+      }
+    }
+  }
+  if {$bands eq {}} {
+    error "no supply strap on $layer_name"
+  }
+  return [lsort -unique $bands]
+}
+
 # Supply strap bands of one layer. Each period holds a pair of straps, and
 # pdngen takes the offset to the centre of the first strap of the pair.
 proc strap_bands {offset width spacing pitch extent} {

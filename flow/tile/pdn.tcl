@@ -1,4 +1,5 @@
 source flow/tile/settings.tcl
+source flow/common/pins.tcl
 set_thread_count $tile_threads
 
 read_db $tile_dir/2_2_scan.odb
@@ -24,4 +25,9 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Signal pins are placed from the straps as drawn, with a free track between
+# a pin and the nearest strap of its layer.
+source flow/tile/pins.tcl
+
 write_db $tile_dir/2_3_pdn.odb

@@ -9,7 +9,7 @@ set tile_dir [from_env TILE_DIR build/jet_tile]
 set tile_netlist [from_env TILE_NETLIST $tile_dir/1_synth.v]
 set tile_sdc [from_env TILE_SDC $tile_dir/1_synth.sdc]
 set tile_drive_sdc [from_env TILE_DRIVE_SDC constraints/jet_tile_drive.sdc]
-set tile_threads 4
+set tile_threads 6
 
 # platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -19,8 +19,12 @@ set slow_corner SS
 # floorplan
 set site_name asap7sc7p5t
 set tile_utilisation 0.58
-set tile_growth 0.24
-set tile_aspect 1.44
+# Cell area growth from synthesis to the routed tile, scan swap included:
+# 21.1% in the first full pass (3,069.5 to 3,718.5 um2), 18.0% at global
+# route once the earliest input budget was halved (3,620.5 um2), which left
+# the outline sized from 21.1% at 56%.
+set tile_growth 0.185
+set tile_aspect 1.5
 set outline_grid_x 1.728
 set outline_grid_y 8.64
 set inner_channel 4.32
