@@ -501,11 +501,14 @@ is why every input goes straight to a register. The earliest input is a
 neighbour's clock-to-output less the hold budget at the abutment.
 
 The hold budget at an abutment is the skew between tile pins, the skew inside
-a tile and the on-chip variation on the unshared clock paths. At the fast
-corner that is 30 + 40 + about 30 ps (5% early and late on about 300 ps) =
-about 100 ps. Slot 0 and the halo, about 170 bits, meet their capture
-register a few microns from the sender's, so their hold buffers, about 1% of
-the tile's area, are planned inside the tile.
+a tile and the on-chip variation on the unshared clock paths. The plan took
+30 + 40 + about 30 ps (5% early and late on about 300 ps) = about 100 ps,
+which put about 470 ps of hold buffers at the slow corner on the stream
+control inputs. With the tree as built (tile pins within 0.5 ps, 22.5 ps
+inside a tile) it is 5 + 25 + 30 = 60 ps, and the earliest input is -40 ps
+(Tile port budgets, Inputs). Slot 0 and the halo, about 170 bits, meet their
+capture register a few microns from the sender's, so their hold buffers are
+planned inside the tile.
 
 Area budgets
 ------------
@@ -513,7 +516,7 @@ Area budgets
 ==========================  =============================================
 item                        budget
 ==========================  =============================================
-cells, estimated            tile 25,000, top 14,000, about 414,000 placed
+cells, estimated            tile 25,000, top 18,214, about 414,000 placed
 utilisation                 tile cells and taps over tile area 58%,
                             top cells and SRAMs over the band 52%
 channels                    at most 10 um
@@ -521,7 +524,14 @@ hold buffers                under 8% of cell area, each level
 SLVT cells                  at most 32% of cells, each level
 ==========================  =============================================
 
-Utilisation is the final one, after the scan swap, the tree and repair.
+Utilisation is the final one, after the scan swap, the tree and repair. It is
+the figure that the outline is sized for, so each level must end within one
+point below it.
+
+The top's estimate is its size at synthesis. The cell limit of the sign-off
+configuration is the ceiling of its size check, set at twice each level's
+estimate (50,000 and 28,000), because synthesis settings alone move the
+count by about half and the check allows 1.5 times the limit.
 
 Verification
 ------------
