@@ -72,13 +72,14 @@ $(ARRAY_DIR)/5_1_grt.odb: $(ARRAY_DIR)/4_2_repair.odb flow/top/global_route.tcl 
 	mkdir -p $(ARRAY_DIR)/reports
 	$(call array_stage,5_1_grt,flow/top/global_route.tcl)
 
-$(ARRAY_DIR)/5_2_route.odb: $(ARRAY_DIR)/5_1_margin.odb flow/top/route.tcl flow/top/settings.tcl
+$(ARRAY_DIR)/5_2_route.odb: $(ARRAY_DIR)/5_1_grt.odb flow/top/route.tcl flow/top/settings.tcl
 	$(call array_stage,5_2_route,flow/top/route.tcl)
 
-$(ARRAY_DIR)/5_1_margin.odb: $(ARRAY_DIR)/5_1_grt.odb flow/top/margin_straps.tcl flow/top/settings.tcl
-	$(call array_stage,5_1_margin,flow/top/margin_straps.tcl)
+# timing and electrical repair on the routed, extracted top
+$(ARRAY_DIR)/5_2_eco.odb: $(ARRAY_DIR)/5_2_route.odb flow/top/eco.tcl $(ARRAY_FINISH)
+	$(call array_stage,5_2_eco,flow/top/eco.tcl)
 
-$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_route.odb flow/top/fill.tcl flow/top/settings.tcl
+$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_eco.odb flow/top/fill.tcl flow/top/settings.tcl
 	$(call array_stage,5_3_fill,flow/top/fill.tcl)
 
 $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef &: \
@@ -119,12 +120,13 @@ $(ARRAY_DIR)/jet_array_routed.png: $(ARRAY_DIR)/6_final.odb flow/top/routed_pict
 $(ARRAY_DIR)/power_sources.toml: $(ARRAY_DIR)/2_3_pdn.odb flow/top/power_sources.tcl
 	$(call array_stage,power_sources,flow/top/power_sources.tcl)
 
-.PHONY: array-cts array-repair array-grt array-route array-final array-power-sources
+.PHONY: array-cts array-repair array-grt array-route array-eco array-final array-power-sources
 array-power-sources: $(ARRAY_DIR)/power_sources.toml
 array-cts: $(ARRAY_DIR)/4_1_cts.odb
 array-repair: $(ARRAY_DIR)/4_2_repair.odb
 array-grt: $(ARRAY_DIR)/5_1_grt.odb
 array-route: $(ARRAY_DIR)/5_2_route.odb
+array-eco: $(ARRAY_DIR)/5_2_eco.odb
 array-final: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef
 
 .PHONY: array-floorplan array-place array-place-report array-route-trial array-picture array-floorplan-check \

@@ -502,6 +502,8 @@ foreach edge {south north} {
 lappend delays [balance clkdelay_sram $sram_loads \
   [list {band tile sram south north} {expr {$sram - $::sram_target}}]]
 
+estimate_parasitics -placement
+repair_clock_slew $clock_slew_limit 3
 connect_supplies
 detailed_placement
 check_placement -verbose

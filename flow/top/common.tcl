@@ -409,3 +409,50 @@ proc clock_parts {tile_insertion {corner slow}} {
   puts "clock arrivals (min / mean / max, ps): [join $line {, }]; tiles' registers [format %.1f [expr {$mean + $tile_insertion}]]"
   return $result
 }
+
+# Clock pins whose slew is over the limit at the slow corner have the buffer
+# that drives them sized up, one step a round, in the order of
+# clock_slew_buffers.
+# Returns the number of pins still over.
+proc repair_clock_slew {limit rounds} {
+  global clock_slew_buffers
+  set db [ord::get_db]
+  set over {}
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set over {}
+    set drivers [dict create]
+    foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet */clk]] {
+      set slew [expr {[get_property $pin slew_max] * 1.0}]
+      if {$slew <= $limit} {
+        continue
+      }
+      lappend over [list [get_full_name $pin] $slew]
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    if {$over eq {} || $round == $rounds} {
+      break
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set inst [[ord::get_db_block] findInst $name]
+      set master [[$inst getMaster] getName]
+      set step [lsearch -exact $clock_slew_buffers $master]
+      if {$step < 0 || $step == [llength $clock_slew_buffers] - 1} {
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $clock_slew_buffers [expr {$step + 1}]]]
+      incr sized
+    }
+    puts "clock slew: [llength $over] clock pins over $limit ps, $sized drivers sized up"
+    if {$sized == 0} {
+      break
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 4] {
+    puts [format "clock slew: %s %.1f ps" {*}$entry]
+  }
+  return [llength $over]
+}

@@ -66,22 +66,24 @@ set port_count [llength [$block getBTerms]]
 set buffer_area [expr {$port_count * double([$buffer getWidth]) * [$buffer getHeight] / ($dbu * $dbu)}]
 set final_area [expr {($cell_area + $swap_area + $buffer_area) * (1.0 + $band_growth)}]
 
-# Taps count in the utilisation. Estimate two end caps and one tap per tap
-# distance in every band row, and two more end caps where the SRAM column
-# splits a row, then widen the band to suit.
+# Taps count in the utilisation: two end caps in every band row and two more
+# where the SRAM column splits a row, and one tap per tap distance in every
+# other row.
 set tap [$db findMaster $tap_master]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / ($dbu * $dbu)}]
 set row_height [expr {double([$tap getHeight]) / $dbu}]
 set band_rows [expr {round($die_height / $row_height)}]
 set split_rows [expr {round([llength $srams] * $sram_height / $row_height)}]
+# The tile origins keep the band on the outline grid, which moves the
+# utilisation by about 2.5 points a step: the nearest step is taken.
 set band_width 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set tap_estimate [expr {($band_rows * (2 + ceil($band_width / $tap_distance)) + 2 * $split_rows) * $tap_area}]
-  set band_width [expr {ceil(($final_area + $tap_estimate + $sram_area) / $band_utilisation / $die_height / $outline_grid_x) * $outline_grid_x}]
+  set tap_estimate [expr {($band_rows * (2 + $band_width / (2.0 * $tap_distance)) + 2 * $split_rows) * $tap_area}]
+  set band_width [expr {round(($final_area + $tap_estimate + $sram_area) / $band_utilisation / $die_height / $outline_grid_x) * $outline_grid_x}]
 }
 set die_width [expr {$band_width + $columns * $tile_width + $east_margin}]
 
-puts [format "floorplan: %d cells %.1f um2, %d flops swap +%.1f um2, %d port buffers %.1f um2, growth %.0f%% gives %.1f um2" \
+puts [format "floorplan: %d cells %.1f um2, %d flops swap +%.1f um2, %d port buffers %.1f um2, growth %.1f%% gives %.1f um2" \
   [expr {[llength [$block getInsts]] - [llength $tiles] - [llength $srams]}] $cell_area $flop_count $swap_area \
   $port_count $buffer_area [expr {100 * $band_growth}] $final_area]
 puts [format "floorplan: tile %.3f x %.3f um, row pitch %.3f um, channels %.3f (edge) and %.3f um (inner)" \
@@ -124,7 +126,9 @@ foreach inst $srams {
 # rows
 # The SRAM column and its halo take no rows, so the short gaps between the
 # SRAMs get no cells and no taps.
-cut_rows -halo_width_x 0 -halo_width_y 0
+# A row that ends at a tile edge puts its M1 and M2 rails on the tile's
+# obstructions, so the rows stop one row short of every tile.
+cut_rows -halo_width_x $tile_row_halo_x -halo_width_y $tile_row_halo_y
 set keep_x0 [expr {round(($sram_x - $sram_halo_x) * $dbu)}]
 set keep_x1 [expr {round(($sram_x + $sram_width + $sram_halo_x) * $dbu)}]
 set keep_y0 [expr {round(($column_low - $sram_halo_y) * $dbu)}]
@@ -169,8 +173,8 @@ foreach inst [$block getInsts] {
 }
 set expected [expr {($final_area + $band_taps + $sram_area) / ($band_width * $die_height)}]
 puts [format "floorplan: %.1f um2 of taps in the band, expected final utilisation %.1f%%" $band_taps [expr {100 * $expected}]]
-if {$expected > $band_utilisation} {
-  error "the band leaves the final utilisation above [expr {100 * $band_utilisation}]%"
+if {$expected > $band_utilisation + 0.01 || $expected < $band_utilisation - 0.02} {
+  error "the band's expected final utilisation is more than a point off [expr {100 * $band_utilisation}]%"
 }
 
 # pins

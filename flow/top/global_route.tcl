@@ -14,6 +14,23 @@ set_dont_use $dont_use_cells
 # through-routes use M5 and M7, no pins are reached. With the platform's
 # 0.25 on every layer, two rounds left 5,131 overflow, 3,206 of it over the
 # SRAMs; with 0.10 above M4, 351.
+# An M7 jog just inside the outer edge of a tile puts its M6 via on the
+# tile's M6 straps, as at the west edge of tile (3, 0) in the first full
+# pass. M7 is closed in a strip inside the west edge of column 0 and the
+# east edge of column 3, where the top reaches the tiles' edge pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [tile_grid $block [instances_of $block $tile_master]]
+lassign [grid_size $grid] rows columns
+set m7 [[ord::get_db_tech] findLayer M7]
+set strip [expr {round($tile_edge_m7_keepout * $dbu)}]
+for {set row 0} {$row < $rows} {incr row} {
+  set west [[dict get $grid $row,0] getBBox]
+  set east [[dict get $grid $row,[expr {$columns - 1}]] getBBox]
+  odb::dbObstruction_create $block $m7 [$west xMin] [$west yMin] [expr {[$west xMin] + $strip}] [$west yMax]
+  odb::dbObstruction_create $block $m7 [expr {[$east xMax] - $strip}] [$east yMin] [$east xMax] [$east yMax]
+}
+
 set_global_routing_layer_adjustment $route_pin_layers $route_adjustment
 set_global_routing_layer_adjustment $route_upper_layers $upper_route_adjustment
 pin_access

@@ -57,51 +57,27 @@ puts [format "pdn: %d channel pins on M5 in %d spans a tile, kept clear of M5 st
 set m6_offset [band_m6_offset $block $grid]
 puts [format "pdn: M6 straps from %.3f um, on the tiles' own supply pairs" $m6_offset]
 
-# Over the SRAMs, which block M1 to M4, M6 is the only layer that runs east
-# to west, and the ports of the middle rows cross the column on it. There
-# the band keeps one M6 pair in $sram_m6_keep: obstructions between the kept
-# pairs stop the other straps at the column, and go again after the grid.
+# The band's M6 straps stop at the SRAM column, which pdngen keeps free
+# around each SRAM's grid. Over the SRAMs, which block M1 to M4, M6 is the
+# only layer that runs east to west, and the ports of the middle rows cross
+# the column on it, so each SRAM's own grid draws only sram_m6_pairs M6
+# pairs, spread over its height. They carry its feed from the M7 straps down
+# to the M5 straps on its M4 stripes.
+set srams [instances_of $block $sram_master]
+set sram_height [expr {double([[[lindex $srams 0] getBBox] getDY]) / $dbu}]
+set sram_m6_pitch [expr {$sram_height / $sram_m6_pairs}]
+puts [format "pdn: %d M6 pairs over each SRAM, %.3f um apart" $sram_m6_pairs $sram_m6_pitch]
+
+# The east margin carries no M6 straps beside the tile rows, since those
+# tracks serve the tiles' east M6 pins and the sum_out and scan_out ports.
+# Its M1 and M2 rails and M5 straps reach the M6 straps of the channels.
 set m6 [[$db getTech] findLayer M6]
-set sram_x0 {}
-set sram_x1 {}
-set sram_y0 {}
-set sram_y1 {}
-foreach inst [instances_of $block $sram_master] {
-  set box [$inst getBBox]
-  lappend sram_x0 [$box xMin]
-  lappend sram_x1 [$box xMax]
-  lappend sram_y0 [$box yMin]
-  lappend sram_y1 [$box yMax]
+set margin_x0 [[[dict get $grid 0,[expr {$columns - 1}]] getBBox] xMax]
+set margin_x1 [[$block getDieArea] xMax]
+for {set row 0} {$row < $rows} {incr row} {
+  set box [[dict get $grid $row,0] getBBox]
+  lappend obstructions [odb::dbObstruction_create $block $m6 $margin_x0 [$box yMin] $margin_x1 [$box yMax]]
 }
-set column_x0 [expr {[tcl::mathfunc::min {*}$sram_x0] - round($sram_halo_x * $dbu)}]
-set column_x1 [expr {[tcl::mathfunc::max {*}$sram_x1] + round($sram_halo_x * $dbu)}]
-set column_y0 [tcl::mathfunc::min {*}$sram_y0]
-set column_y1 [tcl::mathfunc::max {*}$sram_y1]
-set kept_pairs {}
-set index 0
-foreach band [band_m6_bands $block $grid] {
-  lassign $band low high
-  set low [expr {round(($low - $strap_keepout) * $dbu)}]
-  set high [expr {round(($high + $strap_keepout) * $dbu)}]
-  if {$high > $column_y0 && $low < $column_y1} {
-    if {$index % $sram_m6_keep == 0} {
-      lappend kept_pairs [list $low $high]
-    }
-    incr index
-  }
-}
-set from $column_y0
-set thinned 0
-foreach pair [concat $kept_pairs [list [list $column_y1 $column_y1]]] {
-  lassign $pair low high
-  if {$low > $from} {
-    lappend obstructions [odb::dbObstruction_create $block $m6 $column_x0 $from $column_x1 $low]
-    incr thinned
-  }
-  set from $high
-}
-puts [format "pdn: %d of %d M6 pairs kept over the SRAM column (%.3f to %.3f um)" \
-  [llength $kept_pairs] $index [expr {double($column_x0) / $dbu}] [expr {double($column_x1) / $dbu}]]
 
 # band, channels and margin
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -131,10 +107,15 @@ define_pdn_grid -name tile -macro -cells $tile_master -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: M5 straps on the M4 supply stripes, and no M4 ring, which would cut
-# the signal pins that leave the east edge on M4
+# the signal pins that leave the east edge on M4; M6 pairs down from the M7
+# straps
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_stripe -grid sram -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $sram_m6_pitch -offset [expr {$sram_m6_pitch / 2}]
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 foreach obstruction $obstructions {

@@ -28,12 +28,12 @@ set edge_channel 8.64
 set core_inset 0.54
 set inner_channel_min 4.32
 set channel_max 10.0
-# The band is sized for 45%, under the specification's 52%, for its
-# vertical routing: sized for 52% (38.0 um), global route took the band's
-# clock trunk and leaf nets on detours of up to 2.3 times their length
-# around the band's vertical congestion, and spread the clock by 110 ps.
-set band_utilisation 0.45
-set band_growth 0.24
+set band_utilisation 0.52
+# cell area growth from synthesis to the routed band, scan swap and port
+# buffers included (2,990.7 to 3,357.1 um2 in the first full pass)
+set band_growth 0.122
+set tile_row_halo_x 0.216
+set tile_row_halo_y 0.27
 set port_buffer BUFx2_ASAP7_75t_R
 set port_strip 3.456
 set east_margin 3.456
@@ -47,7 +47,8 @@ set tap_distance 25
 # pins
 set pin_depth 0.24
 set pin_layers {M4 M6}
-set pin_spacing_tracks 1
+# one free track between port pins
+set pin_spacing_tracks 2
 
 # power grid
 set rail_width 0.018
@@ -71,8 +72,8 @@ set strap_keepout 0.064
 # bumps of each rail, for the drop at sign-off
 set bump_pitch 50.0
 set bump_size 16.0
-# one M6 pair in four over the SRAM column
-set sram_m6_keep 4
+# M6 supply pairs kept over each SRAM for its feed
+set sram_m6_pairs 2
 
 # scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -87,6 +88,11 @@ set chain_row_height 10.8
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. The
+# tree is held to this at the slow corner, where slews are about a quarter
+# longer, and drivers of pins over it are sized up in this order.
+set clock_slew_limit 70
+set clock_slew_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set clock_delay_max 40
 # the trunk runs this far west of the array, the taps this far below the pins
@@ -102,15 +108,13 @@ set clock_insertion_target 595
 set clock_leaf_rounds 3
 # sections of the band's ungated registers, by height
 set clock_band_sections 8
-# The tiles' registers see the clock this much after the band's. The
-# stream control ports (tower_valid, tower_crossing) fan out from the middle
-# of the band to the four column-0 tiles and reach the far rows about 145 ps
-# after the port, 45 ps over the crossing that the tile budget allows, and
-# missed setup by up to 54 ps after the first repair, with the clocks
-# balanced. The same run left 68 ps of setup on every path out of the tiles
-# and 53 ps of fast-corner hold on every path into them (placement
-# parasitics), which the offset shares out.
-set tile_clock_delay 40
+# The tiles' registers see the clock this much after the band's. Port
+# budgets count from the mean arrival over the array's registers, which
+# sign-off at the top takes over the band's own registers only, so the band
+# and the tiles share one target: an offset of 40 ps in the first full pass
+# put sign-off's reference 40 ps before the flat one and the north edge
+# registers 70 ps from the band's mean.
+set tile_clock_delay 0
 # The tile's mean clock arrival at its registers behind its clock pin, at
 # the slow corner, from the log of the routed tile's final report.
 set tile_report [setting_from_env TILE_REPORT build/jet_tile/logs/report_func_ss.log]
@@ -136,6 +140,10 @@ proc tile_register_count_of {report} {
 # repair margins, in ps
 set setup_margin 10
 set hold_margin 10
+# margins of the repair on the routed top (slew in percent of the limit)
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_slew_margin 10
 
 # placement
 set signal_layers M2-M7
@@ -147,6 +155,8 @@ set upper_route_adjustment 0.10
 set route_iterations 30
 # detailed routing rounds at most
 set route_end_iteration 40
+# M7 kept out of a strip inside the tiles' outer edges
+set tile_edge_m7_keepout 0.4
 set clock_layers M4-M7
 set place_density 0.60
 set place_padding 1
