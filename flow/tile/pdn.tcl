@@ -27,7 +27,14 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Signal pins are placed from the straps as drawn, with a free track between
-# a pin and the nearest strap of its layer.
+# a pin and the nearest strap of its layer. The grid is then drawn again
+# around them, since pdngen keeps its via stacks clear only of pins that it
+# finds in place: the stacks of a strap at the east edge shorted the M4
+# stream pins there.
 source flow/tile/pins.tcl
+pdngen -ripup
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $tile_dir/2_3_pdn.odb

@@ -9,7 +9,7 @@ set tile_dir [from_env TILE_DIR build/jet_tile]
 set tile_netlist [from_env TILE_NETLIST $tile_dir/1_synth.v]
 set tile_sdc [from_env TILE_SDC $tile_dir/1_synth.sdc]
 set tile_drive_sdc [from_env TILE_DRIVE_SDC constraints/jet_tile_drive.sdc]
-set tile_threads 6
+set tile_threads 8
 
 # platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
