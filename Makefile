@@ -16,6 +16,7 @@ include flow/backend.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/check_targets.mk
+include flow/handoff.mk
 
 # synthesis
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command

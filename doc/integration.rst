@@ -4,122 +4,348 @@ Integration notes
 ``jet_array`` is a hard block of the Level-1 calorimeter jet processor on
 ASAP7. It sits east of the link and output blocks, which it faces on its west
 edge, and west of the energy-sum block, which takes the tower-sum bus from its
-east edge. It contains 16 hardened ``jet_tile`` instances under a control top
-with six ``fakeram_256x64`` SRAMs. Ports, formats and registers are defined
-in the Interface document.
+east edge. It contains 16 hardened ``jet_tile`` instances in a 4 x 4 array and
+a control band on the west side with six ``fakeram_256x64`` SRAMs. Ports,
+formats and registers are defined in the Interface document.
+
+The figures below come from the first full pass (the run record First full
+pass of the top, and First full sign-off of the tile for the tile), unless a
+line names another run. The block is not signed off: the README lists what
+failed in that pass. The closure pass will change the figures marked as such.
 
 Outline and pins
 ----------------
 
-The outline is about 310 x 428 um, from the tile and band sizes of the plan
-(Specification, Floorplan). Both figures are estimates until the first
-synthesis fixes the tile outline and the band width.
+The die is 336.96 x 427.68 um with its origin at the lower left corner. The
+tiles are 72.576 x 99.36 um. These are the first full pass outlines, with the
+tile at 52.2% utilisation and the band sized for 45%. The closure pass sizes
+both for the specification's utilisation (58% in the tile, 52% in the band),
+which makes the tile 63.936 x 99.36 um, so the die will shrink. The edges, layers and order of the pins below
+stay.
 
-==============  ==============================================================
-edge            ports
-==============  ==============================================================
-west            clocks, resets, tower streams and edge halo, ``sum_in``,
-                candidates, accept, readout, register port, ``scan_en``,
-                ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:32]``
-east            ``sum_out[191:0]``, ``scan_out[31:0]``
-north, south    none
-==============  ==============================================================
+Every signal pin sits on a routing track of M4 (48 nm pitch) or M6 (64 nm
+pitch), both horizontal, on the west or east edge, 0.24 um deep and as wide
+as the layer's minimum width. The north and south edges have no pins. West
+M4 pins keep clear of the SRAM column (about y = 88 to 340 um), where the
+SRAMs block M4, and M6 pins keep clear of the band's M6 supply straps.
 
-Signals use M1 to M7 and the supply uses M8 and M9, so no chip signal wiring
-may pass over the block. Every input is timed with a ``BUFx4_ASAP7_75t_R``
-driver and every output with a 5 fF load, so a port with a weaker driver or a
-larger load needs a buffer outside. The port budgets are listed in Specification, Timing
-budgets.
+====================================================  ======  =====  ============  ==============
+ports                                                 edge    pins   layers        y (um)
+====================================================  ======  =====  ============  ==============
+``tower_et``                                          west    1,600  M4 609,       8.7 to 418.9
+                                                                     M6 991
+``tower_halo_south``                                  west    160    M4 93, M6 67  8.8 to 85.6
+``tower_halo_north``                                  west    160    M4 90, M6 70  345.2 to 418.8
+``tower_valid``, ``tower_crossing``                   west    9      M6            214.3 to 216.6
+``sum_in``                                            west    192    M6 191, M4 1  12.4 to 341.1
+``cand_valid``, ``cand_crossing``, ``cand_data``      west    393    M6            86.1 to 344.7
+``l1a``, ``l1a_crossing``                             west    9      M6            175.9 to 180.0
+``ro_data``, ``ro_valid``, ``ro_last``, ``ro_ready``  west    67     M6            180.4 to 208.4
+``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``        west    4      M6            208.9 to 217.4
+``csr_*``                                             west    82     M6            217.7 to 258.2
+``scan_en``, ``test_mode``                            west    2      M6            209.7 to 210.2
+``scan_in[35:0]``                                     west    36     M6            105.8 to 418.9
+``scan_out[35:32]``                                   west    4      M6            212.3 to 214.0
+``sum_out``                                           east    192    M6 188, M4 4  12.4 to 341.1
+``scan_out[31:0]``                                    east    32     M6            105.8 to 418.9
+====================================================  ======  =====  ============  ==============
+
+The exact place of every pin is in the LEF abstract.
+
+The tile's LEF is handed off as well. Its pins pair edge to edge with its
+neighbours' on the same track:
+
+=============================================================  ===========  =====  ==============
+pins                                                           edges        layer  range (um)
+=============================================================  ===========  =====  ==============
+``tower_in``, ``tower_out``                                    west, east   M4     y 0.1 to 99.2
+``tower_valid_*``, ``tower_crossing_*``, ``sum_*``, ``cfg_*``  west, east   M6     y 0.1 to 33.8
+``list_*``, ``scan_in``, ``scan_out``                          west, east   M6     y 34.0 to 99.2
+``halo_north_*``                                               north        M5     x 2.3 to 23.2
+``halo_south_*``, ``clk``, ``scan_en``                         south        M5     x 2.3 to 36.3
+=============================================================  ===========  =====  ==============
+
+Routing layers and what the chip may route over the block
+---------------------------------------------------------
+
+The tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+the supply mesh alone. The block's LEF abstract obstructs every layer from
+M1 to M9 over the whole outline, so the chip may route no signal and no
+supply over the block. Signals reach the pins from outside the west and east
+edges on the pins' own layers. Supply enters only through bumps on the M9
+straps (see Supply), by V9 from the Pad layer.
 
 Clocks
 ------
 
 ``clk`` runs at 1.0 GHz. Its insertion delay inside the block is designed to
-595 ps at the slow corner, mean over every register, with 565 to 625 ps
-accepted and at most 100 ps of skew. That matches the link block, so the chip
-clock must reach the ``clk`` pins of both blocks at the same time. The port
-budgets count from the mean clock arrival at the block's registers.
+595 ps at the slow corner, as the mean over every ``clk`` register of the top
+and the 16 tiles, with 565 to 625 ps accepted and at most 100 ps of skew. The
+link block has the same insertion, so the chip's clock tree must bring the
+clock to the ``clk`` pins of both blocks at the same time. Every port budget
+counts from the mean clock arrival at the block's registers.
 
-In the first full pass the block measured a mean of 572.1 ps over 52,923
-``clk`` registers at the slow corner, from 506.4 to 611.4 ps, so the skew of
-105.0 ps is 5 ps over the figure above (the project's targets script, flat
-over the top and all 16 tiles). The tiles' registers are clocked about 40 ps
-after the top's own, by design (Specification, Clocks).
+==========================================  ============  ====================
+item                                        designed      first full pass
+==========================================  ============  ====================
+mean insertion, every ``clk`` register      595 ps        572.1 ps
+range of insertion                          565 to 625    506.4 to 611.4 ps
+skew over 52,923 ``clk`` registers          100 ps        105.0 ps
+==========================================  ============  ====================
 
-``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. No phase relation
-is needed. In scan shift both clocks run at 10 ns.
+The clock figures come from the targets script, flat over the top and all 16
+tiles at SS. The tree clocks the tiles' registers 40 ps after the band's and
+the SRAM clock pins 60 ps before the band's, and was balanced to targets of
+597.2, 557.2 and 497.2 ps for them. The mean is 22.9 ps early and the skew
+5 ps over the limit. The closure pass rebalances the tree, and both figures
+will change.
+
+``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``, so no phase
+relation to any other clock is needed. Its small tree sits in the band next
+to the register block and clocks 181 registers. Measured on the final
+database of the first full pass at SS, its insertion is 107.9 ps on average
+(103.1 to 112.6 ps), so its skew is 9.5 ps. The chip needs no insertion
+match for ``reg_clk``. In scan shift both clocks run at 10 ns.
+
+Port budgets
+------------
+
+Each budget is the time after the ``clk`` edge at the block's registers (the
+mean insertion above) by which an input must be stable at its pin, or at
+which an output is stable. Register port budgets count from the mean
+``reg_clk`` arrival.
+
+=======================  ===========  ============  ===========  ============
+interface                func input   func output   shift input  shift output
+=======================  ===========  ============  ===========  ============
+tower streams            400 ps                     4 ns
+tower-sum bus            400 ps       450 ps        4 ns         4 ns
+candidates                            500 ps                     4 ns
+accept                   550 ps                     4 ns
+readout                  450 ps       450 ps        4 ns         4 ns
+register port            4 ns         4 ns          4 ns         4 ns
+scan ports               400 ps       450 ps        4 ns         4 ns
+=======================  ===========  ============  ===========  ============
+
+Input minimum delays are 0 and output minimum delays are 0, in both modes.
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
+with a 5 fF load, so a port with a weaker driver or a larger load needs a
+buffer outside the block. ``rst_n`` and ``reg_rst_n`` are bounded by a
+maximum delay of 1.0 ns from their pins to the first synchroniser stage and
+have no hold requirement.
+
+The top's sign-off in the first full pass met these budgets at TT and FF and
+in ``shift`` for setup, and at SS for hold. It missed setup at SS in
+``func`` by 36.3 ps (24 endpoints, ``tower_valid`` into the configuration
+registers), and hold by 3.4 ps at FF and 2.4 ps at TT (SRAM data inputs).
+Flat timing of the same layout missed setup by 115.8 ps from the ports into
+the column-0 tiles. The closure pass is to meet every budget, and these
+figures will change.
 
 Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released
-asynchronously, since each passes a two-flop synchroniser in the block. Their
-clock must run while they are asserted, because the reset then acts
-synchronously.
+asynchronously, since each passes a two-flop synchroniser inside the block.
+The reset's own clock must run while it is asserted, because the reset then
+acts synchronously.
 
-=============  ================  =============================================
-reset          minimum length    domain
-=============  ================  =============================================
-``rst_n``      4 ``clk``         ``clk``
-``reg_rst_n``  4 ``reg_clk``     ``reg_clk``
-=============  ================  =============================================
+=============  ================  =================================
+reset          minimum length    made of
+=============  ================  =================================
+``rst_n``      4 ``clk``         2 synchroniser cycles, 2 acting
+``reg_rst_n``  4 ``reg_clk``     2 synchroniser cycles, 2 acting
+=============  ================  =================================
 
-Either reset may be applied alone. The tower-sum bus is not reset and passes
-through both resets unchanged. The full list of what each reset clears is in
-Interface, Resets.
+Either reset may be applied alone, and the other domain carries on. A reset
+takes effect two cycles after it is asserted and ends two cycles after it is
+released. The tower-sum bus is not reset and passes through both resets
+unchanged. What each reset clears is listed in Interface, Resets.
 
 Test mode
 ---------
 
-``test_mode`` holds both synchronised resets inactive, so the scan state of
-the synchronisers cannot reset the block. Scan shift uses the sequence below,
-with both clocks at 10 ns.
+``test_mode`` holds both synchronised resets inactive, so the state shifted
+into the synchronisers cannot reset the block. Scan shift uses the sequence
+below, with both clocks at 10 ns. Both resets must be asserted before
+``test_mode`` falls and held for at least their minimum lengths after it.
 
 =====  ==================================================  =============  ===========  =================
 step   action                                              ``test_mode``  ``scan_en``  resets
 =====  ==================================================  =============  ===========  =================
 1      enter scan                                          1              1            either level
-2      shift through the 36 chains                         1              1            either level
+2      shift 1,548 cycles on ``clk``, 181 on ``reg_clk``   1              1            either level
 3      assert both resets                                  1              1            asserted
 4      lower ``scan_en`` and ``test_mode``                 0              0            asserted
-5      hold both resets for their minimum lengths          0              0            asserted
+5      hold the resets for 4 ``clk`` and 4 ``reg_clk``     0              0            asserted
 6      release the resets                                  0              0            released
 =====  ==================================================  =============  ===========  =================
 
-The scan flops have only a QN output, so the data inverts at every flop of a
-chain. The chains are stitched in the layout, so the length and the polarity
-of each chain are read from the final netlist.
+Scan chains
+-----------
+
+Every flop is an ``SDFH`` scan flop, which has only a QN output, so the data
+inverts at every flop of a chain. A chain of an odd number of flops therefore
+delivers the inverse of what was shifted in. Chain k of the 32 row chains is
+segment k mod 8 of the four tiles of row k div 8, from ``scan_in[k]`` on the
+west edge to ``scan_out[k]`` on the east edge. The four top chains start and
+end on the west edge. The lengths and polarities below are those of the scan
+shift simulation of the first full pass on the final netlists, and the
+closure pass will change the lengths.
+
+================================  ===========  =========  ========  =============
+chains                            clock        segments   flops     output
+================================  ===========  =========  ========  =============
+k mod 8 in {0, 2, 5}, k < 32      ``clk``      4 x 386    1,544     not inverted
+k mod 8 in {1, 3, 4, 6, 7}, k<32  ``clk``      4 x 387    1,548     not inverted
+32, 33, 34                        ``clk``                 1,145     inverted
+35                                ``reg_clk``             181       inverted
+================================  ===========  =========  ========  =============
+
+The block has 53,104 scan flops in 36 chains. No chain mixes clocks, and no
+chain ends on the first stage of a synchroniser.
 
 Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``, timed at 0.63 V at the slow
-corner.
+corner. The tiles have M1 and M2 rails and M5 and M6 straps, and their M6
+straps are their supply pins. The top adds M7 straps over the tiles, and a
+mesh of M8 straps (1.6 um wide, pairs at a 12.96 um pitch) and M9 straps
+(1.6 um wide, pairs at a 12.8 um pitch) over the whole die. The M9 straps are
+the block's supply pins, 26 a rail over the full height. The LEF also lists
+the ends of the M1, M2, M6 and M8 supply wires at the die edge as supply
+pins, but the chip connects to the M9 straps alone.
+
 Each rail is fed from bumps, modelled as 16 um pads on M9 on a 50 um grid a
-rail, and the static IR drop of 2% a rail is met only with bumps placed so.
-The power figure comes from the workload run of the sign-off flow and is not
-yet measured. The plan's first estimate is about 1.8 W/mm2, or about 0.24 W
-for the block, with each SRAM taken at 1.5 mW.
+rail, the VDD rows at y = 25 to 375 um and the VSS rows at y = 50 to 400 um.
+Sign-off feeds each rail at 56 points, one on each M9 strap of the rail under
+a bump. The static IR drop limit of 2% a rail (12.6 mV) holds only with bumps
+placed so.
+
+=========  ==============  ===================================  ==========================
+level      share of drop   first full pass                      run
+=========  ==============  ===================================  ==========================
+tile       0.5%, 3.15 mV   0.147%                               tile sign-off
+top        1.5%, 9.45 mV   24.7% (VDD), 25.1% (VSS) at SRAM     top sign-off
+                           bank 3
+=========  ==============  ===================================  ==========================
+
+The top's drop is far over its share, mid-column over the SRAMs, where the
+band kept one M6 strap pair in four. The closure pass feeds each SRAM from M6
+strap pairs of its own, and the figure will change. The workload run of the top's
+sign-off gave 182.4 mW for the block. The plan's first estimate was about
+0.24 W.
+
+SRAM model
+----------
+
+The kit has only a typical Liberty view of ``fakeram_256x64`` and no layout
+of it. Its timing is derated by 10% early and late at every corner, and each
+SRAM is taken at 1.5 mW for power and IR drop. These figures are therefore
+estimates:
+
+- setup and hold of the paths into and out of the SRAMs, among them the hold
+  miss of 3.4 ps at FF above;
+- the SRAMs' 9 mW of the 182.4 mW and their share of the IR drop;
+- the SRAM clock pins' lead of 60 ps, which was chosen from the typical hold
+  requirement.
+
+No path runs from a port to an SRAM pin or from an SRAM pin to a port, so the
+port arcs of the block's Liberty views do not rest on the SRAM model. The
+GDS holds the six SRAMs as empty cells named ``fakeram_256x64``, which the
+chip must fill with the memory's layout.
 
 Hand-off views
 --------------
 
-=====================================  =======================================
-view                                   contents
-=====================================  =======================================
-GDS                                    the top with the tiles and SRAMs
-LEF                                    the tile abstract
-Liberty                                the tile's timing models, one a corner
-netlists                               the final Verilog of the tile and the
-                                       top
-SDC                                    the constraints by mode, ``func`` and
-                                       ``shift``
-SPEF                                   the extracted parasitics of both
-                                       levels, one a corner
-figures                                the achieved timing, area, power and IR
-                                       drop, with the run that gave them
-=====================================  =======================================
+``make handoff`` writes the views into ``build/handoff``, one folder a
+level, from the committed scripts and constraints and the final databases of
+both levels. It brings the levels' final databases up to date first
+(``make tile-final`` and ``make array-final``), and the folders of the
+databases it reads can be set with ``HANDOFF_TILE_DIR`` and
+``HANDOFF_TOP_DIR``.
 
-The SRAM has only a typical Liberty view, which is derated 10%. Every figure
-that rests on it, such as the top's SRAM paths and the SRAM share of power, is
-an estimate.
+Each level's folder (``jet_array/``, ``jet_tile/``) holds these files, with
+``LEVEL`` standing for the level's name:
+
+===================================  ====================================================
+file                                 contents
+===================================  ====================================================
+``LEVEL.gds``                        layout, in the top with the kit's cells, the tile's
+                                     GDS in all 16 places and the SRAMs as empty cells
+``LEVEL.lef``                        abstract with pins, supply pins and obstructions
+``LEVEL_ss.lib``, ``_tt``, ``_ff``   timing model a corner, each written in a session of
+                                     its own from the SDC without its driving cell
+``LEVEL.v``                          final netlist without fill, tap and decap cells
+``LEVEL_physical.v``                 final netlist with every cell and the supply
+                                     connections
+``LEVEL_ss.spef``, ``_tt``, ``_ff``  extracted parasitics a corner
+``LEVEL_func.sdc``, ``_shift.sdc``   constraints of each mode
+===================================  ====================================================
+
+``build/handoff/manifest.csv`` lists every view with its size, its SHA-256,
+the run that made it (the make target or the database it was written from),
+and the commit of the checkout that built it, with ``dirty`` where the
+checkout had changes. ``logs/`` holds each session's log and run time.
+
+Notes on the views:
+
+- The kit has one set of extraction rules, so the three SPEF files of a level
+  hold the same extraction.
+- The SDC files are written by the tool from the constraints of the mode.
+  Their port delays name a reference pin, the register whose clock arrival
+  at the slow corner is nearest the mean, as the sign-off runs choose it.
+  Read back on the final netlist and SPEF at SS, the ``func`` files give the
+  setup slack of each level's sign-off (+11.5 ps in the tile, -36.3 ps in
+  the top).
+- The Liberty views give scalar setup and hold values and clock-to-output
+  tables over the load. ``VDD`` and ``VSS`` appear in them as plain inputs.
+  One view a corner serves both modes.
+- ``write_timing_model`` ignores the SDC's derates, so the views' setup and
+  hold carry no on-chip variation, and a parent's cell derate does not reach
+  a timing check. The views are therefore kinder than the layout (see below).
+
+``make handoff-compare`` holds each level's Liberty views to its layout. At
+each corner it times, in ``func``, a wrapper of the view and the level's
+final netlist with its SPEF under the level's own SDC, with the port delays
+counted from the clock's edge at its pin, and compares the slack at every
+port. For each interface it reports the worst port of each direction and
+check. It fails where the view's slack exceeds the netlist's by more than
+5 ps, that is where the view's setup or hold requirement at an input, or its
+clock-to-output at an output, is kinder than the layout, and where the
+layout has a path that the view lacks. ``make handoff-compare-case`` halves
+the setup of ``halo_south_in[5]`` in a copy of the tile's slow view, and the
+comparison must fail on that pin. The top is compared with its tiles on
+their views, so the tile's own gap is measured at the tile level.
+
+On the first full pass both levels fail at every corner. The worst amount by
+which a view was kinder than the layout, over all interfaces, was:
+
+=========  ======  ==================  ==================  ==================  ==================
+level      corner  input setup (ps)    input hold (ps)     output setup (ps)   output hold (ps)
+=========  ======  ==================  ==================  ==================  ==================
+tile       SS      25.9                30.3                10.0                15.5
+tile       TT      19.1                18.0                5.1                 11.2
+tile       FF      15.1                12.6                2.7                 9.0
+top        SS      39.2                61.2                22.0                18.8
+top        TT      32.8                39.1                10.8                15.4
+top        FF      30.4                28.1                6.2                 13.3
+=========  ======  ==================  ==================  ==================  ==================
+
+A run of the comparison with the derates set to 1.0 on both sides left the
+tile's inputs within 4.3 ps of the layout at SS, so the input gap is the
+missing variation. The outputs stayed 7.9 to 16.3 ps kinder. A view has one
+clock-to-output table, which serves as the earliest output as well as the
+latest, so the hold side of every output is kinder by the spread between
+them. With ideal clock edges and no derates, ``list_out[48]`` of the tile
+leaves its pin between 267.9 and 293.7 ps after the clock in the layout at
+SS, and at 288.5 ps at the earliest in the view. The setup side moves with
+the clock transition at the pin, for which the view has no index. Until the
+views agree with the layout, the chip should time the block's ports with
+these figures as extra margin, or time the netlist with its SPEF.
+
+On the databases of the first full pass, with three threads, ``make
+handoff`` took 174 s, ``make handoff-compare`` 88 s for three corners and
+``make handoff-compare-case`` 13 s. Streaming the GDS of both levels, which
+``make tile-final`` and ``make array-final`` do before, took 19 s.
