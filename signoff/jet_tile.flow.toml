@@ -60,7 +60,6 @@ sources.VSS = [
   ["M6", 48.384, 1.350],
   ["M6", 55.296, 1.350],
   ["M6", 62.208, 1.350],
-  ["M6", 69.120, 1.350],
   ["M6", 0.136, 5.670],
   ["M6", 6.912, 5.670],
   ["M6", 13.824, 5.670],
@@ -71,7 +70,6 @@ sources.VSS = [
   ["M6", 48.384, 5.670],
   ["M6", 55.296, 5.670],
   ["M6", 62.208, 5.670],
-  ["M6", 69.120, 5.670],
   ["M6", 0.136, 9.990],
   ["M6", 6.912, 9.990],
   ["M6", 13.824, 9.990],
@@ -82,7 +80,6 @@ sources.VSS = [
   ["M6", 48.384, 9.990],
   ["M6", 55.296, 9.990],
   ["M6", 62.208, 9.990],
-  ["M6", 69.120, 9.990],
   ["M6", 0.136, 14.310],
   ["M6", 6.912, 14.310],
   ["M6", 13.824, 14.310],
@@ -93,7 +90,6 @@ sources.VSS = [
   ["M6", 48.384, 14.310],
   ["M6", 55.296, 14.310],
   ["M6", 62.208, 14.310],
-  ["M6", 69.120, 14.310],
   ["M6", 0.136, 18.630],
   ["M6", 6.912, 18.630],
   ["M6", 13.824, 18.630],
@@ -104,7 +100,6 @@ sources.VSS = [
   ["M6", 48.384, 18.630],
   ["M6", 55.296, 18.630],
   ["M6", 62.208, 18.630],
-  ["M6", 69.120, 18.630],
   ["M6", 0.136, 22.950],
   ["M6", 6.912, 22.950],
   ["M6", 13.824, 22.950],
@@ -115,7 +110,6 @@ sources.VSS = [
   ["M6", 48.384, 22.950],
   ["M6", 55.296, 22.950],
   ["M6", 62.208, 22.950],
-  ["M6", 69.120, 22.950],
   ["M6", 0.136, 27.270],
   ["M6", 6.912, 27.270],
   ["M6", 13.824, 27.270],
@@ -126,7 +120,6 @@ sources.VSS = [
   ["M6", 48.384, 27.270],
   ["M6", 55.296, 27.270],
   ["M6", 62.208, 27.270],
-  ["M6", 69.120, 27.270],
   ["M6", 0.136, 31.590],
   ["M6", 6.912, 31.590],
   ["M6", 13.824, 31.590],
@@ -137,7 +130,6 @@ sources.VSS = [
   ["M6", 48.384, 31.590],
   ["M6", 55.296, 31.590],
   ["M6", 62.208, 31.590],
-  ["M6", 69.120, 31.590],
   ["M6", 0.136, 35.910],
   ["M6", 6.912, 35.910],
   ["M6", 13.824, 35.910],
@@ -148,7 +140,6 @@ sources.VSS = [
   ["M6", 48.384, 35.910],
   ["M6", 55.296, 35.910],
   ["M6", 62.208, 35.910],
-  ["M6", 69.120, 35.910],
   ["M6", 0.136, 40.230],
   ["M6", 6.912, 40.230],
   ["M6", 13.824, 40.230],
@@ -159,7 +150,6 @@ sources.VSS = [
   ["M6", 48.384, 40.230],
   ["M6", 55.296, 40.230],
   ["M6", 62.208, 40.230],
-  ["M6", 69.120, 40.230],
   ["M6", 0.136, 44.550],
   ["M6", 6.912, 44.550],
   ["M6", 13.824, 44.550],
@@ -170,7 +160,6 @@ sources.VSS = [
   ["M6", 48.384, 44.550],
   ["M6", 55.296, 44.550],
   ["M6", 62.208, 44.550],
-  ["M6", 69.120, 44.550],
   ["M6", 0.136, 48.870],
   ["M6", 6.912, 48.870],
   ["M6", 13.824, 48.870],
@@ -181,7 +170,6 @@ sources.VSS = [
   ["M6", 48.384, 48.870],
   ["M6", 55.296, 48.870],
   ["M6", 62.208, 48.870],
-  ["M6", 69.120, 48.870],
   ["M6", 0.136, 53.190],
   ["M6", 6.912, 53.190],
   ["M6", 13.824, 53.190],
@@ -192,7 +180,6 @@ sources.VSS = [
   ["M6", 48.384, 53.190],
   ["M6", 55.296, 53.190],
   ["M6", 62.208, 53.190],
-  ["M6", 69.120, 53.190],
   ["M6", 0.136, 57.510],
   ["M6", 6.912, 57.510],
   ["M6", 13.824, 57.510],
@@ -203,7 +190,6 @@ sources.VSS = [
   ["M6", 48.384, 57.510],
   ["M6", 55.296, 57.510],
   ["M6", 62.208, 57.510],
-  ["M6", 69.120, 57.510],
   ["M6", 0.136, 61.830],
   ["M6", 6.912, 61.830],
   ["M6", 13.824, 61.830],
@@ -214,7 +200,6 @@ sources.VSS = [
   ["M6", 48.384, 61.830],
   ["M6", 55.296, 61.830],
   ["M6", 62.208, 61.830],
-  ["M6", 69.120, 61.830],
   ["M6", 0.136, 66.150],
   ["M6", 6.912, 66.150],
   ["M6", 13.824, 66.150],
@@ -225,7 +210,6 @@ sources.VSS = [
   ["M6", 48.384, 66.150],
   ["M6", 55.296, 66.150],
   ["M6", 62.208, 66.150],
-  ["M6", 69.120, 66.150],
   ["M6", 0.136, 70.470],
   ["M6", 6.912, 70.470],
   ["M6", 13.824, 70.470],
@@ -236,7 +220,6 @@ sources.VSS = [
   ["M6", 48.384, 70.470],
   ["M6", 55.296, 70.470],
   ["M6", 62.208, 70.470],
-  ["M6", 69.120, 70.470],
   ["M6", 0.136, 74.790],
   ["M6", 6.912, 74.790],
   ["M6", 13.824, 74.790],
@@ -247,7 +230,6 @@ sources.VSS = [
   ["M6", 48.384, 74.790],
   ["M6", 55.296, 74.790],
   ["M6", 62.208, 74.790],
-  ["M6", 69.120, 74.790],
   ["M6", 0.136, 79.110],
   ["M6", 6.912, 79.110],
   ["M6", 13.824, 79.110],
@@ -258,7 +240,6 @@ sources.VSS = [
   ["M6", 48.384, 79.110],
   ["M6", 55.296, 79.110],
   ["M6", 62.208, 79.110],
-  ["M6", 69.120, 79.110],
   ["M6", 0.136, 83.430],
   ["M6", 6.912, 83.430],
   ["M6", 13.824, 83.430],
@@ -269,7 +250,6 @@ sources.VSS = [
   ["M6", 48.384, 83.430],
   ["M6", 55.296, 83.430],
   ["M6", 62.208, 83.430],
-  ["M6", 69.120, 83.430],
   ["M6", 0.136, 87.750],
   ["M6", 6.912, 87.750],
   ["M6", 13.824, 87.750],
@@ -280,7 +260,6 @@ sources.VSS = [
   ["M6", 48.384, 87.750],
   ["M6", 55.296, 87.750],
   ["M6", 62.208, 87.750],
-  ["M6", 69.120, 87.750],
   ["M6", 0.136, 92.070],
   ["M6", 6.912, 92.070],
   ["M6", 13.824, 92.070],
@@ -291,7 +270,6 @@ sources.VSS = [
   ["M6", 48.384, 92.070],
   ["M6", 55.296, 92.070],
   ["M6", 62.208, 92.070],
-  ["M6", 69.120, 92.070],
   ["M6", 0.136, 96.390],
   ["M6", 6.912, 96.390],
   ["M6", 13.824, 96.390],
@@ -301,8 +279,7 @@ sources.VSS = [
   ["M6", 41.472, 96.390],
   ["M6", 48.384, 96.390],
   ["M6", 55.296, 96.390],
-  ["M6", 62.208, 96.390],
-  ["M6", 69.120, 96.390]
+  ["M6", 62.208, 96.390]
 ]
 sources.VDD = [
   ["M6", 1.088, 1.734],
@@ -315,7 +292,6 @@ sources.VDD = [
   ["M6", 49.472, 1.734],
   ["M6", 56.384, 1.734],
   ["M6", 63.296, 1.734],
-  ["M6", 70.208, 1.734],
   ["M6", 1.088, 6.054],
   ["M6", 8.000, 6.054],
   ["M6", 14.912, 6.054],
@@ -326,7 +302,6 @@ sources.VDD = [
   ["M6", 49.472, 6.054],
   ["M6", 56.384, 6.054],
   ["M6", 63.296, 6.054],
-  ["M6", 70.208, 6.054],
   ["M6", 1.088, 10.374],
   ["M6", 8.000, 10.374],
   ["M6", 14.912, 10.374],
@@ -337,7 +312,6 @@ sources.VDD = [
   ["M6", 49.472, 10.374],
   ["M6", 56.384, 10.374],
   ["M6", 63.296, 10.374],
-  ["M6", 70.208, 10.374],
   ["M6", 1.088, 14.694],
   ["M6", 8.000, 14.694],
   ["M6", 14.912, 14.694],
@@ -348,7 +322,6 @@ sources.VDD = [
   ["M6", 49.472, 14.694],
   ["M6", 56.384, 14.694],
   ["M6", 63.296, 14.694],
-  ["M6", 70.208, 14.694],
   ["M6", 1.088, 19.014],
   ["M6", 8.000, 19.014],
   ["M6", 14.912, 19.014],
@@ -359,7 +332,6 @@ sources.VDD = [
   ["M6", 49.472, 19.014],
   ["M6", 56.384, 19.014],
   ["M6", 63.296, 19.014],
-  ["M6", 70.208, 19.014],
   ["M6", 1.088, 23.334],
   ["M6", 8.000, 23.334],
   ["M6", 14.912, 23.334],
@@ -370,7 +342,6 @@ sources.VDD = [
   ["M6", 49.472, 23.334],
   ["M6", 56.384, 23.334],
   ["M6", 63.296, 23.334],
-  ["M6", 70.208, 23.334],
   ["M6", 1.088, 27.654],
   ["M6", 8.000, 27.654],
   ["M6", 14.912, 27.654],
@@ -381,7 +352,6 @@ sources.VDD = [
   ["M6", 49.472, 27.654],
   ["M6", 56.384, 27.654],
   ["M6", 63.296, 27.654],
-  ["M6", 70.208, 27.654],
   ["M6", 1.088, 31.974],
   ["M6", 8.000, 31.974],
   ["M6", 14.912, 31.974],
@@ -392,7 +362,6 @@ sources.VDD = [
   ["M6", 49.472, 31.974],
   ["M6", 56.384, 31.974],
   ["M6", 63.296, 31.974],
-  ["M6", 70.208, 31.974],
   ["M6", 1.088, 36.294],
   ["M6", 8.000, 36.294],
   ["M6", 14.912, 36.294],
@@ -403,7 +372,6 @@ sources.VDD = [
   ["M6", 49.472, 36.294],
   ["M6", 56.384, 36.294],
   ["M6", 63.296, 36.294],
-  ["M6", 70.208, 36.294],
   ["M6", 1.088, 40.614],
   ["M6", 8.000, 40.614],
   ["M6", 14.912, 40.614],
@@ -414,7 +382,6 @@ sources.VDD = [
   ["M6", 49.472, 40.614],
   ["M6", 56.384, 40.614],
   ["M6", 63.296, 40.614],
-  ["M6", 70.208, 40.614],
   ["M6", 1.088, 44.934],
   ["M6", 8.000, 44.934],
   ["M6", 14.912, 44.934],
@@ -425,7 +392,6 @@ sources.VDD = [
   ["M6", 49.472, 44.934],
   ["M6", 56.384, 44.934],
   ["M6", 63.296, 44.934],
-  ["M6", 70.208, 44.934],
   ["M6", 1.088, 49.254],
   ["M6", 8.000, 49.254],
   ["M6", 14.912, 49.254],
@@ -436,7 +402,6 @@ sources.VDD = [
   ["M6", 49.472, 49.254],
   ["M6", 56.384, 49.254],
   ["M6", 63.296, 49.254],
-  ["M6", 70.208, 49.254],
   ["M6", 1.088, 53.574],
   ["M6", 8.000, 53.574],
   ["M6", 14.912, 53.574],
@@ -447,7 +412,6 @@ sources.VDD = [
   ["M6", 49.472, 53.574],
   ["M6", 56.384, 53.574],
   ["M6", 63.296, 53.574],
-  ["M6", 70.208, 53.574],
   ["M6", 1.088, 57.894],
   ["M6", 8.000, 57.894],
   ["M6", 14.912, 57.894],
@@ -458,7 +422,6 @@ sources.VDD = [
   ["M6", 49.472, 57.894],
   ["M6", 56.384, 57.894],
   ["M6", 63.296, 57.894],
-  ["M6", 70.208, 57.894],
   ["M6", 1.088, 62.214],
   ["M6", 8.000, 62.214],
   ["M6", 14.912, 62.214],
@@ -469,7 +432,6 @@ sources.VDD = [
   ["M6", 49.472, 62.214],
   ["M6", 56.384, 62.214],
   ["M6", 63.296, 62.214],
-  ["M6", 70.208, 62.214],
   ["M6", 1.088, 66.534],
   ["M6", 8.000, 66.534],
   ["M6", 14.912, 66.534],
@@ -480,7 +442,6 @@ sources.VDD = [
   ["M6", 49.472, 66.534],
   ["M6", 56.384, 66.534],
   ["M6", 63.296, 66.534],
-  ["M6", 70.208, 66.534],
   ["M6", 1.088, 70.854],
   ["M6", 8.000, 70.854],
   ["M6", 14.912, 70.854],
@@ -491,7 +452,6 @@ sources.VDD = [
   ["M6", 49.472, 70.854],
   ["M6", 56.384, 70.854],
   ["M6", 63.296, 70.854],
-  ["M6", 70.208, 70.854],
   ["M6", 1.088, 75.174],
   ["M6", 8.000, 75.174],
   ["M6", 14.912, 75.174],
@@ -502,7 +462,6 @@ sources.VDD = [
   ["M6", 49.472, 75.174],
   ["M6", 56.384, 75.174],
   ["M6", 63.296, 75.174],
-  ["M6", 70.208, 75.174],
   ["M6", 1.088, 79.494],
   ["M6", 8.000, 79.494],
   ["M6", 14.912, 79.494],
@@ -513,7 +472,6 @@ sources.VDD = [
   ["M6", 49.472, 79.494],
   ["M6", 56.384, 79.494],
   ["M6", 63.296, 79.494],
-  ["M6", 70.208, 79.494],
   ["M6", 1.088, 83.814],
   ["M6", 8.000, 83.814],
   ["M6", 14.912, 83.814],
@@ -524,7 +482,6 @@ sources.VDD = [
   ["M6", 49.472, 83.814],
   ["M6", 56.384, 83.814],
   ["M6", 63.296, 83.814],
-  ["M6", 70.208, 83.814],
   ["M6", 1.088, 88.134],
   ["M6", 8.000, 88.134],
   ["M6", 14.912, 88.134],
@@ -535,7 +492,6 @@ sources.VDD = [
   ["M6", 49.472, 88.134],
   ["M6", 56.384, 88.134],
   ["M6", 63.296, 88.134],
-  ["M6", 70.208, 88.134],
   ["M6", 1.088, 92.454],
   ["M6", 8.000, 92.454],
   ["M6", 14.912, 92.454],
@@ -546,7 +502,6 @@ sources.VDD = [
   ["M6", 49.472, 92.454],
   ["M6", 56.384, 92.454],
   ["M6", 63.296, 92.454],
-  ["M6", 70.208, 92.454],
   ["M6", 1.088, 96.774],
   ["M6", 8.000, 96.774],
   ["M6", 14.912, 96.774],
@@ -556,6 +511,5 @@ sources.VDD = [
   ["M6", 42.560, 96.774],
   ["M6", 49.472, 96.774],
   ["M6", 56.384, 96.774],
-  ["M6", 63.296, 96.774],
-  ["M6", 70.208, 96.774]
+  ["M6", 63.296, 96.774]
 ]
