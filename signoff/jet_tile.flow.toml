@@ -25,7 +25,7 @@ reason = "tower_out slot 3 is low by the interface, since the one-slot shift lea
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.080, 0.500]
+input_ns = [-0.040, 0.500]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -33,7 +33,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.080, 4.100]
+input_ns = [-0.040, 4.100]
 output_ns = [0.0, 6.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

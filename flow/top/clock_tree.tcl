@@ -179,8 +179,8 @@ puts "clock: the band's ungated registers in [dict size $section_sinks] sections
 
 # the band's leaf trees, clock gates, band sections and edge roots
 # included, and the reg_clk tree
-set cts_options [list -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 -repair_clock_nets]
+set cts_options [list -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets]
 clock_tree_synthesis -root_buf $clock_root_buffer {*}$cts_options
 set band_roots {}
 foreach iterm [$clk_net getITerms] {
@@ -379,7 +379,8 @@ proc leaf_structure {} {
     }
     set inst [$driver getInst]
     set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    dict set leaves [$inst getName] [list $domain [$inst findITerm $input] $pins]
+    set mixed [expr {[llength [$net getITerms]] - 1 > [llength $pins]}]
+    dict set leaves [$inst getName] [list $domain [$inst findITerm $input] $pins $mixed]
   }
   return $leaves
 }
@@ -394,26 +395,33 @@ proc leaf_arrival {pins} {
 
 # The tree builder leaves its leaves up to about 130 ps apart. Each leaf
 # that sees the clock earlier than the latest of its tree gets delay
-# buffers ahead of its driver, in rounds, until it is within a buffer.
+# buffers ahead of its driver, in rounds, until it is within a buffer. The
+# mark is the latest leaf of the first round: taken afresh each round, it
+# ran away by 250 ps in three rounds, as chains ahead of a clock gate that
+# also drives buffers of its own subtree delayed the leaves below it too.
+# Such a driver is therefore never raised.
 proc equalise_leaves {rounds} {
   set leaves [leaf_structure]
   set step 24.0
   set added 0
+  set latest [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set arrival [dict create]
-    set latest [dict create]
     dict for {name leaf} $leaves {
       lassign $leaf domain input pins
       set value [leaf_arrival $pins]
       dict set arrival $name $value
-      if {![dict exists $latest $domain] || $value > [dict get $latest $domain]} {
+      if {$round == 0 && (![dict exists $latest $domain] || $value > [dict get $latest $domain])} {
         dict set latest $domain $value
       }
     }
     set changed 0
     dict for {name leaf} $leaves {
-      lassign $leaf domain input pins
+      lassign $leaf domain input pins mixed
+      if {$mixed} {
+        continue
+      }
       set short [expr {[dict get $latest $domain] - [dict get $arrival $name]}]
       # A leaf is raised only by whole buffers that keep it under the
       # latest, since one that passed it would move the mark for every other.
@@ -426,9 +434,10 @@ proc equalise_leaves {rounds} {
     }
     set spread {}
     dict for {domain value} $latest {
-      set low [tcl::mathfunc::min {*}[lmap name [dict keys $leaves] {
-        expr {[lindex [dict get $leaves $name] 0] eq $domain ? [dict get $arrival $name] : $value}}]]
-      lappend spread [format "%s %.1f to %.1f ps" $domain $low $value]
+      set values [lmap name [dict keys $leaves] {
+        expr {[lindex [dict get $leaves $name] 0] eq $domain ? [dict get $arrival $name] : $value}}]
+      lappend spread [format "%s %.1f to %.1f ps (mark %.1f)" $domain \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $value]
     }
     puts "clock: leaves round $round, [dict size $leaves] leaves, [join $spread {, }]; $changed delay buffers added"
     if {$changed == 0} {

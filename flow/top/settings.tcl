@@ -106,6 +106,10 @@ set sram_clock_lead 60
 # Clocks: 595 ps, 565 to 625 ps accepted), and rounds of leaf balancing
 set clock_insertion_target 595
 set clock_leaf_rounds 3
+# Leaves of the band's tree. The band beside the SRAM column is about 13 um
+# wide, and leaves 40 um across ran up to 145 ps of clock slew there.
+set clock_cluster_size 16
+set clock_cluster_diameter 20
 # sections of the band's ungated registers, by height
 set clock_band_sections 8
 # The tiles' registers see the clock this much after the band's. Port
