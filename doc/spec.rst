@@ -245,9 +245,13 @@ As built, the tree has four parts, all fed from the ``clk`` port:
   each column pair's centre, which drives the two pins. Every pin sees the
   same buffers and wire.
 - The band's registers, clock gates included, hang on leaf trees that the
-  tree builder makes from the port. Its leaves came out up to about 90 ps
-  apart, so each leaf that sees the clock earlier than the latest gets
-  delay buffers ahead of its driver until it is within one buffer.
+  tree builder makes from the port, with leaves of at most 16 registers and
+  20 um, since the band beside the SRAM column is about 13 um wide. A
+  driver that also feeds other clock cells (a gate's subtree, or a
+  repeater on a long leaf) hands its registers to a leaf buffer of their
+  own. Each leaf that sees the clock earlier than the latest leaf of the
+  first round then gets delay buffers ahead of its driver until it is
+  within one buffer of it.
 - The edge halo registers in the south and north channels have trees of
   their own, each fed from the tile pins' trunk next to a channel, since
   from the band's tree they saw the clock up to 120 ps late at the far end
@@ -255,17 +259,18 @@ As built, the tree has four parts, all fed from the ``clk`` port:
 - The SRAM clock pins have a buffer each beside the pin, fed from one at
   the column's centre.
 
-Chains of delay buffers at the root of each part set the arrivals: the
-tiles' registers (the pin's arrival and the tile's own insertion, read from
-the routed tile's report) and the edge registers at the figure that brings
-the mean over every ``clk`` register to 595 ps, the band's registers 40 ps
-before them, and the SRAM pins 60 ps before the band. The 40 ps between the
-band and the tiles serves the stream control ports ``tower_valid`` and
-``tower_crossing``, which fan out from the middle of the band to the four
-column-0 tiles and reach the far rows about 145 ps after the port, 45 ps over
-the crossing in the tile budget; the paths out of the tiles and the fast
-hold into them had the margin. The flow's figures of each run are in its
-record.
+A clock pin over 70 ps of slew at the slow corner has its driver sized up,
+or its far loads handed to a buffer among them, which keeps the sign-off
+limit of 60 ps at the typical corner. Chains of delay buffers at the root
+of each part then set the arrivals: the tiles' registers (the pin's arrival
+and the tile's own insertion, read from the routed tile's report), the
+edge registers and the band's registers at 595 ps, and the SRAM pins 60 ps
+before them. Port budgets count from the mean arrival over the array's
+registers, and sign-off at the top takes that mean over the band's own
+registers, so the band and the tiles share one target. An offset of 40 ps
+between them in the first full pass put sign-off's reference 40 ps before
+that of flat timing, and the north edge registers 70 ps from the band's
+mean. The flow's figures of each run are in its record.
 
 ``reg_clk`` has a small tree in the band next to the register block.
 
@@ -368,15 +373,15 @@ in every instance.
 Tile outline
 ~~~~~~~~~~~~
 
-The tile is sized for 58% after the scan swap, the clock tree and repair, which
-have grown ASAP7 blocks by 8 to 24%. The synthesis of the current RTL at five
-lanes gives 3,069.5 um2 of cells with 3,093 flops (the trial synthesis gave
-3,024.8 um2). The swap from DFFHQN to SDFH adds 225.5 um2, and growth at
-the top of the range takes the total to 3,295 x 1.24 = 4,086 um2, or
-7,045 um2 of tile at 58%. The floorplan stage derives the outline from the
-netlist in this way: 72.576 x 99.36 um (42 x 1.728 um by 368 rows),
-7,211.2 um2. Its height keeps the plan's shape and the row grid, and its
-width is rounded up to the 1.728 um step with the tap cells counted.
+The tile is sized for 58% after the scan swap, the clock tree and repair.
+The synthesis of the current RTL at five lanes gives 3,069.5 um2 of cells
+with 3,093 flops. The first full pass grew that by 21.1% to 3,718.5 um2
+routed, scan swap included; with the earliest input budget of -40 ps the
+growth was 18.0% at global route. The floorplan stage takes 18.5%, which
+gives 3,637.4 um2, and derives the outline from it: 63.936 x 99.36 um
+(37 x 1.728 um by 368 rows), 6,352.7 um2. Its height keeps the row grid,
+and its width is the 1.728 um step that brings cells and taps nearest 58%
+without passing it.
 
 Inside the tile the lanes are stacked south to north, lane 0 south. Column
 sums and the halo pins sit at the west end, the halo pins near the west
@@ -414,13 +419,13 @@ array's 4 x 69.12 = 276.48 um and an east margin of a few microns for the
 ``sum_out`` and ``scan_out`` buffers and the empty-list ties, the die is
 about 310 x 428 um. These are estimates until the first synthesis.
 
-As built, the top synthesised to 18,214 cells (2,512.6 um2), and with the scan
-swap, the port buffers and 24% growth the flow sizes the band for 3,708.5 um2
-of cells. Sized for 52%, the band was 38.016 um wide; global routing then took
-the band's clock nets on detours of up to 2.3 times their length around its
-vertical congestion. The band is therefore sized for 45%, which gives
-43.2 um, and the die is 336.96 x 427.68 um. The utilisation stays under the
-52% of the specification.
+As built, the top synthesised to 18,214 cells (2,512.6 um2). With the scan
+swap and the port buffers that is 2,990.7 um2, which grew by 12.2% to
+3,357.1 um2 in the first full pass. The floorplan stage sizes the band from
+that growth, the taps and the SRAMs for 52%, and takes the 1.728 um step
+nearest to it: 34.56 um, for an expected 52.3%. With the array's
+4 x 63.936 um and the east margin of 3.456 um, the die is 293.76 x
+427.68 um, 125,636 um2.
 
 Band
 ~~~~
@@ -431,8 +436,9 @@ buffers runs along the west edge, and the top's logic sits between the SRAMs
 and the array. Over the SRAMs only M6 runs east to west (M5 and M7 are
 vertical), about 3,900 tracks over the column's height. Rows 0 and 3 are
 therefore fed above and below the column, only rows 1 and 2 cross it, and the
-band's M6 straps are sparse there: one pair in four stays over the column
-(8 of 30). The ports carry about 2,400 signals in all. Global routing keeps
+band's M6 straps stop at the column. Each SRAM's own grid draws two M6
+pairs over it, which carry its feed from the M7 straps to its M5 straps.
+The ports carry about 2,400 signals in all. Global routing keeps
 the platform's 25% reserve for pin access on M2 to M4 and 10% on M5 to M7,
 which reach no pins over the column; with 25% on every layer, two rounds of
 the router left 5,131 overflow, 3,206 of it over the SRAMs, and with 10%
@@ -450,8 +456,11 @@ The tile has M1 and M2 rails and M5 and M6 straps. Its M6 straps run edge to
 edge and are its supply pins, so they join from tile to tile along a row. The
 top adds M7 straps over the tiles joined to those M6 pins, and an M8 and M9
 mesh over the whole die. Over each SRAM, M5 straps land on the macro's M4
-supply stripes. There is no M4 ring, because the SRAM signal pins leave on
-M4.
+supply stripes, and two M6 pairs of the SRAM's own grid join them to the M7
+straps, so that every SRAM has a via stack from the mesh down to its
+stripes. There is no M4 ring, because the SRAM signal pins leave on M4. The
+east margin has no M6 straps beside the tile rows, whose tracks serve the
+tiles' east pins and the ``sum_out`` and ``scan_out`` ports.
 
 Each rail is fed from bumps, modelled as 16 um pads on M9 on a 50 um grid a
 rail, about 48 a rail over the die. Static IR drop is limited to 2% a rail,

@@ -363,12 +363,14 @@ proc leaf_structure {} {
       continue
     }
     set pins {}
+    set registers {}
     set domain band
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
         continue
       }
+      lappend registers $iterm
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       if {[dict exists $::edge_names [$inst getName]]} {
         set domain [dict get $::edge_names [$inst getName]]
@@ -380,7 +382,7 @@ proc leaf_structure {} {
     set inst [$driver getInst]
     set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
     set mixed [expr {[llength [$net getITerms]] - 1 > [llength $pins]}]
-    dict set leaves [$inst getName] [list $domain [$inst findITerm $input] $pins $mixed]
+    dict set leaves [$inst getName] [list $domain [$inst findITerm $input] $pins $mixed $registers]
   }
   return $leaves
 }
@@ -399,8 +401,26 @@ proc leaf_arrival {pins} {
 # mark is the latest leaf of the first round: taken afresh each round, it
 # ran away by 250 ps in three rounds, as chains ahead of a clock gate that
 # also drives buffers of its own subtree delayed the leaves below it too.
-# Such a driver is therefore never raised.
+# A driver that also feeds other clock cells (a gate's subtree, or a
+# repeater that the builder put on a long leaf) first hands its registers
+# to a leaf buffer of their own.
 proc equalise_leaves {rounds} {
+  set isolated 0
+  dict for {name leaf} [leaf_structure] {
+    lassign $leaf domain input pins mixed registers
+    if {!$mixed} {
+      continue
+    }
+    set net [[lindex $registers 0] getNet]
+    lassign [iterm_centre [lindex $registers 0]] x y
+    set inst [clock_buffer clkleafown_$isolated $::clock_leaf_buffer $x $y $net]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect [output_net $inst]
+    }
+    incr isolated
+  }
+  puts "clock: $isolated leaves that also drive other clock cells get a buffer of their own"
   set leaves [leaf_structure]
   set step 24.0
   set added 0
@@ -418,14 +438,14 @@ proc equalise_leaves {rounds} {
     }
     set changed 0
     dict for {name leaf} $leaves {
-      lassign $leaf domain input pins mixed
-      if {$mixed} {
-        continue
-      }
+      lassign $leaf domain input pins mixed registers
       set short [expr {[dict get $latest $domain] - [dict get $arrival $name]}]
       # A leaf is raised only by whole buffers that keep it under the
       # latest, since one that passed it would move the mark for every other.
       set count [expr {int(floor($short / $step + 0.25))}]
+      if {$mixed} {
+        continue
+      }
       if {$count > 0} {
         delay_chain clkleaf_${added} [$input getNet] [list $input] $count
         incr added
@@ -454,6 +474,8 @@ proc equalise_leaves {rounds} {
 # that brings it nearest its target.
 detailed_placement
 equalise_leaves $clock_leaf_rounds
+repair_clock_slew $clock_slew_limit 3 {estimate_parasitics -placement}
+detailed_placement
 set tile_registers [tile_register_count_of $tile_report]
 set register_count 0
 set band_register_count 0
@@ -511,8 +533,6 @@ foreach edge {south north} {
 lappend delays [balance clkdelay_sram $sram_loads \
   [list {band tile sram south north} {expr {$sram - $::sram_target}}]]
 
-estimate_parasitics -placement
-repair_clock_slew $clock_slew_limit 3
 connect_supplies
 detailed_placement
 check_placement -verbose

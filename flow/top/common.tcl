@@ -412,15 +412,18 @@ proc clock_parts {tile_insertion {corner slow}} {
 
 # Clock pins whose slew is over the limit at the slow corner have the buffer
 # that drives them sized up, one step a round, in the order of
-# clock_slew_buffers.
+# clock_slew_buffers. The refresh command renews the parasitics each round.
 # Returns the number of pins still over.
-proc repair_clock_slew {limit rounds} {
+set clock_splits 0
+proc repair_clock_slew {limit rounds {refresh {}}} {
   global clock_slew_buffers
   set db [ord::get_db]
   set over {}
   for {set round 0} {$round <= $rounds} {incr round} {
+    uplevel #0 $refresh
     set over {}
     set drivers [dict create]
+    set driver_cells [dict create]
     foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet */clk]] {
       set slew [expr {[get_property $pin slew_max] * 1.0}]
       if {$slew <= $limit} {
@@ -429,25 +432,54 @@ proc repair_clock_slew {limit rounds} {
       lappend over [list [get_full_name $pin] $slew]
       set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
       if {$driver ne ""} {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        set cell [get_cells -of_objects $driver]
+        dict set driver_cells [get_full_name $cell] $cell
+        dict lappend drivers [get_full_name $cell] $pin
       }
     }
     if {$over eq {} || $round == $rounds} {
       break
     }
     set sized 0
-    foreach name [dict keys $drivers] {
-      set inst [[ord::get_db_block] findInst $name]
+    set split 0
+    dict for {name pins} $drivers {
+      set inst [sta::sta_to_db_inst [dict get $driver_cells $name]]
       set master [[$inst getMaster] getName]
       set step [lsearch -exact $clock_slew_buffers $master]
-      if {$step < 0 || $step == [llength $clock_slew_buffers] - 1} {
+      if {$step >= 0 && $step < [llength $clock_slew_buffers] - 1} {
+        $inst swapMaster [$db findMaster [lindex $clock_slew_buffers [expr {$step + 1}]]]
+        incr sized
         continue
       }
-      $inst swapMaster [$db findMaster [lindex $clock_slew_buffers [expr {$step + 1}]]]
-      incr sized
+      # A driver that cannot grow hands the pins over the limit to a buffer
+      # placed among them.
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set block [ord::get_db_block]
+      set master [$db findMaster $::clock_split_buffer]
+      set buffer [odb::dbInst_create $block $master clkslew_$::clock_splits]
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+      set loads [lmap pin $pins {sta::sta_to_db_pin $pin}]
+      [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+      set net [odb::dbNet_create $block clkslew_net_$::clock_splits]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr ::clock_splits
+      incr split
     }
-    puts "clock slew: [llength $over] clock pins over $limit ps, $sized drivers sized up"
-    if {$sized == 0} {
+    puts "clock slew: [llength $over] clock pins over $limit ps, $sized drivers sized up, $split nets split"
+    if {$sized == 0 && $split == 0} {
       break
     }
   }

@@ -92,6 +92,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # tree is held to this at the slow corner, where slews are about a quarter
 # longer, and drivers of pins over it are sized up in this order.
 set clock_slew_limit 70
+set clock_split_buffer BUFx8_ASAP7_75t_L
 set clock_slew_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set clock_delay_max 40
