@@ -421,11 +421,12 @@ about 310 x 428 um. These are estimates until the first synthesis.
 
 As built, the top synthesised to 18,214 cells (2,512.6 um2). With the scan
 swap and the port buffers that is 2,990.7 um2, which grew by 12.2% to
-3,357.1 um2 in the first full pass. The floorplan stage sizes the band from
-that growth, the taps and the SRAMs for 52%, and takes the 1.728 um step
-nearest to it: 34.56 um, for an expected 52.3%. With the array's
-4 x 63.936 um and the east margin of 3.456 um, the die is 293.76 x
-427.68 um, 125,636 um2.
+3,357.1 um2 in the first full pass and by 19.4% after repair once the band
+and the tiles shared one clock target. The floorplan stage sizes the band
+from the latter growth, the taps and the SRAMs for 52%, and takes the
+1.728 um step nearest to it: 36.288 um, for an expected 51.2%. With the
+array's 4 x 63.936 um and the east margin of 3.456 um, the die is
+295.488 x 427.68 um, 126,375 um2.
 
 Band
 ~~~~

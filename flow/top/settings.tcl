@@ -29,9 +29,11 @@ set core_inset 0.54
 set inner_channel_min 4.32
 set channel_max 10.0
 set band_utilisation 0.52
-# cell area growth from synthesis to the routed band, scan swap and port
-# buffers included (2,990.7 to 3,357.1 um2 in the first full pass)
-set band_growth 0.122
+# Cell area growth from synthesis to the routed band, scan swap and port
+# buffers included: 12.2% in the first full pass (2,990.7 to 3,357.1 um2),
+# 19.4% after repair once the band and the tiles shared one clock target
+# (3,570.0 um2), which left a band sized from 12.2% at 53.7%.
+set band_growth 0.194
 set tile_row_halo_x 0.216
 set tile_row_halo_y 0.27
 set port_buffer BUFx2_ASAP7_75t_R
