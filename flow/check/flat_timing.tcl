@@ -24,6 +24,9 @@ set sdc [needed constraints/jet_array.sdc]
 if {$stage ni {final placed}} {
   error "flat timing: stage $stage is neither final nor placed"
 }
+if {$stage eq "final"} {
+  set abutment_spef [needed [setting FLAT_ABUTMENTS]]
+}
 if {$corner ni {SS FF}} {
   error "flat timing: corner $corner is neither SS nor FF"
 }
@@ -78,14 +81,34 @@ if {[llength $tiles] != 16} {
 
 # parasitics
 # Each SPEF names its own hierarchy divider, which the reader must follow.
+# A name that the reader cannot find leaves that net without parasitics.
 proc read_parasitics {spef args} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
   sta::set_path_divider $divider
+  sta::redirect_string_begin
   read_spef {*}$args $spef
+  set messages [sta::redirect_string_end]
   sta::set_path_divider /
+  puts -nonewline $messages
+  set missing [regexp -all -line {^Warning.* not found\.?$} $messages]
+  if {$missing > 0} {
+    lappend ::failures "$missing names of $spef [join $args] not found in the netlists"
+  }
 }
 
+set failures {}
 read_parasitics $top_spef
+
+# A net that joins two tiles at their shared edge has no wire, so the top's
+# SPEF leaves it out. The reader adds a tile's boundary net only to a
+# network that the top net outside it already has, and drops it otherwise,
+# which left both tiles' wires off each such net. The abutments found in the
+# layout give each of these nets its contact, read before the tiles, and any
+# other net without parasitics still fails below.
+if {$stage eq "final"} {
+  read_parasitics $abutment_spef
+  puts "$label: [exec grep -c {^\*D_NET} $abutment_spef] abutment nets from $abutment_spef"
+}
 foreach tile $tiles {
   read_parasitics $tile_spef -path $tile
 }
@@ -130,14 +153,20 @@ if {$stage eq "final"} {
 }
 
 # whole array
-set failures {}
 foreach name $unannotated {
   lappend failures "no parasitics on $name"
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "%s: setup worst %.1f ps, total %.1f ps" $label $setup [total_negative_slack -max]]
-puts [format "%s: hold worst %.1f ps, total %.1f ps" $label $hold [total_negative_slack -min]]
+# A path end lives only as long as the list that holds it, and only until
+# the next timing command, so the total goes first.
+foreach {check delay slack} [list setup max $setup hold min $hold] {
+  set total [total_negative_slack -$delay]
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  set path [lindex $ends 0]
+  puts [format "%s: %s worst %.1f ps, total %.1f ps, %s -> %s" $label $check $slack $total \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 foreach {check slack} [list setup $setup hold $hold] {
   if {$slack < 0} {
     lappend failures "$check [format %.1f $slack] ps"
@@ -332,7 +361,12 @@ if {$stage eq "final"} {
 }
 close $clock_file
 
-puts "$label: [llength $failures] failures, [expr {[clock seconds] - $started}] s"
+set failure_file [open $out_dir/failures.txt w]
+foreach failure $failures {
+  puts $failure_file $failure
+}
+close $failure_file
+puts "$label: [llength $failures] failures, [expr {[clock seconds] - $started}] s, listed in $out_dir/failures.txt"
 foreach failure [lrange $failures 0 19] {
   puts "$label: FAIL $failure"
 }
