@@ -124,8 +124,9 @@ First review
        vertical.
      - minor
      - Only M6 runs over the SRAM column. Rows 0 and 3 route above and below
-       it. The band keeps one M6 strap pair in four over the column, and
-       global routing holds back 10% of M5 to M7 there instead of 25%.
+       it. The band's M6 straps stop at the column, each SRAM's own grid
+       draws two M6 pairs for its feed, and global routing holds back 10% of
+       M5 to M7 there instead of 25%.
      - routed top, global route without overflow over the SRAMs (first full
        pass: no overflow anywhere)
    * - 16
@@ -139,7 +140,8 @@ First review
      - Hold at the abutments was under-budgeted for slot 0 and the halo.
      - minor
      - Hold budget of pin skew, tile skew and OCV, about 100 ps at the fast
-       corner, with the hold buffers planned in the tile.
+       corner, with the hold buffers planned in the tile. Taken from the tree
+       as built in the closure pass: 60 ps, an earliest input of -40 ps.
      - flat timing, hold at every abutment
    * - 18
      - An M4 ring around an SRAM cut its M4 signal pins.

@@ -25,10 +25,17 @@ top, 38 um band        jet_array  global route    -276.5    -7,701     -119.8   
 top, 43.2 um band      jet_array  global route    -20.2     -49.7      +1.1       0         n/a    3,357.1
 top, first route       jet_array  detailed route  n/a       n/a        n/a        0         55     3,357.1
 top sign-off           jet_array  GDS             -36.3     -519       -3.4       0         3      3,357.1
+tile, closure outline  jet_tile   GDS             +17.3     0          +1.8       0         0      3,617.9
+top, 34.56 um band     jet_array  repair          -8.1      -141       +7.5       n/a       n/a    3,570.0
+top, 36.288 um band    jet_array  global route    +8.0      0          +0.6       17,732    n/a    3,443.8
 =====================  =========  ==============  ========  =========  =========  ========  =====  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
-Placed top; First full sign-off of the tile; First full pass of the top. The
+Placed top; First full sign-off of the tile; First full pass of the top;
+Closure pass. The closure pass's tile row gives sign-off's figures; its top
+rows give the flow's figures after repair (placement parasitics), and the
+36.288 um band's overflow is that of a three-round diagnostic route, since
+the stage's own route was stopped after 80 rounds. The
 top's global-route rows give the router's figures before repair for the 38 um
 band (its run stopped there) and after repair for the 43.2 um band; the
 0.25-reserve run was stopped after 30 rounds with overflow left. The

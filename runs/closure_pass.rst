@@ -1,0 +1,184 @@
+Closure pass
+============
+
+This pass takes both levels to the specification's outline, makes the
+tile's timing views agree with flat timing, and rebuilds the top on them.
+Every figure below comes from the runs named beside it, on the commits of
+this pass.
+
+Tile outline and input budget
+-----------------------------
+
+The first full pass sized the tile for a 24% growth allowance and ended at
+52.0%. The hold budget at the tile's inputs, -80 ps from the plan's skews,
+put up to three ``HB4xp67`` cells in series on the stream control inputs,
+about 470 ps at the slow corner (flat timing of the first pass)::
+
+    1113.92 v place8208/Y (BUFx2_ASAP7_75t_SL)          slew 143.49
+    1339.48 v u_tile_3_0/hold5600/Y (HB4xp67_ASAP7_75t_R)  225.56
+    1459.93 v u_tile_3_0/hold3942/Y (HB4xp67_ASAP7_75t_R)  120.45
+    1614.70 v u_tile_3_0/hold3943/Y (HB4xp67_ASAP7_75t_R)  122.88
+               -115.82   slack (VIOLATED)
+
+The same run left at least 108 ps of hold slack at every abutment at FF, so
+the budget was taken from the tree as built (pins within 0.5 ps, 22.5 ps
+inside a tile): -40 ps. The outline was then sized from the measured growth.
+With 21.1% it came out at 56.0% after repair (the fewer hold buffers grew
+the cells less), and with the 18.0% that this run measured it is 63.936 x
+99.36 um.
+
+The tile's edge pins are now placed after the grid, from the straps as
+drawn, with a free track to the nearest strap of their layer. The first
+route of that order left 72 M4 shorts at the east edge: pdngen keeps its via
+stacks clear only of pins already in place, and a M5 strap pair lies 0.2 um
+from the east edge. The grid is now drawn again around the placed pins, and
+the route finished with no violation.
+
+=====================  ============  =============  ==============
+figure                 first pass    this pass      source
+=====================  ============  =============  ==============
+outline                72.576 x      63.936 x       floorplan
+                       99.36 um      99.36 um
+die area               7,211.2 um2   6,352.7 um2    sign-off
+cell area              3,718.5 um2   3,617.9 um2    sign-off
+utilisation            52.0%         57.5%          cells and taps
+setup, SS              +11.4 ps      +17.3 ps       sign-off
+hold, FF               +2.1 ps       +1.8 ps        sign-off
+hold buffers           7.24%         5.44%          final report
+clock insertion        183.2 ps      182.0 ps       final report, SS
+clock spread           22.5 ps       28.4 ps        final report, SS
+power                  9.37 mW       9.06 mW        sign-off
+=====================  ============  =============  ==============
+
+``signoff run --record`` on the tile: SIGNOFF PASS, 27 checks.
+
+Tile timing views
+-----------------
+
+Sign-off of the first pass timed ``tower_crossing[3]`` into tile (3, 0) at
++3.1 ps on the tile's Liberty, where flat timing gives -115.8 ps. The view
+accounted for 87.9 ps of it: ``write_timing_model`` ignores the derates
+(the view came out the same with and without them, 29.2 ps here) and wrote
+every setup and hold arc for an ideal transition at the pin, where the top
+delivers 200 ps (66.7 ps here). The remaining 30.9 ps is the budget
+reference: flat timing takes the mean clock arrival over every register of
+the array, sign-off at the top over the band's own registers, which were
+clocked 40 ps before the tiles.
+
+The views are now written with the setup and hold arcs measured in the
+derated tile, path by path, for data transitions of 10 to 320 ps and clock
+transitions of 10 to 160 ps, and the clock-to-output arcs over clock
+transition. On the pass-1 data the new view is harsher than flat timing by
+0.1 to 4.5 ps on every setup and hold check into the tiles. Two residuals
+stay kinder: hold on paths launched from a tile output (13 to 23 ps at SS,
+up to 10 ps at FF), since one Liberty arc carries one delay, and tile-to-top
+setup by up to 2.4 ps at SS and 7.3 ps at FF on 30 of 729 paths. Flat
+timing stays the check for both.
+
+Band and clock
+--------------
+
+The band and the tiles now share one clock target, so that sign-off's
+reference and the flat one agree and the edge registers sit at the band's
+mean. Three runs of the tree in this pass went wrong before the fourth held:
+
+- Leaf balancing against a mark taken afresh each round ran away to
+  704 ps in three rounds, since chains ahead of a clock gate that also
+  drives its own subtree delayed the leaves below it too. The mark is now
+  the latest leaf of the first round.
+- With such drivers left alone, the band's leaves stayed 330 to 443 ps.
+  Each of the 50 drivers that also feeds clock cells now hands its
+  registers to a leaf buffer of its own first, and the leaves end 425 to
+  455 ps apart.
+- Leaves up to 40 um across ran 145 ps of clock slew at SS. Leaves are now
+  at most 16 registers and 20 um, and a pin over 70 ps at SS gets its driver
+  sized up or its far loads split onto a buffer among them.
+
+The band was first sized from the 12.2% growth of the first pass, at
+34.56 um. With the shared clock target the top's cells grew by 19.4% after
+repair (3,570.0 um2), which put that band at 53.7%, so it is sized from the
+latter: 36.288 um.
+
+==================================  ==============  ==============
+figure, top after repair (SS)       34.56 um band   36.288 um band
+==================================  ==============  ==============
+setup, placement parasitics         -8.1 ps         +8.0 ps
+hold at FF                          +7.5 ps         +0.6 ps
+cell area                           3,570.0 um2     3,443.8 um2
+hold buffers                        4.70%           4.46%
+SLVT                                10.1%           10.2%
+clock arrivals, band / tiles        593 / 600 ps    578 / 600 ps
+==================================  ==============  ==============
+
+The 34.56 um run was stopped in global routing to resize the band; at
+36.288 um the expected utilisation at the flow's figures is 50.3% after
+repair, before the growth of routing.
+
+Global route of the 36.288 um band
+----------------------------------
+
+The global route did not converge. After 30 congestion rounds the router
+took the non-default rule off a clock net and started again, and a further
+50 rounds (about 70 minutes in all) left it still iterating, so the run was
+stopped. A diagnostic run of three rounds on the same repaired database
+left 17,732 gcell overflow, read from its congestion report by area:
+
+=================================================  ========
+area                                               overflow
+=================================================  ========
+band outside the SRAM column                       2,482
+over the SRAM column                               4,043
+east of the band (column-0 tiles and channels)     11,207
+=================================================  ========
+
+Nearly all of it lies between y = 100 and 300 um, the middle rows.
+
+The overflow over the tiles lies at x = 56 to 61 um, 20 um into the
+column-0 tiles, where only M7 is free. The band's vertical demand beside
+the SRAMs spills onto M7 over the tiles there. By net, the overflow gcells
+carry mostly repair nets (``net*``), then ``row_lists`` (5,074), the SRAM
+banks' nets (4,760) and the row merge (2,681). The first full pass's routed
+band at 43.2 um had 231 mm of vertical wire (M3 104, M5 77, M7 51 mm), with
+``row_lists`` (25 mm) and the row merge (7 mm) the largest named groups.
+The band at 52% needs that demand cut at its cause: the row lists'
+climb to the merge and the SRAM nets beside the column. No detailed route
+of the new outline has been made.
+
+SRAM feed
+---------
+
+Each SRAM's own grid draws two M6 pairs over it (21 um apart), which the
+first full pass lacked: pdngen stops the band's M6 straps at the SRAM
+column, so no M6 crossed any SRAM and the M5 straps over each SRAM were fed
+only from outside the column. Counted on the new grid, each SRAM has per
+rail 32 V5 cuts (M5 to M6), 36 V6 cuts (M6 to M7), 1,323 to 1,764 V7 cuts
+and 588 to 784 V8 cuts above it. With the platform's figures (11.8 ohm a
+V5 cut, 8.2 ohm a V6 cut, about 0.4 ohm a square on M5 and M6), the cuts
+give 0.37 and 0.23 ohm, and the spread along the M6 and M5 straps about
+0.7 and 0.4 ohm, about 1.7 ohm in all. At 1.5 mW (2.1 mA) that is about
+3.7 mV, 0.5% of the supply, inside the top's 1.5%. Sign-off has not yet
+measured it.
+
+Checks and CI
+-------------
+
+=============================  ===============================================
+check                          result
+=============================  ===============================================
+tile sign-off                  SIGNOFF PASS, 27 checks, recorded
+tile sdc, new port budget      ``--only sdc``, 20 of 20
+flat timing, pass-1 data       each session fails only on its own paths; 7,848
+                               abutments read as contacts; shift times 67 of 70
+view comparison, pass-1 data   tile old views kinder by 25.9 ps at SS on input
+                               setup; top views kinder by 39.2 ps
+floorplan check, strap case    fails on ``cfg_in[0]`` beside a strap
+targets, outline case          fails at 58.5% tile and 50.5% band, passes at
+                               57.5% and 51.5%
+CI, clean clone of 097ea57     5 passed, 0 failed in 11 min 56 s
+=============================  ===============================================
+
+What did not run: a routed top of the new outline, its ECO stage, its
+sign-off and the own checks on it (flat timing, targets, scan shift, four
+state, hand-off comparison). The top's placement, tree and repair in this
+pass used the tile's views as the first full pass wrote them, since the new
+views came later; a clean rebuild uses the new views throughout.

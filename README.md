@@ -13,35 +13,44 @@ every later stage is the project's own OpenROAD Tcl.
 
 ![jet_array, routed](runs/jet_array_routed.png)
 
-**`jet_tile` is signed off; `jet_array` is not.** The routed tile passes
-every check of `signoff run` (SIGNOFF PASS, 27 checks). The top has been
-taken to GDS on the tile's hand-off views and `signoff run` has been run on
-it in full; its failing items stand in `signoff/pending` with their figures
-and are summarised below. The run record First full pass of the top, in
-`runs/`, gives each run of the pass, and the RTL is frozen (see RTL freeze).
+The picture is the routed top of the first full pass (72.576 um tiles, a
+43.2 um band). The closure pass has moved both levels to the
+specification's outline; the tile is routed and signed off there, the top
+is not yet routed.
+
+**`jet_tile` is signed off; `jet_array` is not.** The tile on its 63.936 x
+99.36 um outline passes every check of `signoff run` (SIGNOFF PASS, 27
+checks, recorded in `runs/signoff.csv` at commit c18225e). The top has been
+rebuilt on that tile and its new timing views through placement, clock
+tree and repair at a 36.288 um band (die 295.488 x 427.68 um, 126,375 um2),
+but its global route did not converge, so the last routed and signed-off
+top is that of the first full pass, on the old outline. Its failing items
+stand in `signoff/pending` with their figures and what the closure pass has
+done about each. The run records First full pass of the top and Closure
+pass, in `runs/`, give each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +11.4 ps; top -36.3 ps (24 endpoints, `tower_valid` to the configuration registers), met at TT and FF and in shift; flat -115.8 ps (ports to the column-0 tiles) | tile and top sign-off runs; flat timing |
-| hold at FF | slack >= 0 | tile +2.1 ps; top -3.4 ps at FF and -2.4 ps at TT (SRAM inputs), met at SS; flat -3.4 ps | tile and top sign-off runs; flat timing |
-| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 572.1 ps (506.4 to 611.4 ps over 52,923 clk flops); skew 105.0 ps | targets script on the final databases |
-| utilisation | tile 58%, top band 52% | tile 52.2%; band 42.4% | tile sign-off; targets script |
-| channels | at most 10 um | 8.64 um south and north, 4.32 um inner | targets script |
-| inter-tile pin pairs on one track | all | 12 east-west pairs of 654 pins and 12 north-south pairs of 80, 0 off | targets script |
-| hold buffers | under 8% of cell area | tile 7.24%; top 4.39% | tile sign-off; top global route |
-| SLVT | at most 32% of cells | tile 0.15%; top 10.6% | tile sign-off; top global route |
-| static IR drop | 2% a rail, tile share 0.5% | tile 0.147%; top 24.7% (VDD) and 25.1% (VSS) at SRAM bank 3 | tile and top sign-off runs |
-| scan chains | 32 + 4, none over 3,000 flops | 32 row chains of up to 1,548 flops, top chains 3 x 1,145 and 181 on `reg_clk`; shift simulation passes on both final netlists | scan shift simulation |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top -36.3 ps on the first full pass (24 endpoints, `tower_valid` to the configuration registers); flat -115.8 ps on the first full pass (ports to the column-0 tiles) | tile sign-off (closure pass); top sign-off and flat timing (first full pass) |
+| hold at FF | slack >= 0 | tile +1.8 ps; top -3.4 ps at FF on the first full pass (SRAM inputs) | as above |
+| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | first full pass: mean 572.1 ps (506.4 to 611.4 ps over 52,923 clk flops), skew 105.0 ps; closure pass at placement: band 577.5 ps, edges 586.4 ps, tiles' registers 599.7 ps | targets script (first full pass); top clock stage (closure pass) |
+| utilisation | tile 58%, top band 52% | tile 57.5%; band 50.3% expected after repair at 36.288 um | tile sign-off cell area; top repair stage |
+| die area goal | tile at most 6,600 um2, top at most 131,500 um2 | tile 6,352.7 um2; top 126,375 um2 (not routed) | tile sign-off; top floorplan |
+| channels | at most 10 um | 8.64 um south and north, 4.32 um inner | floorplan |
+| inter-tile pin pairs on one track | all | 734 pin pairs, 0 off | floorplan check (closure pass) |
+| hold buffers | under 8% of cell area | tile 5.44%; top 4.46% after repair | tile final report; top repair stage |
+| SLVT | at most 32% of cells | tile 0.12%; top 10.2% after repair | as above |
+| static IR drop | 2% a rail, tile share 0.5% | tile 0.153% (1.07 mV); top 24.7% (VDD) and 25.1% (VSS) at SRAM bank 3 on the first full pass, whose SRAMs had no M6 feed | tile sign-off; top sign-off (first full pass) |
+| scan chains | 32 + 4, none over 3,000 flops | 8 segments of 386 and 387 flops a tile; shift simulation passed on both final netlists of the first full pass | floorplan check; scan shift simulation |
 | crossing interval | 25 cycles | 25 | bench, workload run |
 | candidate latency | at most 26 cycles | 25 | bench, workload run |
-| cells | tile 25,000, top 14,000 | tile 22,495, top 18,214 at synthesis | synthesis |
-| DRC, LVS, equivalence | clean | tile: pass; top: DRC 2 markers (M6 bend at the same place), LVS one short (`row_lists[513]` at tile (3, 0)), equivalence pass | tile and top sign-off runs |
+| cells | tile 25,000, top 18,214 | tile 22,495, top 18,214 at synthesis | synthesis |
+| DRC, LVS, equivalence | clean | tile: pass; top (first full pass): DRC 2 markers and LVS one short at `row_lists[513]`, equivalence pass | tile sign-off (closure pass); top sign-off (first full pass) |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants 30/30 and 20/20 (tile), 29/30 and 19/20 (array) | function check |
+| CI time | about 20 minutes | 11 min 56 s on a clean clone of 097ea57 | `.ci/run` |
 
-Figures for the top come from the run of `signoff run signoff/jet_array.toml`
-on the routed top that the record First full pass of the top gives, unless the last
-column names another run. Timing that touches the SRAMs rests on their
-typical-only model and is an estimate.
+Timing that touches the SRAMs rests on their typical-only model and is an
+estimate.
 
 ## RTL freeze
 
@@ -58,8 +67,10 @@ review finding or a failing test, named in its commit.
 | `make synth` | synthesis of both levels into `build/jet_tile` and `build/jet_array` |
 | `make tile-place`, `make array-place` | the back end of each level through detailed placement |
 | `make tile-final` | the tile through clock tree, repair, routing, fill, GDS and hand-off views |
-| `make array-final` | the top from its netlist through floorplan, placement, clock tree, repair, routing, fill and GDS on the tile's views |
+| `make array-final` | the top from its netlist through floorplan, placement, clock tree, repair, routing, the ECO on the extracted top, fill and GDS on the tile's views |
 | `make flat-timing`, `make targets`, `make scan-shift`, `make fourstate` | the project's own checks on the final data |
+| `make handoff`, `make handoff-compare` | the hand-off views of both levels into `build/handoff` with their manifest, and the comparison of each level's Liberty with flat timing |
+| `make floorplan-check-case`, `make floorplan-check-strap-case`, `make targets-case`, `make targets-outline-case`, `make abutments-case`, `make handoff-compare-case` | each check of the project on a bad input, which it must fail |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `jet_tile` and `jet_array` and the project's own checks |
 
 `build/` holds every generated file and is not committed. CI runs
