@@ -57,7 +57,6 @@ foreach net [$block getNets] {
 
 # repairs on the extracted layout
 global_route -start_incremental
-repair_clock_slew $clock_slew_limit 3
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
