@@ -182,3 +182,41 @@ sign-off and the own checks on it (flat timing, targets, scan shift, four
 state, hand-off comparison). The top's placement, tree and repair in this
 pass used the tile's views as the first full pass wrote them, since the new
 views came later; a clean rebuild uses the new views throughout.
+
+Top at a 41.472 um band
+-----------------------
+
+To see the other fixes of this pass routed, the top was also run with the
+band sized for 45% (41.472 um, die 300.672 x 427.68 um, 128,591 um2), on a
+copy of the flow that differs only in that setting; it misses the
+specification's 52%, so it is a trial, not a candidate.
+
+=================================  ==============================================
+stage                              result
+=================================  ==============================================
+clock tree (placement parasitics)  band 587.6 ps, tiles' registers 578.3 ps, edges
+                                   593.1 and 590.4 ps, SRAM pins 526.3 ps; 5 pins
+                                   left over 70 ps of slew
+repair                             setup -5.4 ps, hold +8.4 ps (FF), 3,415.2 um2
+global route                       no overflow (about 4 minutes); before repair
+                                   setup -160.2 ps, hold -113.1 ps (SS) and -61.5
+                                   ps (FF) at the row merge's registers, with the
+                                   band's clock nets on the router's detours; after
+                                   repair -44.7 / -19.0 / -20.1 ps, hold buffers
+                                   10.69% of cell area
+detailed route                     0 violations
+routed and extracted, before ECO   setup -70.7 ps (TNS -2,592 ps), hold -24.5 ps
+                                   (SS) and -21.5 ps (FF), 181 slew violations
+ECO repair                         121 nets buffered or sized for slew, hold
+                                   repaired to +5.0 ps with 108 buffers; setup left
+                                   at -56.9 ps on ``tower_crossing_in[7]`` of tile
+                                   (0, 0), where the resizer could not rebuffer
+                                   the port's fan-out (RSZ-0075)
+=================================  ==============================================
+
+With the honest views the stream control ports ``tower_valid`` and
+``tower_crossing`` are the setup limit of the top, as flat timing showed on
+the first full pass. Their fan-out from one port to four rows is the cause;
+the fix (a designed fan-out shown to meet the budget, or registers beside
+the ports) is not made yet. The ECO's clock-slew step stopped on a NULL
+instance on the extracted top and was taken out of the stage.

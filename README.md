@@ -24,7 +24,10 @@ checks, recorded in `runs/signoff.csv` at commit c18225e). The top has been
 rebuilt on that tile and its new timing views through placement, clock
 tree and repair at a 36.288 um band (die 295.488 x 427.68 um, 126,375 um2),
 but its global route did not converge, so the last routed and signed-off
-top is that of the first full pass, on the old outline. Its failing items
+top is that of the first full pass, on the old outline. A trial with the
+band sized for 45% (41.472 um) routed with no violation and showed the
+remaining setup limit, the stream control ports' fan-out into the column-0
+tiles (-56.9 ps after its ECO). Its failing items
 stand in `signoff/pending` with their figures and what the closure pass has
 done about each. The run records First full pass of the top and Closure
 pass, in `runs/`, give each run.
