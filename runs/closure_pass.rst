@@ -175,6 +175,7 @@ floorplan check, strap case    fails on ``cfg_in[0]`` beside a strap
 targets, outline case          fails at 58.5% tile and 50.5% band, passes at
                                57.5% and 51.5%
 CI, clean clone of 097ea57     5 passed, 0 failed in 11 min 56 s
+CI, clean clone of 1b8f532     5 passed, 0 failed in 12 min 27 s
 =============================  ===============================================
 
 What did not run: a routed top of the new outline, its ECO stage, its
@@ -220,3 +221,12 @@ the first full pass. Their fan-out from one port to four rows is the cause;
 the fix (a designed fan-out shown to meet the budget, or registers beside
 the ports) is not made yet. The ECO's clock-slew step stopped on a NULL
 instance on the extracted top and was taken out of the stage.
+
+The ECO took up the wires of 1,331 of the 1,544 nets it touched. Its
+incremental global route then ran about 25 minutes of congestion rounds in
+the band, and its detailed route was stopped in its first round, 12 minutes
+in, so the trial has no routed database after the ECO and no sign-off.
+The ECO's figures above are the resizer's, on the extracted parasitics.
+
+CI on a clean clone of 1b8f532 passed as well (5 passed, 0 failed, 12 min
+27 s).

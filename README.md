@@ -50,7 +50,7 @@ pass, in `runs/`, give each run.
 | cells | tile 25,000, top 18,214 | tile 22,495, top 18,214 at synthesis | synthesis |
 | DRC, LVS, equivalence | clean | tile: pass; top (first full pass): DRC 2 markers and LVS one short at `row_lists[513]`, equivalence pass | tile sign-off (closure pass); top sign-off (first full pass) |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants 30/30 and 20/20 (tile), 29/30 and 19/20 (array) | function check |
-| CI time | about 20 minutes | 11 min 56 s on a clean clone of 097ea57 | `.ci/run` |
+| CI time | about 20 minutes | 12 min 27 s on a clean clone of 1b8f532 | `.ci/run` |
 
 Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
