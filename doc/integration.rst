@@ -26,8 +26,9 @@ stay.
 Every signal pin sits on a routing track of M4 (48 nm pitch) or M6 (64 nm
 pitch), both horizontal, on the west or east edge, 0.24 um deep and as wide
 as the layer's minimum width. The north and south edges have no pins. West
-M4 pins keep clear of the SRAM column (about y = 88 to 340 um), where the
-SRAMs block M4, and M6 pins keep clear of the band's M6 supply straps.
+M4 pins keep clear of the two SRAM stacks (y = 3.8 to 133.3 um and 293.2 to
+422.7 um, halos included), where the SRAMs block M4, and M6 pins keep clear
+of the band's M6 supply straps.
 
 ====================================================  ======  =====  ============  ==============
 ports                                                 edge    pins   layers        y (um)

@@ -256,8 +256,8 @@ As built, the tree has four parts, all fed from the ``clk`` port:
   their own, each fed from the tile pins' trunk next to a channel, since
   from the band's tree they saw the clock up to 120 ps late at the far end
   of the array.
-- The SRAM clock pins have a buffer each beside the pin, fed from one at
-  the column's centre.
+- The SRAM clock pins have a buffer each beside the pin, fed from one
+  midway between the two stacks.
 
 A clock pin over 70 ps of slew at the slow corner has its driver sized up,
 or its far loads handed to a buffer among them, which keeps the sign-off
@@ -349,15 +349,18 @@ Floorplan
 
 ::
 
-    west                                                      east
-    +--------+-------------------------------------------------+---+
-    | band   | north channel 8.64 um, edge halo                |   |
-    | ports  | row 3   (3,0) (3,1) (3,2) (3,3)                 | e |
-    | SRAMs  | inner channel 4.32 um, clk branch and halo      | a |
-    | logic  | row 2, row 1, inner channels between            | s |
-    |        | row 0   (0,0) (0,1) (0,2) (0,3)                 | t |
-    |        | south channel 8.64 um, clk branch and edge halo |   |
-    +--------+-------------------------------------------------+---+
+    west                                                          east
+    +------------+-------------------------------------------------+---+
+    | ports      | north channel 8.64 um, edge halo                |   |
+    | SRAMs 3-5  | row 3   (3,0) (3,1) (3,2) (3,3)                 |   |
+    |     logic  | inner channel 4.32 um, clk branch and halo      | e |
+    |------------| row 2                                           | a |
+    | ports      | inner channel                                   | s |
+    | merge      | row 1                                           | t |
+    |------------| inner channel                                   |   |
+    | SRAMs 0-2  | row 0   (0,0) (0,1) (0,2) (0,3)                 |   |
+    |     logic  | south channel 8.64 um, clk branch and edge halo |   |
+    +------------+-------------------------------------------------+---+
 
 Grid
 ~~~~
@@ -431,19 +434,32 @@ array's 4 x 63.936 um and the east margin of 3.456 um, the die is
 Band
 ~~~~
 
-The SRAMs are stacked in one column at mid-height, 252 um tall, and placed MY
-so that their pins face east towards the logic and the array. A strip of port
-buffers runs along the west edge, and the top's logic sits between the SRAMs
-and the array. Over the SRAMs only M6 runs east to west (M5 and M7 are
-vertical), about 3,900 tracks over the column's height. Rows 0 and 3 are
-therefore fed above and below the column, only rows 1 and 2 cross it, and the
-band's M6 straps stop at the column. Each SRAM's own grid draws two M6
-pairs over it, which carry its feed from the M7 straps to its M5 straps.
-The ports carry about 2,400 signals in all. Global routing keeps
-the platform's 25% reserve for pin access on M2 to M4 and 10% on M5 to M7,
-which reach no pins over the column; with 25% on every layer, two rounds of
-the router left 5,131 overflow, 3,206 of it over the SRAMs, and with 10%
-above M4, 351.
+The SRAMs stand in one column against the port strip on the west edge,
+placed MY so that their pins face east towards the logic and the array. The
+column is split into two stacks of three, 128.4 um tall, at the south and
+north ends of the band (y = 4.32 to 132.72 um and 293.76 to 422.16 um). The
+160 um between them is free over the band's full width and holds the row
+merge, the candidate and readout ports and the control ports. The lists of
+rows 1 and 2 arrive there straight, and those of rows 0 and 3 climb to it
+beside the stacks together with the data of their SRAMs.
+
+With the six SRAMs in one stack at mid-height (y = 88 to 340 um) the logic
+beside them was a strip about 14 um wide and 250 um tall. The placer spread
+the merge over its height, so that the merge's own nets, the row lists and
+the SRAM data all ran vertically there, and the global route of the 36.288 um
+band did not converge. Counted over the band, about 1,100 nets crossed each
+height between 150 and 300 um inside that strip. With the split column the
+strips beside the stacks carry at most about 560 nets at any height, and the
+global route has no overflow (Closure pass record, Band at 52%).
+
+Over the SRAMs only M6 runs east to west (M5 and M7 are vertical), so the
+ports of rows 0 and 3 cross the stacks on M6, and the band's M6 straps stop
+at the stacks. Each SRAM's own grid draws two M6 pairs over it, which carry
+its feed from the M7 straps to its M5 straps. The ports carry about 2,400
+signals in all. Global routing keeps the platform's 25% reserve for pin
+access on M2 to M4 and 10% on M5 to M7, which reach no pins over the
+stacks; with 25% on every layer, two rounds of the router left 5,131
+overflow, 3,206 of it over the SRAMs, and with 10% above M4, 351.
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -107,21 +107,45 @@ dict for {key inst} $grid {
   $inst setPlacementStatus FIRM
 }
 
-# SRAM column, mid-height, pins facing east
+# SRAM column, pins facing east, in two stacks at the south and north ends of
+# the band. The middle of the band, between the stacks, is then free over its
+# full width for the row merge, where the lists of rows 1 and 2 arrive
+# straight and those of rows 0 and 3 climb beside the stacks. With the six
+# SRAMs in one stack at mid-height the merge was spread over a strip about
+# 14 um wide and 250 um tall beside them, and its nets, the row lists and the
+# SRAM nets overflowed the vertical tracks there.
 set sram_pitch [expr {ceil($sram_height / $sram_grid_y - 1e-6) * $sram_grid_y}]
-set column_height [expr {([llength $srams] - 1) * $sram_pitch + $sram_height}]
-set column_low [expr {round(($die_height - $column_height) / 2 / $sram_grid_y) * $sram_grid_y}]
-set column_high [expr {$column_low + $column_height}]
+set stack_size [expr {int(ceil([llength $srams] / double($sram_stacks)))}]
+set edge_clearance [expr {ceil(($core_inset + $sram_halo_y) / $sram_grid_y - 1e-6) * $sram_grid_y}]
+set stack_spans {}
 set sram_x [expr {round($port_strip / $sram_grid_x) * $sram_grid_x}]
 set index 0
-foreach inst $srams {
-  set y [expr {$column_low + $index * $sram_pitch}]
-  $inst setOrient MY
-  $inst setLocation [expr {round($sram_x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
-  puts [format "floorplan: %s at %.3f %.3f MY" [$inst getName] $sram_x $y]
-  incr index
+for {set stack 0} {$stack < $sram_stacks} {incr stack} {
+  set members [lrange $srams [expr {$stack * $stack_size}] [expr {($stack + 1) * $stack_size - 1}]]
+  set stack_height [expr {([llength $members] - 1) * $sram_pitch + $sram_height}]
+  if {$stack == 0} {
+    set low $edge_clearance
+  } else {
+    set low [expr {floor(($die_height - $edge_clearance - $stack_height) / $sram_grid_y + 1e-6) * $sram_grid_y}]
+  }
+  lappend stack_spans [list $low [expr {$low + $stack_height}]]
+  foreach inst $members {
+    set y [expr {$low + [lsearch $members $inst] * $sram_pitch}]
+    $inst setOrient MY
+    $inst setLocation [expr {round($sram_x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s at %.3f %.3f MY, stack %d" [$inst getName] $sram_x $y $stack]
+    incr index
+  }
 }
+if {$sram_stacks != 2} {
+  error "the band is laid out for two SRAM stacks, not $sram_stacks"
+}
+set column_low [lindex $stack_spans 0 0]
+set column_high [lindex $stack_spans end 1]
+puts [format "floorplan: SRAM stacks at %s um, the merge between them over %.3f um" \
+  [join [lmap span $stack_spans {format "%.3f-%.3f" {*}$span}] ", "] \
+  [expr {[lindex $stack_spans 1 0] - [lindex $stack_spans 0 1]}]]
 
 # rows
 # The SRAM column and its halo take no rows, so the short gaps between the
@@ -131,29 +155,32 @@ foreach inst $srams {
 cut_rows -halo_width_x $tile_row_halo_x -halo_width_y $tile_row_halo_y
 set keep_x0 [expr {round(($sram_x - $sram_halo_x) * $dbu)}]
 set keep_x1 [expr {round(($sram_x + $sram_width + $sram_halo_x) * $dbu)}]
-set keep_y0 [expr {round(($column_low - $sram_halo_y) * $dbu)}]
-set keep_y1 [expr {round(($column_high + $sram_halo_y) * $dbu)}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 || [$box xMax] <= $keep_x0 || [$box xMin] >= $keep_x1} {
-    continue
-  }
-  set name [$row getName]
-  set orient [$row getOrient]
-  set x0 [$box xMin]
-  set x1 [$box xMax]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($keep_x0 - $x0) / $site_width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
-  }
-  set start [expr {$x0 + int(ceil(double($keep_x1 - $x0) / $site_width)) * $site_width}]
-  set east_sites [expr {($x1 - $start) / $site_width}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $east_sites $site_width
+foreach span $stack_spans {
+  lassign $span low high
+  set keep_y0 [expr {round(($low - $sram_halo_y) * $dbu)}]
+  set keep_y1 [expr {round(($high + $sram_halo_y) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 || [$box xMax] <= $keep_x0 || [$box xMin] >= $keep_x1} {
+      continue
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($keep_x0 - $x0) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set start [expr {$x0 + int(ceil(double($keep_x1 - $x0) / $site_width)) * $site_width}]
+    set east_sites [expr {($x1 - $start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $east_sites $site_width
+    }
   }
 }
 
@@ -194,7 +221,7 @@ foreach layer $pin_layers {
   dict set used $layer east [dict create]
 }
 set m6_half [expr {[[$tech findLayer M6] getWidth] / 2.0 / $dbu}]
-set column_span [list [expr {$column_low - $sram_halo_y}] [expr {$column_high + $sram_halo_y}]]
+set column_spans [lmap span $stack_spans {list [expr {[lindex $span 0] - $sram_halo_y}] [expr {[lindex $span 1] + $sram_halo_y}]}]
 
 proc track_index {positions y} {
   set low 0
@@ -213,12 +240,16 @@ proc track_index {positions y} {
   return $low
 }
 
-# M4 is blocked by the SRAMs across the column, and an M6 track under a
+# M4 is blocked by the SRAMs across each stack, and an M6 track under a
 # band supply strap would short the pin to it.
 proc track_allowed {layer side y} {
-  global column_span m6_bands m6_half strap_keepout
-  if {$layer eq "M4" && $side eq "west" && $y > [lindex $column_span 0] && $y < [lindex $column_span 1]} {
-    return 0
+  global column_spans m6_bands m6_half strap_keepout
+  if {$layer eq "M4" && $side eq "west"} {
+    foreach span $column_spans {
+      if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+        return 0
+      }
+    }
   }
   if {$layer eq "M6"} {
     foreach band $m6_bands {
@@ -354,8 +385,8 @@ puts [format "pins: %d ports at their tile pin, %d more than a track off it, by 
   [llength $direct] $moved $worst_move]
 
 # The remaining ports follow the data flow from south to north: the south
-# edge halo beside row 0, candidates and readout beside the SRAMs, and the
-# north edge halo beside the top row. The clock, reset, test, crossing and
+# edge halo beside the south stack, candidates and readout beside the merge
+# between the stacks, and the north edge halo beside the north stack. The clock, reset, test, crossing and
 # register ports sit together at mid-height. The crossing tracker's start
 # pulse, taken from tower_valid late in the cycle, loads the status counters,
 # the configuration and the capture flags, so the tracker, its ports and that
@@ -381,15 +412,15 @@ proc ports_matching {names patterns} {
 set candidate_bits [ports_matching $others {cand_data*}]
 set half_bits [expr {[llength $candidate_bits] / 2}]
 set groups [list \
-  south [list $edge_channel [lindex $column_span 0]] [ports_matching $others {tower_halo_south*}] \
-  middle $column_span [concat \
+  south [list $edge_channel [lindex $column_spans 0 1]] [ports_matching $others {tower_halo_south*}] \
+  middle [list [lindex $column_spans 0 1] [lindex $column_spans 1 0]] [concat \
     [lrange $candidate_bits 0 [expr {$half_bits - 1}]] \
     [ports_matching $others {cand_valid cand_crossing* l1a l1a_crossing* ro_*}] \
     [ports_matching $others {clk rst_n scan_en test_mode scan_in* scan_out*}] \
     [ports_matching $others {tower_valid tower_crossing*}] \
     [ports_matching $others {reg_clk reg_rst_n csr_*}] \
     [lrange $candidate_bits $half_bits end]] \
-  north [list [lindex $column_span 1] [expr {$die_height - $edge_channel}]] [ports_matching $others {tower_halo_north*}]]
+  north [list [lindex $column_spans 1 0] [expr {$die_height - $edge_channel}]] [ports_matching $others {tower_halo_north*}]]
 
 set grouped 0
 foreach {group span names} $groups {

@@ -43,6 +43,8 @@ set sram_grid_x 0.432
 set sram_grid_y 4.32
 set sram_halo_x 0.864
 set sram_halo_y 0.54
+# the SRAM column is split into this many stacks, at the south and north ends
+set sram_stacks 2
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
