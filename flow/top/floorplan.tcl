@@ -241,10 +241,15 @@ proc track_index {positions y} {
 }
 
 # M4 is blocked by the SRAMs across each stack, and an M6 track under a
-# band supply strap would short the pin to it.
+# band supply strap would short the pin to it. A port that passes straight
+# to an M4 tile pin may still take M4 beside a stack: it climbs to M6 in the
+# port strip. With M6 alone, the tile's pins (about 15 every 2 um, M4 and M6
+# interleaved) outnumber the M6 tracks that keep one free track between pins,
+# and ports of rows 0 and 3 ended up to 6.3 um off their tile pins.
+set stack_m4 0
 proc track_allowed {layer side y} {
-  global column_spans m6_bands m6_half strap_keepout
-  if {$layer eq "M4" && $side eq "west"} {
+  global column_spans m6_bands m6_half strap_keepout stack_m4
+  if {$layer eq "M4" && $side eq "west" && !$stack_m4} {
     foreach span $column_spans {
       if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
         return 0
@@ -375,7 +380,9 @@ foreach entry $direct {
   set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
   set layer [[$shape getTechLayer] getName]
   set layers [expr {$layer eq "M4" ? {M4 M6} : {M6 M4}}]
+  set stack_m4 [expr {$layer eq "M4"}]
   set distance [put_pin_near [$bterm getName] $layers $side $y]
+  set stack_m4 0
   if {$distance > $m6_pitch} {
     incr moved
     set worst_move [expr {max($worst_move, $distance)}]
