@@ -65,7 +65,7 @@ $(ARRAY_TILE_REPORT): $(TILE_DIR)/reports/6_final_func_ss.rpt
 $(ARRAY_DIR)/4_1_cts.odb: $(ARRAY_DIR)/3_2_place.odb flow/top/clock_tree.tcl $(ARRAY_TIMING) $(TILE_DIR)/reports/6_final_func_ss.rpt
 	$(call array_stage,4_1_cts,flow/top/clock_tree.tcl,TILE_REPORT=$(ARRAY_TILE_REPORT))
 
-$(ARRAY_DIR)/4_2_repair.odb: $(ARRAY_DIR)/4_1_cts.odb flow/top/repair.tcl $(ARRAY_FINISH)
+$(ARRAY_DIR)/4_2_repair.odb: $(ARRAY_DIR)/4_1_cts.odb flow/top/repair.tcl flow/top/stream_fanout.tcl $(ARRAY_FINISH)
 	$(call array_stage,4_2_repair,flow/top/repair.tcl)
 
 $(ARRAY_DIR)/5_1_grt.odb: $(ARRAY_DIR)/4_2_repair.odb flow/top/global_route.tcl $(ARRAY_FINISH)

@@ -10,6 +10,7 @@ top_constraints_after_tree
 set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
+source flow/top/stream_fanout.tcl
 puts "after the tree, before repair"
 report_corner_slack {slow fast}
 

@@ -149,10 +149,24 @@ proc tile_register_count_of {report} {
 # repair margins, in ps
 set setup_margin 10
 set hold_margin 10
-# margins of the repair on the routed top (slew in percent of the limit)
+# Margins of the repair on the routed top (slew in percent of the limit).
+# The ECO times both corners in one session, where the budgets' reference
+# register differs from sign-off's one corner a session: hold at the south
+# edge ports read +1.8 ps there and -8.9 ps in sign-off at FF.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 15
 set eco_slew_margin 10
+# stream control fan-out, built at the start of repair
+set stream_ports {tower_valid tower_crossing*}
+set stream_buffer BUFx12f_ASAP7_75t_SL
+set stream_band_buffer BUFx2_ASAP7_75t_R
+# in um, the root east of its port and the trunks west of the array
+set stream_root_inset 1.5
+set stream_trunk_inset 3.0
+# Longest trunk wire between two buffers, in um. Global routing puts the
+# trunks mostly on M5, where segments longer than the placement estimate
+# favours are faster.
+set stream_trunk_span 80
 
 # placement
 set signal_layers M2-M7
