@@ -536,6 +536,17 @@ inside a tile) it is 5 + 25 + 30 = 60 ps, and the earliest input is -40 ps
 capture register a few microns from the sender's, so their hold buffers are
 planned inside the tile.
 
+The stream control ports (``tower_valid`` and ``tower_crossing``) are the
+only ports that reach more than one tile. Each drives the crossing tracker in
+the band and one pin of every column-0 tile, and the far rows lie about
+155 um from the ports. The two hold cells behind each of these tile pins
+take about 220 ps at SS, so the band's crossing keeps about 90 ps. Their
+fan-out is drawn by the flow: a ``BUFx12f`` beside each port, a ``BUFx2``
+for the band's loads, and trunks north and south along the band's east edge
+in segments of at most 80 um with a ``BUFx12f`` at each joint. Each tile pin
+hangs on the segment that passes its row. The tree is kept out of later
+repair.
+
 Area budgets
 ------------
 

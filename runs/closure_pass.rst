@@ -230,3 +230,51 @@ The ECO's figures above are the resizer's, on the extracted parasitics.
 
 CI on a clean clone of 1b8f532 passed as well (5 passed, 0 failed, 12 min
 27 s).
+
+Band at 52%
+-----------
+
+The 36.288 um band's failed global route was read by net and by height.
+Counted over the band after repair, about 1,100 signal nets crossed each
+height between y = 150 and 300 um inside the 14 um strip beside the single
+SRAM stack. Most were the row merge's own nets and its repair buffers
+(about 660 at y = 200 um), the row lists (about 80 a height) and the SRAM
+data. The placer had spread the merge over the strip's 250 um, so its
+internal nets ran vertically too.
+
+The SRAM column is now split into two stacks of three at the south and
+north ends of the band (y = 4.32 to 132.72 um and 293.76 to 422.16 um),
+with the merge between them over the band's full width. On the same
+netlist, at the same band width and settings:
+
+=========================================  ===============  ===============
+figure                                     one stack        two stacks
+=========================================  ===============  ===============
+nets crossing a height beside the SRAMs    up to 1,149      up to 558
+nets crossing a height in the middle       (strip only)     up to 1,114
+setup after repair (placement, SS)         +8.0 ps          +12.3 ps
+hold after repair (FF)                     +0.6 ps          +5.9 ps
+clock arrivals, band / tiles / SRAM pins   578 / 600 / n.a  580.9 / 597.1 /
+                                                            535.0 ps
+global route overflow                      17,732 (3 rounds)  0
+global route time                          stopped at 80     2 min 46 s
+                                           rounds
+after the global route's repair, SS        n/a              setup -0.3 ps,
+                                                            hold +8.0 ps
+hold buffers / SLVT                        4.46% / 10.2%    5.21% / 10.2%
+detailed route                             n/a              0 violations
+                                                            (7 rounds, 43 min
+                                                            at 8 threads)
+=========================================  ===============  ===============
+
+Extracted after the detailed route, the top misses setup only on the stream
+control ports into the far rows (SS, -45.8 ps at ``u_tile_0_0/
+tower_crossing_in[6]``, TNS -251 ps), meets hold (+3.5 ps SS, +1.75 ps FF)
+and has 47 slew violations.
+
+The floorplan check failed on this run in one item: with M4 barred beside
+the stacks, ports of rows 0, 1 and 3 that pass straight to M4 tile pins
+crowded the M6 tracks and ended up to 6.3 um off their pins (limit
+4.32 um). Such ports now keep M4 beside a stack and climb to M6 in the port
+strip; the floorplan stage alone, rerun on the same netlist, puts every one
+within 0.064 um of its pin.
