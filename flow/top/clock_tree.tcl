@@ -472,7 +472,11 @@ proc equalise_leaves {rounds} {
 # band. The mean over every register of the array then lands on the
 # specification's figure. Each tree root gets the chain of delay buffers
 # that brings it nearest its target.
+# Slew repair splits leaves and so delays them: it comes before the leaves
+# are equalised, where a split after them left readout registers behind a
+# clock gate 57 ps after the mean. A second pass catches the chains.
 detailed_placement
+repair_clock_slew $clock_slew_limit 3 {estimate_parasitics -placement}
 equalise_leaves $clock_leaf_rounds
 repair_clock_slew $clock_slew_limit 3 {estimate_parasitics -placement}
 detailed_placement

@@ -295,13 +295,19 @@ proc tile_lib_at {kit_corner} {
 }
 
 # The mode's constraints against the built tree, clock wires on M5.
+# The SDC picks the register nearest the mean clock arrival as the reference
+# of the port budgets when it is read, so the parasitics come first. Read on
+# bare wires it took a readout register behind a clock gate that sat 57 ps
+# after the mean once the wires were estimated, which made every input budget
+# of the repair 57 ps tighter and its input hold as much easier.
 proc top_constraints_after_tree {} {
   global top_sdc platform_dir signal_layers clock_layers
-  set ::clock_tree_built 1
-  read_constraints $top_sdc
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints $top_sdc
 
   # Both sign-off modes hold scan_en and test_mode, so their own paths are
   # timed in neither. The flow leaves them free only to time the shift
@@ -451,31 +457,51 @@ proc repair_clock_slew {limit rounds {refresh {}}} {
         incr sized
         continue
       }
-      # A driver that cannot grow hands the pins over the limit to a buffer
-      # placed among them.
-      set xs {}
-      set ys {}
+      # A driver that cannot grow hands the pins over the limit to buffers
+      # placed among them, one for each group of pins within the leaf
+      # diameter: a leaf that the gate isolation left 87 um tall kept its
+      # slew behind a single buffer at its centre.
+      set located {}
       foreach pin $pins {
         set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        lappend located [list [expr {([$box yMin] + [$box yMax]) / 2.0}] [expr {([$box xMin] + [$box xMax]) / 2.0}] $pin]
       }
       set block [ord::get_db_block]
-      set master [$db findMaster $::clock_split_buffer]
-      set buffer [odb::dbInst_create $block $master clkslew_$::clock_splits]
-      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-      $buffer setPlacementStatus PLACED
-      set loads [lmap pin $pins {sta::sta_to_db_pin $pin}]
-      [$buffer findITerm A] connect [[lindex $loads 0] getNet]
-      set net [odb::dbNet_create $block clkslew_net_$::clock_splits]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
+      set reach [expr {$::clock_cluster_diameter * [$block getDbUnitsPerMicron]}]
+      set groups {}
+      set group {}
+      foreach entry [lsort -real -index 0 $located] {
+        if {$group ne {} && [lindex $entry 0] - [lindex $group 0 0] > $reach} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $entry
       }
-      incr ::clock_splits
+      lappend groups $group
+      set master [$db findMaster $::clock_split_buffer]
+      foreach group $groups {
+        set xs [lmap entry $group {lindex $entry 1}]
+        set ys [lmap entry $group {lindex $entry 0}]
+        # The count starts again in every session, and the tree's own splits
+        # already hold the first names, so the next free one is taken.
+        while {[$block findInst clkslew_$::clock_splits] ne "NULL" || [$block findNet clkslew_net_$::clock_splits] ne "NULL"} {
+          incr ::clock_splits
+        }
+        set buffer [odb::dbInst_create $block $master clkslew_$::clock_splits]
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $buffer setPlacementStatus PLACED
+        set loads [lmap entry $group {sta::sta_to_db_pin [lindex $entry 2]}]
+        [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+        set net [odb::dbNet_create $block clkslew_net_$::clock_splits]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr ::clock_splits
+      }
       incr split
     }
     puts "clock slew: [llength $over] clock pins over $limit ps, $sized drivers sized up, $split nets split"
