@@ -212,17 +212,21 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``, timed at 0.63 V at the slow
 corner. The tiles have M1 and M2 rails and M5 and M6 straps, and their M6
 straps are their supply pins. The top adds M7 straps over the tiles, and a
-mesh of M8 straps (1.6 um wide, pairs at a 12.96 um pitch) and M9 straps
-(1.6 um wide, pairs at a 12.8 um pitch) over the whole die. The M9 straps are
+mesh of M8 straps (1.6 um wide, pairs at a 6.48 um pitch) and M9 straps
+(1.6 um wide, pairs at a 6.4 um pitch) over the whole die. The M9 straps are
 the block's supply pins, 26 a rail over the full height. The LEF also lists
 the ends of the M1, M2, M6 and M8 supply wires at the die edge as supply
 pins, but the chip connects to the M9 straps alone.
 
 Each rail is fed from bumps, modelled as 16 um pads on M9 on a 50 um grid a
-rail, the VDD rows at y = 25 to 375 um and the VSS rows at y = 50 to 400 um.
-Sign-off feeds each rail at 56 points, one on each M9 strap of the rail under
-a bump. The static IR drop limit of 2% a rail (12.6 mV) holds only with bumps
-placed so.
+rail, centred on the block: VSS bumps on the centre (rows at y = 13.84 to
+413.84 um, columns at x = 47.74 to 247.74 um) and VDD bumps half a pitch off
+(rows at y = 38.84 to 388.84 um, columns at x = 22.74 to 272.74 um), every
+bump that lies wholly over the die. Sign-off feeds each rail at every M9
+strap of the rail under a bump. The static IR drop limit of 2% a rail holds
+only with bumps placed so; a chip whose bump grid falls otherwise on the
+block should run the drop again, since the drop is largest along an edge
+that is farthest from a bump row.
 
 =========  ==============  ===================================  ==========================
 level      share of drop   first full pass                      run

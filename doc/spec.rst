@@ -454,7 +454,7 @@ global route has no overflow (Closure pass record, Band at 52%).
 
 Over the SRAMs only M6 runs east to west (M5 and M7 are vertical), so the
 ports of rows 0 and 3 cross the stacks on M6, and the band's M6 straps stop
-at the stacks. Each SRAM's own grid draws two M6 pairs over it, which carry
+at the stacks. Each SRAM's own grid draws six M6 pairs over it, which carry
 its feed from the M7 straps to its M5 straps. The ports carry about 2,400
 signals in all. Global routing keeps the platform's 25% reserve for pin
 access on M2 to M4 and 10% on M5 to M7, which reach no pins over the
@@ -473,14 +473,18 @@ The tile has M1 and M2 rails and M5 and M6 straps. Its M6 straps run edge to
 edge and are its supply pins, so they join from tile to tile along a row. The
 top adds M7 straps over the tiles joined to those M6 pins, and an M8 and M9
 mesh over the whole die. Over each SRAM, M5 straps land on the macro's M4
-supply stripes, and two M6 pairs of the SRAM's own grid join them to the M7
-straps, so that every SRAM has a via stack from the mesh down to its
-stripes. There is no M4 ring, because the SRAM signal pins leave on M4. The
+supply stripes, and six M6 pairs of the SRAM's own grid, 7 um apart, join
+them to the M7 straps, so that every SRAM has a via stack from the mesh down
+to its stripes. With two pairs, 21 um apart, the M5 straps carried each
+SRAM's current up to 10 um to an M6 pair, and sign-off read about 10 mV more
+drop over the SRAMs than over the tiles beside them. The M8 and M9 straps
+are 1.6 um wide in pairs at a 6.48 and 6.4 um pitch. There is no M4 ring, because the SRAM signal pins leave on M4. The
 east margin has no M6 straps beside the tile rows, whose tracks serve the
 tiles' east pins and the ``sum_out`` and ``scan_out`` ports.
 
 Each rail is fed from bumps, modelled as 16 um pads on M9 on a 50 um grid a
-rail, about 48 a rail over the die. Static IR drop is limited to 2% a rail,
+rail, centred on the block with VSS on the centre and VDD half a pitch off,
+48 VDD and 45 VSS bumps over the die. Static IR drop is limited to 2% a rail,
 12.6 mV at 0.63 V, shared as 0.5% (3.15 mV) in the tile and 1.5% (9.45 mV)
 at the top, since the drops of the two levels add. Each SRAM is taken at
 1.5 mW.

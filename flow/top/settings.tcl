@@ -68,16 +68,16 @@ set m7_strap_spacing 0.544
 set m7_strap_pitch 6.912
 set m8_strap_width 1.6
 set m8_strap_spacing 1.6
-set m8_strap_pitch 12.96
+set m8_strap_pitch 6.48
 set m9_strap_width 1.6
 set m9_strap_spacing 1.6
-set m9_strap_pitch 12.8
+set m9_strap_pitch 6.4
 set strap_keepout 0.064
 # bumps of each rail, for the drop at sign-off
 set bump_pitch 50.0
 set bump_size 16.0
 # M6 supply pairs kept over each SRAM for its feed
-set sram_m6_pairs 2
+set sram_m6_pairs 6
 
 # scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
