@@ -278,3 +278,45 @@ crowded the M6 tracks and ended up to 6.3 um off their pins (limit
 4.32 um). Such ports now keep M4 beside a stack and climb to M6 in the port
 strip; the floorplan stage alone, rerun on the same netlist, puts every one
 within 0.064 um of its pin.
+
+That routed top went through fill and the final stage without an ECO, and
+``signoff run`` judged it in full (SIGNOFF FAIL, 20 checks passed). Routing,
+DRC (the deck on 258 of 1,290 windows), LVS and the die-area goal
+(126,375 um2) passed, so their pending rows are gone. What it left:
+
+==============  ============================================================
+check           result
+==============  ============================================================
+slack           setup -30.4 ps at SS (``tower_crossing[6]`` into tile (0, 0),
+                7 endpoints), hold -8.9 ps at FF (``tower_halo_south[4]``
+                into the south edge registers, 18 endpoints)
+electrical      47 pins over the 320 ps slew limit at SS, 15 at TT and FF
+clocks          port registers within the bar; 9 readout clock pins at
+                88.7 ps of slew at TT against 60
+ir              VDD 3.53% (24.7 mV at SRAM bank 5), VSS 4.07% (28.5 mV at
+                bank 0), against 1.5%
+parasitics      the 7,848 abutment nets, as before ('tool:' row)
+==============  ============================================================
+
+The hold miss and the readout registers share one cause. Read on bare wires,
+the repair's SDC took a register behind the readout's clock gate as the
+reference of the port budgets. Its leaf had been split for slew after the
+leaves were equalised, and with wires it sat 57 ps after the mean, so the
+repair worked to input budgets 57 ps too tight and input hold 57 ps too
+easy. The drop map (VDD, worst in each 20 x 30 um window, in mV) showed the
+band's SRAM columns about 10 mV over the tiles beside them, and the tiles 12
+to 14 mV along the edge farthest from a bump row of the rail::
+
+       y    x=0   20   40   60 ... 280
+     420  24.2 21.1 17.9 15.0     13.2
+     300  20.8 13.9 12.7 12.0     12.5
+     210   8.7  8.8  8.0  8.0      9.9
+      90  13.0  7.7  5.9  5.8      6.4
+       0  17.1 13.9  9.3  7.7      7.6
+
+With two M6 pairs 21 um apart over each SRAM, an SRAM's current runs up to
+10 um along its M5 straps (0.12 um wide, about 3.9 ohm/um) to a pair: with
+eight straps a rail in parallel that is about 2.5 ohm, or 5 mV at 2.1 mA,
+and the M6 pairs and cuts add about as much again, which matches the 10 mV
+seen. The estimate of 1.7 ohm in the section above counted the cuts and
+the M6 and M5 spread but not that M5 run.

@@ -300,12 +300,12 @@ proc tile_lib_at {kit_corner} {
 # bare wires it took a readout register behind a clock gate that sat 57 ps
 # after the mean once the wires were estimated, which made every input budget
 # of the repair 57 ps tighter and its input hold as much easier.
-proc top_constraints_after_tree {} {
+proc top_constraints_after_tree {{parasitics {estimate_parasitics -placement}}} {
   global top_sdc platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  estimate_parasitics -placement
+  uplevel #0 $parasitics
   set ::clock_tree_built 1
   read_constraints $top_sdc
 

@@ -3,12 +3,6 @@ source flow/top/common.tcl
 source flow/common/constraints.tcl
 set_thread_count $route_threads
 
-read_db $top_dir/5_2_route.odb
-read_top_corners
-top_constraints_after_tree
-set_dont_use $dont_use_cells
-set block [ord::get_db_block]
-
 # routed parasitics
 # The kit has one set of extraction rules, and each corner reads the SPEF
 # in its own right, since one read serves only the first corner.
@@ -22,13 +16,24 @@ proc read_routed_parasitics {spef} {
   }
 }
 
+# The SDC takes its budgets' reference register on the extracted layout, as
+# sign-off does. Taken on the placement estimate, it read the stream ports
+# 19 ps worse than sign-off's choice.
+read_db $top_dir/5_2_route.odb
+read_top_corners
+top_constraints_after_tree [list read_routed_parasitics $top_dir/reports/5_2_route.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/reports/5_2_route.spef
+}
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
 proc report_electrical {label} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   puts "$label: $slew slew and $capacitance capacitance violations"
 }
 
-read_routed_parasitics $top_dir/reports/5_2_route.spef
 puts "routed, before the ECO"
 report_corner_slack {slow fast}
 report_electrical "routed, before the ECO"
