@@ -320,3 +320,60 @@ eight straps a rail in parallel that is about 2.5 ohm, or 5 mV at 2.1 mA,
 and the M6 pairs and cuts add about as much again, which matches the 10 mV
 seen. The estimate of 1.7 ohm in the section above counted the cuts and
 the M6 and M5 spread but not that M5 run.
+
+Second routed top of the split band
+-----------------------------------
+
+The next run took the fixes that the first one asked for: the ports that
+pass straight to M4 tile pins keep M4 beside the stacks, the stream control
+ports get the designed fan-out, the SDC is read after the parasitics in
+every stage after the tree, clock slew repair runs before and after the
+leaves are equalised and splits by groups of pins, each SRAM gets six M6
+pairs, the M8 and M9 straps stand twice as dense, and the bump model is
+centred on the block.
+
+=========================================  ===============  ===============
+figure                                     first routed     second routed
+=========================================  ===============  ===============
+ports more than a track off their tile     31 (worst 6.3    2 (0.064 um)
+pin                                        um)
+clock after the tree, band / tiles' regs   580.9 / 597.1    597.4 / 597.5
+/ edges (ps, placement parasitics)         / 585.4, 579.3   / 595.5, 591.5
+clock pins over 70 ps at SS after the      16               0
+tree
+after repair, setup SS / hold SS / hold    +12.3 / +4.6 /   +2.9 / +12.4 /
+FF (ps)                                    +5.9             +2.0
+global route                               0 overflow,      0 overflow,
+                                           2 min 46 s       1 min 54 s
+after the global route's repair, setup /   -0.3 / +8.0 /    -3.9 / +3.6 /
+hold SS / hold FF (ps)                     +5.6             +0.3
+hold buffers / SLVT after global route     5.21% / 10.2%    5.09% / 10.3%
+detailed route                             0 violations,    0 violations,
+                                           43 min           41 min
+extracted, setup SS                        -45.8 ps (stream -18.4 ps (row 3
+                                           ports)           list into the
+                                                            merge); stream
+                                                            ports +3.7 ps
+extracted, hold SS / FF                    +3.5 / +1.75 ps  +0.7 / -7.2 ps
+slew violations                            47               29
+=========================================  ===============  ===============
+
+The extracted figures of the second run are timed with the SDC read on the
+SPEF, as sign-off reads it.
+
+ECO
+---
+
+The ECO stage first read the SDC on the placement estimate, where it saw the
+stream ports at -15.4 ps, 19 ps from the figure that the SDC read on the
+SPEF gives, and its hold margin of 15 ps then took 1,121 hold buffers for
+1,139 endpoints. It now reads the SDC on the extracted layout, and with a
+hold margin of 8 ps it repaired 43 slew violations (19 cells resized, 16
+buffers), the row-3 list path by one threshold swap (setup WNS +3.7 ps, the
+stream ports, which the tree keeps out of repair), and hold with 105
+buffers. Of its nets, 496 changed and 375 lost their wires. With every
+other wire kept, the detailed router took all nets with guides as its own,
+and its first round left 1,578,838 violations; the stage was stopped. The
+stage now takes up every signal wire after the incremental global route and
+routes the top again from the guides: its first round left 15,975
+violations, against 14,739 for the first route of the same layout.

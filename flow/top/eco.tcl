@@ -106,6 +106,24 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets touched, wires of $destroyed taken up"
 global_route -end_incremental -congestion_report_file $top_dir/reports/5_2_eco_congestion.rpt
 
+# The detailed router takes every net that has guides as its own, and with
+# the kept wires in place its first round on the split band's top left
+# 1,578,838 violations. Every signal wire is therefore taken up, and the
+# whole top is routed again from the guides, which the incremental global
+# route has kept for the untouched nets.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires of all $cleared routed signal nets taken up for the detailed route"
+
 detailed_route -output_drc $top_dir/reports/5_2_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 puts "eco detailed route: [drt::detailed_route_num_drvs] violations left"
 if {![design_is_routed]} {
