@@ -377,3 +377,78 @@ and its first round left 1,578,838 violations; the stage was stopped. The
 stage now takes up every signal wire after the incremental global route and
 routes the top again from the guides: its first round left 15,975
 violations, against 14,739 for the first route of the same layout.
+
+Sign-off of the split band's top after its ECO
+----------------------------------------------
+
+Fill, the final stage, the GDS and ``signoff run`` followed the ECO
+(SIGNOFF FAIL, 21 checks passed). Setup, hold and the clocks passed in every
+mode and corner; their failures below are only the pending rows, which are
+now gone. The drop was judged again with the bump sources of the centred
+grid (``--only ir``), since the run itself still read the old sources.
+
+==============  ============================================================
+check           result
+==============  ============================================================
+slack           setup +7.2 ps at SS, hold +6.3 ps (SS) and +6.8 ps (FF) in
+                func; shift met at every corner
+clocks          port registers and clock slew within their bars
+ir              VDD 1.01% (7.07 mV), VSS 1.40% (9.80 mV), against 1.5%
+power           178.0 mW in the workload run
+electrical      17 pins over the 320 ps slew limit at SS (worst
+                ``hold11008/Y``, 411.9 ps)
+routing         corner spacing on M2 to M5 (399, 2,131, 1,254, 234) and 12
+                M3 end-of-line markers in the band west of x = 26.6 um
+drc             M2.S.6 392, M3.S.6 1,811, V1.M2.EN.2 17,741, V1.S.3 25 in the
+                band; 4 M2 stubs of the database missing from the GDS
+lvs             the same 4 stubs (3 nm, no end extension, at V2 vias)
+parasitics      the 7,848 abutment nets ('tool:' row)
+record          no row, since the run is not clean
+==============  ============================================================
+
+The routing, DRC and LVS failures come from the ECO's detailed route. The
+run before, whose final data was the route stage's own database, passed all
+three with the same checks on the same strips of the band. The ECO's router
+reported no violation, so its own model of the layout differed from the
+layout. The likely cause, not yet confirmed, is that it reused the pin
+access points that the global route stage computed before the ECO's
+legalisation moved cells. The slew violations sit on hold buffers that the
+ECO sized on pin loads alone, since its new nets have no parasitics until
+the layout is extracted again. Neither was fixed in this pass: one more ECO
+and sign-off take about 90 minutes.
+
+The project's own checks on the same final data:
+
+=============================  ===============================================
+check                          result
+=============================  ===============================================
+flat timing, func SS           setup +13.6 ps; hold -11.7 ps from tile (2, 0)
+                               ``list_out`` to the row merge (4 endpoints,
+                               -78.9 ps); 70 of 70 abutments; ports to tiles
+                               +33.2 ps setup
+flat timing, func FF           setup +214.4 ps, hold +0.9 ps, 70 abutments
+flat timing, shift             SS: setup +693.0 ps, hold -11.7 ps (the same
+                               path); FF: setup +852.3 ps, hold +0.9 ps; 70
+                               abutments and the scan ports' 12 more, now
+                               that the clock gates' SE is left free (before:
+                               67 of 70, 12,710 flops without a clock)
+targets                        11 of 12; clock skew 134.0 ps (567.5 to
+                               701.5 ps, mean 595.2 ps over 52,923 flops);
+                               band 51.1%, tile 57.5%, hold buffers 5.38%
+                               (top) and 5.44% (tile), SLVT 10.3% and 0.1%
+scan shift                     SCAN PASS on both levels' final netlists
+four-state                     FOURSTATE PASS
+hand-off views                 built, manifest written
+view comparison                tile views kinder on output hold by 17.6 to
+                               21.3 ps; top views kinder by 14.2 to 56.3 ps
+=============================  ===============================================
+
+The flat hold miss is a clock miss. The row merge's gated leaf sees the
+clock at 656 ps and the tile's list register at 554 ps, and the path between
+them takes 105 ps. Signoff times the tile by its Liberty view, whose hold on
+tile-launched paths is kinder than flat timing, so it did not see it, and
+neither did the ECO. The skew of 134 ps is set by readout registers behind
+their clock gate at up to 701.5 ps. The latest of them hang on a buffer that
+the slew repair added (``clkslew_2``), and the routed clock wires put the
+band about 20 ps later than the tree's placement estimate (band mean 616.4 ps
+at SS against 597.4 ps).

@@ -28,6 +28,11 @@ top sign-off           jet_array  GDS             -36.3     -519       -3.4     
 tile, closure outline  jet_tile   GDS             +17.3     0          +1.8       0         0      3,617.9
 top, 34.56 um band     jet_array  repair          -8.1      -141       +7.5       n/a       n/a    3,570.0
 top, 36.288 um band    jet_array  global route    +8.0      0          +0.6       17,732    n/a    3,443.8
+top, split band       jet_array  global route    -0.3      -0.3       +8.0       0         n/a    3,467.3
+top, split band       jet_array  detailed route  -45.8     -251       +1.75      0         0      3,467.3
+top, split band       jet_array  GDS, no ECO     -30.4     -103       -8.9       0         0      3,467.3
+split band, run 2     jet_array  detailed route  -18.4     -18.4      -7.2       0         0      3,448.1
+split band, run 2     jet_array  GDS after ECO   +7.2      0          +6.3       0         19,969 3,460.4
 =====================  =========  ==============  ========  =========  =========  ========  =====  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
@@ -41,6 +46,12 @@ band (its run stopped there) and after repair for the 43.2 um band; the
 0.25-reserve run was stopped after 30 rounds with overflow left. The
 sign-off row gives sign-off's figures, with DRC as the router's count. The tile's routed WNS is the flow's figure at global route; the
 sign-off figures are in the README.
+
+The split band's rows: global route after its repair (flow's figures),
+detailed route as extracted with the SDC read on the SPEF, and the GDS rows
+from sign-off, whose DRC column is then the deck's marker count (the ECO's
+route left 19,969 markers in the band; the route stage's database before it
+had none).
 
 The pictures in this folder come from the flow's picture stages (the tile's
 placed and routed pictures and the top's placed one) and are reduced in

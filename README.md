@@ -13,44 +13,48 @@ every later stage is the project's own OpenROAD Tcl.
 
 ![jet_array, routed](runs/jet_array_routed.png)
 
-The picture is the routed top of the first full pass (72.576 um tiles, a
-43.2 um band). The closure pass has moved both levels to the
-specification's outline; the tile is routed and signed off there, the top
-is not yet routed.
+The picture is the routed top at the specification's outline: a 36.288 um
+band on the west side with the SRAM column split into a south and a north
+stack, the row merge between them, and the 4 x 4 tiles of 63.936 x
+99.36 um (die 295.488 x 427.68 um, 126,375 um2).
 
-**`jet_tile` is signed off; `jet_array` is not.** The tile on its 63.936 x
-99.36 um outline passes every check of `signoff run` (SIGNOFF PASS, 27
-checks, recorded in `runs/signoff.csv` at commit c18225e). The top has been
-rebuilt on that tile and its new timing views through placement, clock
-tree and repair at a 36.288 um band (die 295.488 x 427.68 um, 126,375 um2),
-but its global route did not converge, so the last routed and signed-off
-top is that of the first full pass, on the old outline. A trial with the
-band sized for 45% (41.472 um) routed with no violation and showed the
-remaining setup limit, the stream control ports' fan-out into the column-0
-tiles (-56.9 ps after its ECO). Its failing items
-stand in `signoff/pending` with their figures and what the closure pass has
-done about each. The run records First full pass of the top and Closure
-pass, in `runs/`, give each run.
+**`jet_tile` is signed off; `jet_array` is not.** The tile passes every check
+of `signoff run` (SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv` at
+commit c18225e). The top at its outline routes with no overflow and no
+violation of the router, and after its ECO it meets setup and hold in every
+mode and corner, the clock bars and the drop limit in `signoff run`. It is
+not signed off (SIGNOFF FAIL, 21 checks passed): the ECO's detailed route
+left corner-spacing and via-enclosure markers in the band and four M2 stubs
+that the GDS lacks (routing, DRC, LVS), 17 pins stay over the slew limit,
+and the parasitics check cannot serve abutted tiles ('tool:' row). Flat
+timing misses hold by 11.7 ps on tile-to-merge list paths, and the targets
+script reads 134 ps of clock skew. Each open item stands in
+`signoff/pending` with its figure and cause. The figures below come from the
+flow at commit a6128e8 (routed top, ECO, final data) with the bump sources of
+commit 276f1e6; the run record Closure pass in `runs/` gives each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top -36.3 ps on the first full pass (24 endpoints, `tower_valid` to the configuration registers); flat -115.8 ps on the first full pass (ports to the column-0 tiles) | tile sign-off (closure pass); top sign-off and flat timing (first full pass) |
-| hold at FF | slack >= 0 | tile +1.8 ps; top -3.4 ps at FF on the first full pass (SRAM inputs) | as above |
-| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | first full pass: mean 572.1 ps (506.4 to 611.4 ps over 52,923 clk flops), skew 105.0 ps; closure pass at placement: band 577.5 ps, edges 586.4 ps, tiles' registers 599.7 ps | targets script (first full pass); top clock stage (closure pass) |
-| utilisation | tile 58%, top band 52% | tile 57.5%; band 50.3% expected after repair at 36.288 um | tile sign-off cell area; top repair stage |
-| die area goal | tile at most 6,600 um2, top at most 131,500 um2 | tile 6,352.7 um2; top 126,375 um2 (not routed) | tile sign-off; top floorplan |
-| channels | at most 10 um | 8.64 um south and north, 4.32 um inner | floorplan |
-| inter-tile pin pairs on one track | all | 734 pin pairs, 0 off | floorplan check (closure pass) |
-| hold buffers | under 8% of cell area | tile 5.44%; top 4.46% after repair | tile final report; top repair stage |
-| SLVT | at most 32% of cells | tile 0.12%; top 10.2% after repair | as above |
-| static IR drop | 2% a rail, tile share 0.5% | tile 0.153% (1.07 mV); top 24.7% (VDD) and 25.1% (VSS) at SRAM bank 3 on the first full pass, whose SRAMs had no M6 feed | tile sign-off; top sign-off (first full pass) |
-| scan chains | 32 + 4, none over 3,000 flops | 8 segments of 386 and 387 flops a tile; shift simulation passed on both final netlists of the first full pass | floorplan check; scan shift simulation |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top +7.2 ps (func), shift +693.0 ps; flat +13.6 ps | tile sign-off; top sign-off and flat timing, final data |
+| hold | slack >= 0 | tile +1.8 ps (FF); top +6.3 ps (SS), +6.8 ps (FF); flat -11.7 ps at SS (tile (2, 0) `list_out` to the row merge) | as above |
+| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 595.2 ps over 52,923 clk flops, 567.5 to 701.5 ps, skew 134.0 ps | targets script, final data |
+| clock slew | 60 ps at TT | met on every clock pin | top sign-off |
+| utilisation | tile 58%, top band 52% | tile 57.5%, band 51.1% | targets script |
+| die area goal | tile at most 6,600 um2, top at most 131,500 um2 | tile 6,352.7 um2; top 126,375 um2 | sign-off goals |
+| channels | at most 10 um | 8.64 um south and north, 4.32 um inner | targets script |
+| inter-tile pin pairs on one track | all | 734 pin pairs, 0 off | targets script |
+| hold buffers | under 8% of cell area | tile 5.44%; top 5.38% | targets script |
+| SLVT | at most 32% of cells | tile 0.1%; top 10.3% | targets script |
+| static IR drop | 2% a rail, tile share 0.5%, top 1.5% | tile 0.153%; top 1.01% (VDD), 1.40% (VSS) | tile sign-off; top sign-off, ir only |
+| slew | 320 ps | tile met; top 17 pins over at SS (worst 411.9 ps) | sign-off |
+| scan chains | 32 + 4, none over 3,000 flops | longest 1,548; shift simulation passed on both final netlists | targets script; scan shift simulation |
 | crossing interval | 25 cycles | 25 | bench, workload run |
 | candidate latency | at most 26 cycles | 25 | bench, workload run |
 | cells | tile 25,000, top 18,214 | tile 22,495, top 18,214 at synthesis | synthesis |
-| DRC, LVS, equivalence | clean | tile: pass; top (first full pass): DRC 2 markers and LVS one short at `row_lists[513]`, equivalence pass | tile sign-off (closure pass); top sign-off (first full pass) |
-| bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants 30/30 and 20/20 (tile), 29/30 and 19/20 (array) | function check |
-| CI time | about 20 minutes | 12 min 27 s on a clean clone of 1b8f532 | `.ci/run` |
+| DRC, LVS, equivalence | clean | tile: pass; top: equivalence pass, DRC and LVS fail on the ECO's route (see above) | sign-off |
+| power | | top 178.0 mW, tile 9.06 mW | sign-off workload run |
+| bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants pass | sign-off |
+| CI time | about 20 minutes | see the run table | `.ci/run` |
 
 Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
