@@ -123,12 +123,14 @@ First review
      - The streams could not cross the SRAMs on M5 or M7, which are
        vertical.
      - minor
-     - Only M6 runs over the SRAM column. Rows 0 and 3 route above and below
-       it. The band's M6 straps stop at the column, each SRAM's own grid
-       draws two M6 pairs for its feed, and global routing holds back 10% of
-       M5 to M7 there instead of 25%.
-     - routed top, global route without overflow over the SRAMs (first full
-       pass: no overflow anywhere)
+     - Only M6 runs over the SRAMs. The column is split into a south and a
+       north stack, so the ports of rows 0 and 3 cross the stacks on M6 and
+       the row merge sits between them over the band's full width. The
+       band's M6 straps stop at the stacks, each SRAM's own grid draws six
+       M6 pairs for its feed, and global routing holds back 10% of M5 to M7
+       there instead of 25%.
+     - routed top, global route without overflow (both routed tops of the
+       split band at 52%)
    * - 16
      - The tile's west budget covered only the neighbour case, while data
        reaches tile (r, 0) about 500 ps after the clock.
