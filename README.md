@@ -54,7 +54,7 @@ commit 276f1e6; the run record Closure pass in `runs/` gives each run.
 | DRC, LVS, equivalence | clean | tile: pass; top: equivalence pass, DRC and LVS fail on the ECO's route (see above) | sign-off |
 | power | | top 178.0 mW, tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants pass | sign-off |
-| CI time | about 20 minutes | see the run table | `.ci/run` |
+| CI time | about 20 minutes | 15 min 59 s on a clean clone of 276f1e6 with an ECO run beside it (5 passed, 0 failed) | `.ci/run` |
 
 Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
@@ -94,7 +94,8 @@ signed off.
 One item of `signoff` cannot serve this design as it stands: its parasitics
 check counts the 7,848 nets between abutting tiles, which meet at their
 shared edge with no wire of the top, as nets without parasitics, although
-its routing check finds no open on them. That item stays open in
+its routing check finds no open on them (seen again with `signoff` 1.6d on
+both routed tops of the split band). That item stays open in
 `signoff/pending` as a row whose reason starts with 'tool:', and the targets
 script's check that every inter-tile pin pair lies on one track stands in.
 
