@@ -410,9 +410,12 @@ The routing, DRC and LVS failures come from the ECO's detailed route. The
 run before, whose final data was the route stage's own database, passed all
 three with the same checks on the same strips of the band. The ECO's router
 reported no violation, so its own model of the layout differed from the
-layout. The likely cause, not yet confirmed, is that it reused the pin
-access points that the global route stage computed before the ECO's
-legalisation moved cells. The slew violations sit on hold buffers that the
+layout. A first guess was that it reused the pin access points that the
+global route stage had stored before the ECO's legalisation moved cells. An
+ECO run with all 43,028 stored access points cleared before the route left
+exactly the same 15,975 violations after the router's first round, so the
+stored points are unlikely to be the cause; that run was stopped there, and
+the cause is open. The slew violations sit on hold buffers that the
 ECO sized on pin loads alone, since its new nets have no parasitics until
 the layout is extracted again. Neither was fixed in this pass: one more ECO
 and sign-off take about 90 minutes.
