@@ -247,25 +247,24 @@ north ends of the band (y = 4.32 to 132.72 um and 293.76 to 422.16 um),
 with the merge between them over the band's full width. On the same
 netlist, at the same band width and settings:
 
-=========================================  ===============  ===============
-figure                                     one stack        two stacks
-=========================================  ===============  ===============
-nets crossing a height beside the SRAMs    up to 1,149      up to 558
-nets crossing a height in the middle       (strip only)     up to 1,114
-setup after repair (placement, SS)         +8.0 ps          +12.3 ps
-hold after repair (FF)                     +0.6 ps          +5.9 ps
-clock arrivals, band / tiles / SRAM pins   578 / 600 / n.a  580.9 / 597.1 /
-                                                            535.0 ps
-global route overflow                      17,732 (3 rounds)  0
-global route time                          stopped at 80     2 min 46 s
-                                           rounds
-after the global route's repair, SS        n/a              setup -0.3 ps,
-                                                            hold +8.0 ps
-hold buffers / SLVT                        4.46% / 10.2%    5.21% / 10.2%
-detailed route                             n/a              0 violations
-                                                            (7 rounds, 43 min
-                                                            at 8 threads)
-=========================================  ===============  ===============
+=============================================  ==================  ==================
+figure                                         one stack           two stacks
+=============================================  ==================  ==================
+nets crossing a height beside the SRAMs        up to 1,149         up to 558
+nets crossing a height in the middle           (strip only)        up to 1,114
+setup after repair (placement, SS)             +8.0 ps             +12.3 ps
+hold after repair (FF)                         +0.6 ps             +5.9 ps
+clock, band / tiles' registers / SRAM pins     578 / 600 / n.a.    580.9 / 597.1 /
+                                                                   535.0 ps
+global route overflow                          17,732 (3 rounds)   0
+global route time                              stopped after 80    2 min 46 s
+                                               rounds
+after the global route's repair, SS            n/a                 setup -0.3 ps,
+                                                                   hold +8.0 ps
+hold buffers / SLVT                            4.46% / 10.2%       5.21% / 10.2%
+detailed route                                 n/a                 0 violations,
+                                                                   7 rounds, 43 min
+=============================================  ==================  ==================
 
 Extracted after the detailed route, the top misses setup only on the stream
 control ports into the far rows (SS, -45.8 ps at ``u_tile_0_0/
@@ -332,31 +331,29 @@ leaves are equalised and splits by groups of pins, each SRAM gets six M6
 pairs, the M8 and M9 straps stand twice as dense, and the bump model is
 centred on the block.
 
-=========================================  ===============  ===============
-figure                                     first routed     second routed
-=========================================  ===============  ===============
-ports more than a track off their tile     31 (worst 6.3    2 (0.064 um)
-pin                                        um)
-clock after the tree, band / tiles' regs   580.9 / 597.1    597.4 / 597.5
-/ edges (ps, placement parasitics)         / 585.4, 579.3   / 595.5, 591.5
-clock pins over 70 ps at SS after the      16               0
-tree
-after repair, setup SS / hold SS / hold    +12.3 / +4.6 /   +2.9 / +12.4 /
-FF (ps)                                    +5.9             +2.0
-global route                               0 overflow,      0 overflow,
-                                           2 min 46 s       1 min 54 s
-after the global route's repair, setup /   -0.3 / +8.0 /    -3.9 / +3.6 /
-hold SS / hold FF (ps)                     +5.6             +0.3
-hold buffers / SLVT after global route     5.21% / 10.2%    5.09% / 10.3%
-detailed route                             0 violations,    0 violations,
-                                           43 min           41 min
-extracted, setup SS                        -45.8 ps (stream -18.4 ps (row 3
-                                           ports)           list into the
-                                                            merge); stream
-                                                            ports +3.7 ps
-extracted, hold SS / FF                    +3.5 / +1.75 ps  +0.7 / -7.2 ps
-slew violations                            47               29
-=========================================  ===============  ===============
+=============================================  ==================  ==================
+figure                                         first routed        second routed
+=============================================  ==================  ==================
+ports off their tile pin by more than a track  219 (worst 6.3 um)  0 (worst 0.064 um)
+clock after the tree, band (placement)         580.9 ps            597.4 ps
+clock after the tree, tiles' registers         597.1 ps            597.5 ps
+clock after the tree, south and north edges    585.4, 579.3 ps     595.5, 591.5 ps
+clock pins over 70 ps at SS after the tree     16                  0
+after repair, setup SS                         +12.3 ps            +2.9 ps
+after repair, hold SS and FF                   +4.6, +5.9 ps       +12.4, +2.0 ps
+global route                                   0 overflow,         0 overflow,
+                                               2 min 46 s          1 min 54 s
+after the global route's repair, setup SS      -0.3 ps             -3.9 ps
+after the global route's repair, hold SS, FF   +8.0, +5.6 ps       +3.6, +0.3 ps
+hold buffers and SLVT after global route       5.21%, 10.2%        5.09%, 10.3%
+detailed route                                 0 violations,       0 violations,
+                                               43 min              41 min
+extracted, setup SS                            -45.8 ps (stream    -18.4 ps (row 3
+                                               ports)              list to the merge)
+extracted, setup SS, stream ports              -45.8 ps            +3.7 ps
+extracted, hold SS and FF                      +3.5, +1.75 ps      +0.7, -7.2 ps
+slew violations                                47                  29
+=============================================  ==================  ==================
 
 The extracted figures of the second run are timed with the SDC read on the
 SPEF, as sign-off reads it.

@@ -7,33 +7,33 @@ placement parasitics and ideal clocks; routed figures use the router's
 parasitics. Hold is at the fast corner after repair. The area column is
 standard-cell area without fill.
 
-=====================  =========  ==============  ========  =========  =========  ========  =====  ==========
-run                    level      stage reached   WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC    area (um2)
-=====================  =========  ==============  ========  =========  =========  ========  =====  ==========
-trial synthesis, L=4   jet_tile   synthesis       +145      0          n/a        n/a       n/a    2,609.7
-trial synthesis, L=5   jet_tile   synthesis       n/a       n/a        n/a        n/a       n/a    3,024.8
-trial synthesis, L=5   jet_array  synthesis       +131      0          n/a        n/a       n/a    2,550.4
-first placement        jet_tile   placement       +45.6     0          -70.6      n/a       n/a    3,366.9
-first placement        jet_array  placement       -94.7     -925       +15.2      n/a       n/a    2,982.4
-tile to route          jet_tile   detailed route  -10.8     -35.5      +2.8       0         0      3,713.7
-top placement, fixed   jet_array  placement       +49.0     0          +13.3      n/a       n/a    2,982.4
-tile sign-off          jet_tile   GDS             +11.4     0          +2.1       0         0      3,718.5
-top on tile views      jet_array  placement       +25.5     0          n/a        n/a       n/a    n/a
-top first tree         jet_array  repair          -54.3     -766       +5.2       n/a       n/a    3,336.5
-top, 0.25 reserve      jet_array  global route    n/a       n/a        n/a        >0        n/a    n/a
-top, 38 um band        jet_array  global route    -276.5    -7,701     -119.8     0         n/a    n/a
-top, 43.2 um band      jet_array  global route    -20.2     -49.7      +1.1       0         n/a    3,357.1
-top, first route       jet_array  detailed route  n/a       n/a        n/a        0         55     3,357.1
-top sign-off           jet_array  GDS             -36.3     -519       -3.4       0         3      3,357.1
-tile, closure outline  jet_tile   GDS             +17.3     0          +1.8       0         0      3,617.9
-top, 34.56 um band     jet_array  repair          -8.1      -141       +7.5       n/a       n/a    3,570.0
-top, 36.288 um band    jet_array  global route    +8.0      0          +0.6       17,732    n/a    3,443.8
-top, split band       jet_array  global route    -0.3      -0.3       +8.0       0         n/a    3,467.3
-top, split band       jet_array  detailed route  -45.8     -251       +1.75      0         0      3,467.3
-top, split band       jet_array  GDS, no ECO     -30.4     -103       -8.9       0         0      3,467.3
-split band, run 2     jet_array  detailed route  -18.4     -18.4      -7.2       0         0      3,448.1
-split band, run 2     jet_array  GDS after ECO   +7.2      0          +6.3       0         19,969 3,460.4
-=====================  =========  ==============  ========  =========  =========  ========  =====  ==========
+=====================  =========  ==============  ========  =========  =========  ========  ======  ==========
+run                    level      stage reached   WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC     area (um2)
+=====================  =========  ==============  ========  =========  =========  ========  ======  ==========
+trial synthesis, L=4   jet_tile   synthesis       +145      0          n/a        n/a       n/a     2,609.7
+trial synthesis, L=5   jet_tile   synthesis       n/a       n/a        n/a        n/a       n/a     3,024.8
+trial synthesis, L=5   jet_array  synthesis       +131      0          n/a        n/a       n/a     2,550.4
+first placement        jet_tile   placement       +45.6     0          -70.6      n/a       n/a     3,366.9
+first placement        jet_array  placement       -94.7     -925       +15.2      n/a       n/a     2,982.4
+tile to route          jet_tile   detailed route  -10.8     -35.5      +2.8       0         0       3,713.7
+top placement, fixed   jet_array  placement       +49.0     0          +13.3      n/a       n/a     2,982.4
+tile sign-off          jet_tile   GDS             +11.4     0          +2.1       0         0       3,718.5
+top on tile views      jet_array  placement       +25.5     0          n/a        n/a       n/a     n/a
+top first tree         jet_array  repair          -54.3     -766       +5.2       n/a       n/a     3,336.5
+top, 0.25 reserve      jet_array  global route    n/a       n/a        n/a        >0        n/a     n/a
+top, 38 um band        jet_array  global route    -276.5    -7,701     -119.8     0         n/a     n/a
+top, 43.2 um band      jet_array  global route    -20.2     -49.7      +1.1       0         n/a     3,357.1
+top, first route       jet_array  detailed route  n/a       n/a        n/a        0         55      3,357.1
+top sign-off           jet_array  GDS             -36.3     -519       -3.4       0         3       3,357.1
+tile, closure outline  jet_tile   GDS             +17.3     0          +1.8       0         0       3,617.9
+top, 34.56 um band     jet_array  repair          -8.1      -141       +7.5       n/a       n/a     3,570.0
+top, 36.288 um band    jet_array  global route    +8.0      0          +0.6       17,732    n/a     3,443.8
+top, split band        jet_array  global route    -0.3      -0.3       +8.0       0         n/a     3,467.3
+top, split band        jet_array  detailed route  -45.8     -251       +1.75      0         0       3,467.3
+top, split band        jet_array  GDS, no ECO     -30.4     -103       -8.9       0         0       3,467.3
+split band, run 2      jet_array  detailed route  -18.4     -18.4      -7.2       0         0       3,448.1
+split band, run 2      jet_array  GDS after ECO   +7.2      0          +6.3       0         19,969  3,460.4
+=====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
 Placed top; First full sign-off of the tile; First full pass of the top;
