@@ -452,3 +452,15 @@ their clock gate at up to 701.5 ps. The latest of them hang on a buffer that
 the slew repair added (``clkslew_2``), and the routed clock wires put the
 band about 20 ps later than the tree's placement estimate (band mean 616.4 ps
 at SS against 597.4 ps).
+
+A separate study of the ECO stage on the 41.472 um trial's routed top found
+two leads for the next pass, neither yet applied to the flow. Extraction
+re-encodes every wire, and the detailed router then reads the re-encoded
+wires with false violations: its own check on a 45 x 60 um window of the
+band gave 102 violations before extraction, over 10,000 of each type after
+it, and 102 again once the wires copied before extraction were put back.
+And the ECO's legalisation, left free, moved 192 unchanged cells (clock tree
+buffers among them), which made the incremental global route take 1,375 s;
+with unchanged cells locked it rerouted 438 nets in about 100 s. The ECO in
+this pass extracts before it repairs and routes in the same session, so the
+first lead may explain the markers of its route.
