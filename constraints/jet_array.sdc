@@ -60,6 +60,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# the tiles' views take the early derate of their hand-off
+source constraints/view_derates.sdc
 
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

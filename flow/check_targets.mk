@@ -45,7 +45,7 @@ FLAT_STAGE=$(1) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$run \
 grep "^flat timing [^:]*:" $$run/flat.log; cat $$run/time
 endef
 
-flat_inputs = flow/check/flat_timing.tcl constraints/jet_array.sdc
+flat_inputs = flow/check/flat_timing.tcl constraints/jet_array.sdc constraints/view_derates.sdc
 
 # abutments DATABASE PREFIX: the nets that join two tiles at their shared edge,
 # as a SPEF of contacts and a table, from the top's layout

@@ -20,8 +20,10 @@ handoff_env = QT_QPA_PLATFORM=offscreen TILE_DIR=$(HANDOFF_TILE_DIR) TILE_SDC=co
 	TILE_LIB=$(HANDOFF_TILE_VIEWS)/jet_tile_ss.lib
 handoff_tile_scripts = flow/handoff/common.tcl flow/tile/settings.tcl flow/tile/timing.tcl flow/common/constraints.tcl \
 	constraints/jet_tile.sdc constraints/jet_tile_drive.sdc
+# the early derates that a parent gives each level's view
+handoff_view_sdc = constraints/view_derates.sdc
 handoff_top_scripts = flow/handoff/common.tcl flow/top/settings.tcl flow/top/common.tcl flow/common/constraints.tcl \
-	constraints/jet_array.sdc
+	constraints/jet_array.sdc $(handoff_view_sdc)
 
 # session NAME SCRIPT [VARIABLES]: one OpenROAD session, its log and run time in $(HANDOFF_DIR)/logs
 handoff_session = mkdir -p $(HANDOFF_DIR)/logs && \
@@ -71,7 +73,8 @@ $(handoff_top)/jet_array.gds: $(HANDOFF_TOP_GDS)
 
 $(handoff_top)/jet_array_%.lib: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.spef \
 		$(HANDOFF_TILE_VIEWS)/jet_tile_%.lib flow/handoff/top_views.tcl $(handoff_top_scripts)
-	$(call handoff_session,jet_array_$*,flow/handoff/top_views.tcl,VIEW_CORNER=$(call handoff_upper,$*) VIEW_OUT=$(@D))
+	$(call handoff_session,jet_array_$*,flow/handoff/top_views.tcl,VIEW_CORNER=$(call handoff_upper,$*) VIEW_OUT=$(@D) \
+		VIEW_SDC=$(handoff_view_sdc))
 	$(call handoff_record,$@,Liberty $(call handoff_upper,$*),make handoff: flow/handoff/top_views.tcl on $<)
 
 $(handoff_top)/jet_array.lef: $(handoff_top)/jet_array_ss.lib
@@ -93,16 +96,22 @@ $(handoff_top)/jet_array_%.sdc: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR
 	$(call handoff_session,jet_array_$*_sdc,flow/handoff/mode_sdc.tcl,SDC_LEVEL=jet_array SIGNOFF_MODE=$* SDC_OUT=$@)
 	$(call handoff_record,$@,SDC $*,make handoff: flow/handoff/mode_sdc.tcl on $<)
 
+# Each level's views go out with the derates that its parent must give the
+# Liberty views.
+$(handoff_tile)/jet_tile_view_derates.sdc $(handoff_top)/jet_array_view_derates.sdc: $(handoff_view_sdc)
+	$(call handoff_copy,$<,early derates of the Liberty views in a parent,checkout:)
+
 # views of each level
 handoff_views_of = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _physical.v \
-	$(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) $(foreach mode,$(handoff_modes),_$(mode).sdc))
+	$(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) $(foreach mode,$(handoff_modes),_$(mode).sdc) \
+	_view_derates.sdc)
 HANDOFF_VIEWS = $(call handoff_views_of,jet_tile) $(call handoff_views_of,jet_array)
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.tcl
 	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_VIEWS) > $@.part
 	mv $@.part $@
 
-.PHONY: handoff handoff-compare handoff-compare-case
+.PHONY: handoff handoff-compare handoff-compare-case handoff-views-case
 handoff: $(HANDOFF_DIR)/manifest.csv
 
 # compare LEVEL VIEW NETLIST SPEF SDC MACROS REPORT: one sta session at the
@@ -110,7 +119,8 @@ handoff: $(HANDOFF_DIR)/manifest.csv
 define handoff_compare
 rm -f $(7).txt; \
 COMPARE_LEVEL=$(1) COMPARE_CORNER=$$corner SIGNOFF_MODE=func COMPARE_VIEW=$(2) COMPARE_NETLIST=$(3) \
-	COMPARE_SPEF=$(4) COMPARE_SDC="$(5)" COMPARE_MACROS="$(6)" COMPARE_REPORT=$(7).txt \
+	COMPARE_SPEF=$(4) COMPARE_SDC="$(5)" COMPARE_VIEW_SDC=$(HANDOFF_DIR)/$(1)/$(1)_view_derates.sdc COMPARE_MACROS="$(6)" \
+	COMPARE_REPORT=$(7).txt \
 	/usr/bin/time -f "compare views $(1) $$corner %e s" -o $(7).time \
 	timeout $(HANDOFF_TIMEOUT) $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/compare_views.tcl \
 	> $(7).log 2>&1 || status=1; \
@@ -136,7 +146,7 @@ handoff-compare: $(HANDOFF_VIEWS) flow/handoff/compare_views.tcl $(handoff_tile_
 # view, and the comparison must fail on that pin.
 handoff_case_dir = $(handoff_compare_dir)/case
 handoff-compare-case: $(handoff_tile)/jet_tile_ss.lib $(handoff_tile)/jet_tile.v $(handoff_tile)/jet_tile_ss.spef \
-		flow/handoff/compare_views.tcl tests/cases/compare_scaled_arc.tcl $(handoff_tile_sdc)
+		$(handoff_tile)/jet_tile_view_derates.sdc flow/handoff/compare_views.tcl tests/cases/compare_scaled_arc.tcl $(handoff_tile_sdc)
 	rm -rf $(handoff_case_dir)
 	mkdir -p $(handoff_case_dir)
 	CASE_SOURCE=$(handoff_tile)/jet_tile_ss.lib CASE_LIB=$(handoff_case_dir)/jet_tile_ss.lib CASE_PIN='halo_south_in[5]' \
@@ -144,5 +154,20 @@ handoff-compare-case: $(handoff_tile)/jet_tile_ss.lib $(handoff_tile)/jet_tile.v
 	corner=ss; status=0; \
 	$(call handoff_compare,jet_tile,$(handoff_case_dir)/jet_tile_ss.lib,$(handoff_tile)/jet_tile.v,$(handoff_tile)/jet_tile_ss.spef,$(handoff_tile_sdc),,$(handoff_case_dir)/jet_tile_ss); \
 	test $$status -ne 0 && \
-	grep -E "FAIL halo south: input setup halo_south_in\[5\], the view is kinder than the layout by [0-9]{3}\." \
+	grep -E "FAIL halo south: input setup halo_south_in\[5\], the view is kinder than the layout by [0-9]{2,}\.[0-9] ps" \
 		$(handoff_case_dir)/jet_tile_ss.log
+
+# The case gives the top's view a parent's early derate of 0.95, above the
+# earliest arrival at some output, and the writer must stop on it.
+handoff_views_case_dir = $(HANDOFF_DIR)/views_case
+handoff-views-case: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.spef $(HANDOFF_TILE_VIEWS)/jet_tile_ss.lib \
+		flow/handoff/top_views.tcl $(handoff_top_scripts)
+	rm -rf $(handoff_views_case_dir)
+	mkdir -p $(handoff_views_case_dir)
+	sed 's/jet_array [0-9.]*}/jet_array 0.95}/' $(handoff_view_sdc) > $(handoff_views_case_dir)/view_derates.sdc
+	grep -q "jet_array 0.95}" $(handoff_views_case_dir)/view_derates.sdc
+	! $(handoff_env) VIEW_CORNER=SS VIEW_OUT=$(handoff_views_case_dir) VIEW_SDC=$(handoff_views_case_dir)/view_derates.sdc \
+		timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff/top_views.tcl \
+		> $(handoff_views_case_dir)/views.log 2>&1
+	grep -E "views: hold from .+ needs an early derate of at most 0\.[0-9]{3}, and the parent gives 0\.95$$" \
+		$(handoff_views_case_dir)/views.log

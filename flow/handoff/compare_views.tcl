@@ -23,6 +23,7 @@ set macros {}
 if {[info exists ::env(COMPARE_MACROS)]} {
   set macros [lmap path $::env(COMPARE_MACROS) {needed $path}]
 }
+set view_sdc_files [lmap path [setting COMPARE_VIEW_SDC] {needed $path}]
 set report_path [setting COMPARE_REPORT]
 set label "compare views $level $mode $corner"
 set started [clock seconds]
@@ -69,10 +70,11 @@ read_liberty $view
 # Both sides take the level's SDC in the mode, with the port delays counted
 # from the clock's edge at its port: before the tree is declared built, the
 # SDC gives them no reference pin. The same delays on both sides leave the
-# difference of slack at a port as the view's error.
-proc read_context {} {
+# difference of slack at a port as the view's error. The view then takes the
+# derates that a parent gives it.
+proc read_context {{extra_files {}}} {
   set ::clock_tree_built 0
-  foreach path $::sdc_files {
+  foreach path [concat $::sdc_files $extra_files] {
     read_sdc $path
   }
   set_propagated_clock [all_clocks]
@@ -120,7 +122,7 @@ read_verilog $wrapper
 if {![link_design ${level}_view]} {
   error "compare views: the wrapper of $view does not link"
 }
-read_context
+read_context $view_sdc_files
 set view_slacks [port_slacks]
 
 # flat
@@ -191,7 +193,9 @@ dict for {interface patterns} $interfaces {
 }
 
 set report [open $report_path w]
-puts $report "$label: [file tail $view] against [file tail $netlist] and [file tail $spef], tolerance $tolerance ps"
+set view_context [join [lmap path $view_sdc_files {file tail $path}] {, }]
+puts $report "$label: [file tail $view] with $view_context against [file tail $netlist] and [file tail $spef],\
+  tolerance $tolerance ps"
 puts $report [format "%-14s %-6s %-5s %5s  %-24s %9s %9s %9s  %s" interface ports check count "worst port" "view ps" "flat ps" "kinder" verdict]
 puts $report [join $rows \n]
 close $report

@@ -18,15 +18,18 @@ if {$setup < 0 || ($next >= 0 && $setup > $next)} {
   error "case: pin $pin of $source has no setup arc"
 }
 
-# The arc's rise and fall constraints are the next two value lists.
+# The arc's rise and fall constraints are the next two tables, of one
+# row or several.
 set position $setup
 foreach edge {rise fall} {
-  if {![regexp -indices -start $position {values\("([^"]*)"\)} $text -> values]} {
+  if {![regexp -indices -start $position {values\(("[^)]*")\)} $text -> values]} {
     error "case: the setup arc of $pin has no $edge values"
   }
   lassign $values first last
   set old [string range $text $first $last]
-  set new [join [lmap value [split $old ,] {format %.5f [expr {[string trim $value] * $scale}]}] {, }]
+  set new [join [lmap row [regexp -all -inline {"[^"]*"} $old] {
+    string cat \" [join [lmap value [split [string trim $row \"] ,] {format %.5f [expr {[string trim $value] * $scale}]}] {, }] \"
+  }] {, }]
   set text [string replace $text $first $last $new]
   puts "case: setup $edge of $pin scaled by $scale, $old to $new"
   set position [expr {$first + [string length $new]}]
