@@ -6,14 +6,14 @@ TILE_DIR ?= build/jet_tile
 ARRAY_TILE_VIEWS ?= $(TILE_DIR)/views
 ARRAY_TILE_LEF ?= $(ARRAY_TILE_VIEWS)/jet_tile.lef
 ARRAY_TILE_LIB ?= $(ARRAY_TILE_VIEWS)/jet_tile_ss.lib
-ARRAY_STAGE_TIMEOUT ?= 3600
+ARRAY_STAGE_TIMEOUT ?= 5400
 OPENROAD ?= openroad
 OPENROAD_THREADS ?= 4
 
 ARRAY_ENV = QT_QPA_PLATFORM=offscreen TOP_DIR=$(ARRAY_DIR) TOP_NETLIST=$(ARRAY_NETLIST) TOP_SDC=$(ARRAY_SDC) \
 	TILE_LEF=$(ARRAY_TILE_LEF) TILE_LIB=$(ARRAY_TILE_LIB)
 ARRAY_COMMON = flow/top/settings.tcl flow/top/common.tcl $(ARRAY_TILE_LEF) $(ARRAY_TILE_LIB)
-ARRAY_TIMING = $(ARRAY_COMMON) flow/common/constraints.tcl $(ARRAY_SDC)
+ARRAY_TIMING = $(ARRAY_COMMON) flow/common/constraints.tcl $(ARRAY_SDC) constraints/view_derates.sdc
 
 # stage NAME SCRIPT [VARIABLES]: one OpenROAD session, its log and run time in $(ARRAY_DIR)/logs
 array_stage = mkdir -p $(ARRAY_DIR)/logs && \
@@ -75,11 +75,26 @@ $(ARRAY_DIR)/5_1_grt.odb: $(ARRAY_DIR)/4_2_repair.odb flow/top/global_route.tcl 
 $(ARRAY_DIR)/5_2_route.odb: $(ARRAY_DIR)/5_1_grt.odb flow/top/route.tcl flow/top/settings.tcl
 	$(call array_stage,5_2_route,flow/top/route.tcl)
 
-# timing and electrical repair on the routed, extracted top
-$(ARRAY_DIR)/5_2_eco.odb: $(ARRAY_DIR)/5_2_route.odb flow/top/eco.tcl $(ARRAY_FINISH)
-	$(call array_stage,5_2_eco,flow/top/eco.tcl)
+# the routed top's parasitics, extracted in a session that writes no database
+$(ARRAY_DIR)/reports/5_2_route.spef: $(ARRAY_DIR)/5_2_route.odb flow/top/extract.tcl
+	$(call array_stage,5_2_extract,flow/top/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
-$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_eco.odb flow/top/fill.tcl flow/top/settings.tcl
+# timing and electrical repair on the routed, extracted top, in two rounds
+# The first routes the whole top again from its guides, which moves the
+# wires of untouched nets too (one net's slew rose from 276 to 389 ps). The
+# second mends what that moved and routes only its own nets around the
+# kept wires.
+$(ARRAY_DIR)/5_2_eco.odb: $(ARRAY_DIR)/5_2_route.odb $(ARRAY_DIR)/reports/5_2_route.spef flow/top/eco.tcl $(ARRAY_FINISH)
+	$(call array_stage,5_2_eco,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_route.spef)
+
+$(ARRAY_DIR)/reports/5_2_eco.spef: $(ARRAY_DIR)/5_2_eco.odb flow/top/extract.tcl
+	$(call array_stage,5_2_eco_extract,flow/top/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
+
+$(ARRAY_DIR)/5_2_eco2.odb: $(ARRAY_DIR)/5_2_eco.odb $(ARRAY_DIR)/reports/5_2_eco.spef flow/top/eco.tcl $(ARRAY_FINISH)
+	$(call array_stage,5_2_eco2,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_eco.spef \
+		ECO_SOURCE=$(ARRAY_DIR)/5_2_eco.odb ECO_OUT=$@ ECO_REROUTE_ALL=0)
+
+$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_eco2.odb flow/top/fill.tcl flow/top/settings.tcl
 	$(call array_stage,5_3_fill,flow/top/fill.tcl)
 
 $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef &: \
@@ -126,7 +141,7 @@ array-cts: $(ARRAY_DIR)/4_1_cts.odb
 array-repair: $(ARRAY_DIR)/4_2_repair.odb
 array-grt: $(ARRAY_DIR)/5_1_grt.odb
 array-route: $(ARRAY_DIR)/5_2_route.odb
-array-eco: $(ARRAY_DIR)/5_2_eco.odb
+array-eco: $(ARRAY_DIR)/5_2_eco2.odb
 array-final: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef
 
 .PHONY: array-floorplan array-place array-place-report array-route-trial array-picture array-floorplan-check \

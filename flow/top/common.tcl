@@ -460,7 +460,17 @@ proc repair_clock_slew {limit rounds {refresh {}}} {
       # A driver that cannot grow hands the pins over the limit to buffers
       # placed among them, one for each group of pins within the leaf
       # diameter: a leaf that the gate isolation left 87 um tall kept its
-      # slew behind a single buffer at its centre.
+      # slew behind a single buffer at its centre. Behind a buffer, each
+      # group's buffer is a copy of it on the same input, so that its pins
+      # keep the leaf's depth. Hung below the leaf, such buffers left
+      # readout registers up to 80 ps after the rest of the band. Behind a
+      # clock gate they still hang below it.
+      set feed [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+      set split_master [$db findMaster $::clock_split_buffer]
+      if {[string match BUF* $master]} {
+        set feed [[[$inst findITerm A] getNet] getName]
+        set split_master [$inst getMaster]
+      }
       set located {}
       foreach pin $pins {
         set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
@@ -478,7 +488,6 @@ proc repair_clock_slew {limit rounds {refresh {}}} {
         lappend group $entry
       }
       lappend groups $group
-      set master [$db findMaster $::clock_split_buffer]
       foreach group $groups {
         set xs [lmap entry $group {lindex $entry 1}]
         set ys [lmap entry $group {lindex $entry 0}]
@@ -487,12 +496,12 @@ proc repair_clock_slew {limit rounds {refresh {}}} {
         while {[$block findInst clkslew_$::clock_splits] ne "NULL" || [$block findNet clkslew_net_$::clock_splits] ne "NULL"} {
           incr ::clock_splits
         }
-        set buffer [odb::dbInst_create $block $master clkslew_$::clock_splits]
-        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2}] \
+        set buffer [odb::dbInst_create $block $split_master clkslew_$::clock_splits]
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$split_master getWidth] / 2}] \
           [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
         $buffer setPlacementStatus PLACED
         set loads [lmap entry $group {sta::sta_to_db_pin [lindex $entry 2]}]
-        [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+        [$buffer findITerm A] connect [$block findNet $feed]
         set net [odb::dbNet_create $block clkslew_net_$::clock_splits]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
