@@ -79,11 +79,12 @@ $(ARRAY_DIR)/5_2_route.odb: $(ARRAY_DIR)/5_1_grt.odb flow/top/route.tcl flow/top
 $(ARRAY_DIR)/reports/5_2_route.spef: $(ARRAY_DIR)/5_2_route.odb flow/top/extract.tcl
 	$(call array_stage,5_2_extract,flow/top/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
-# timing and electrical repair on the routed, extracted top, in two rounds
+# timing and electrical repair on the routed, extracted top, in three rounds
 # The first routes the whole top again from its guides, which moves the
 # wires of untouched nets too (one net's slew rose from 276 to 389 ps). The
-# second mends what that moved and routes only its own nets around the
-# kept wires.
+# later rounds mend what the round before moved and route only their own
+# nets around the kept wires. After the second, 7 pins were still over the
+# slew limit, on the second round's hold buffers and on inverters at it.
 $(ARRAY_DIR)/5_2_eco.odb: $(ARRAY_DIR)/5_2_route.odb $(ARRAY_DIR)/reports/5_2_route.spef flow/top/eco.tcl $(ARRAY_FINISH)
 	$(call array_stage,5_2_eco,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_route.spef)
 
@@ -94,7 +95,14 @@ $(ARRAY_DIR)/5_2_eco2.odb: $(ARRAY_DIR)/5_2_eco.odb $(ARRAY_DIR)/reports/5_2_eco
 	$(call array_stage,5_2_eco2,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_eco.spef \
 		ECO_SOURCE=$(ARRAY_DIR)/5_2_eco.odb ECO_OUT=$@ ECO_REROUTE_ALL=0)
 
-$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_eco2.odb flow/top/fill.tcl flow/top/settings.tcl
+$(ARRAY_DIR)/reports/5_2_eco2.spef: $(ARRAY_DIR)/5_2_eco2.odb flow/top/extract.tcl
+	$(call array_stage,5_2_eco2_extract,flow/top/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
+
+$(ARRAY_DIR)/5_2_eco3.odb: $(ARRAY_DIR)/5_2_eco2.odb $(ARRAY_DIR)/reports/5_2_eco2.spef flow/top/eco.tcl $(ARRAY_FINISH)
+	$(call array_stage,5_2_eco3,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_eco2.spef \
+		ECO_SOURCE=$(ARRAY_DIR)/5_2_eco2.odb ECO_OUT=$@ ECO_REROUTE_ALL=0)
+
+$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_eco3.odb flow/top/fill.tcl flow/top/settings.tcl
 	$(call array_stage,5_3_fill,flow/top/fill.tcl)
 
 $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef &: \
@@ -141,7 +149,7 @@ array-cts: $(ARRAY_DIR)/4_1_cts.odb
 array-repair: $(ARRAY_DIR)/4_2_repair.odb
 array-grt: $(ARRAY_DIR)/5_1_grt.odb
 array-route: $(ARRAY_DIR)/5_2_route.odb
-array-eco: $(ARRAY_DIR)/5_2_eco2.odb
+array-eco: $(ARRAY_DIR)/5_2_eco3.odb
 array-final: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef
 
 .PHONY: array-floorplan array-place array-place-report array-route-trial array-picture array-floorplan-check \
