@@ -287,6 +287,8 @@ file                                 contents
                                      connections
 ``LEVEL_ss.spef``, ``_tt``, ``_ff``  extracted parasitics a corner
 ``LEVEL_func.sdc``, ``_shift.sdc``   constraints of each mode
+``LEVEL_view_derates.sdc``           the early cell derates with which a parent must
+                                     time the Liberty views
 ===================================  ====================================================
 
 ``build/handoff/manifest.csv`` lists every view with its size, its SHA-256,
@@ -304,53 +306,59 @@ Notes on the views:
   Read back on the final netlist and SPEF at SS, the ``func`` files give the
   setup slack of each level's sign-off (+11.5 ps in the tile, -36.3 ps in
   the top).
-- The Liberty views give scalar setup and hold values and clock-to-output
-  tables over the load. ``VDD`` and ``VSS`` appear in them as plain inputs.
-  One view a corner serves both modes.
-- ``write_timing_model`` ignores the SDC's derates, so the views' setup and
-  hold carry no on-chip variation, and a parent's cell derate does not reach
-  a timing check. The views are therefore kinder than the layout (see below).
+- The Liberty views give setup and hold at every data input as tables over
+  the transitions at the data and clock pins, and each clock-to-output delay
+  as a table over the clock transition and the load. A check is that of the
+  input's worst path in the derated layout with its SPEF, and it leaves out
+  the level's own wire at a pin where that wire would make it kinder. A
+  clock-to-output delay, once the parent applies its late cell derate of
+  1.05, gives the layout's latest arrival. ``VDD`` and ``VSS`` appear in the
+  views as plain inputs. One view a corner serves both modes.
+- An arc has one delay, which hold reads as well. A parent must therefore
+  time each view with the early cell derate in ``LEVEL_view_derates.sdc`` in
+  place of its own 0.95: 0.88 for ``jet_tile`` and 0.85 for ``jet_array``.
+  Setup and hold checks are not derated, so these derates reach only the
+  clock-to-output arcs. ``jet_array.sdc`` reads the file for its tiles, and
+  the writer of the top's views stops where the derate would leave hold from
+  an output kinder than the layout. The cost is hold margin at the top's
+  outputs, where the view reads up to 36 ps less slack than the layout.
 
 ``make handoff-compare`` holds each level's Liberty views to its layout. At
-each corner it times, in ``func``, a wrapper of the view and the level's
-final netlist with its SPEF under the level's own SDC, with the port delays
-counted from the clock's edge at its pin, and compares the slack at every
-port. For each interface it reports the worst port of each direction and
-check. It fails where the view's slack exceeds the netlist's by more than
-5 ps, that is where the view's setup or hold requirement at an input, or its
-clock-to-output at an output, is kinder than the layout, and where the
-layout has a path that the view lacks. ``make handoff-compare-case`` halves
-the setup of ``halo_south_in[5]`` in a copy of the tile's slow view, and the
-comparison must fail on that pin. The top is compared with its tiles on
+each corner it times, in ``func``, a wrapper of the view under the level's
+SDC and ``LEVEL_view_derates.sdc``, and the level's final netlist with its
+SPEF under the level's SDC alone, with the port delays counted from the
+clock's edge at its pin, and compares the slack at every port. For each
+interface it reports the worst port of each direction and check. It fails
+where the view's slack exceeds the netlist's by more than 5 ps, that is where
+the view's setup or hold requirement at an input, or its clock-to-output at
+an output, is kinder than the layout, and where the layout has a path that
+the view lacks. ``make handoff-compare-case`` halves the setup of
+``halo_south_in[5]`` in a copy of the tile's slow view, and the comparison
+must fail on that pin. ``make handoff-views-case`` writes the top's slow view
+against an early derate of 0.95 for ``jet_array``, and the writer must stop
+on the output that this leaves kinder. The top is compared with its tiles on
 their views, so the tile's own gap is measured at the tile level.
 
-On the first full pass both levels fail at every corner. The worst amount by
-which a view was kinder than the layout, over all interfaces, was:
+Both levels pass at every corner on the final data of the third routed top
+(second ECO round). The largest amount by which a view was kinder than the
+layout, over all interfaces, was as follows, where a negative figure means
+that the view is the more pessimistic:
 
 =========  ======  ==================  ==================  ==================  ==================
 level      corner  input setup (ps)    input hold (ps)     output setup (ps)   output hold (ps)
 =========  ======  ==================  ==================  ==================  ==================
-tile       SS      25.9                30.3                10.0                15.5
-tile       TT      19.1                18.0                5.1                 11.2
-tile       FF      15.1                12.6                2.7                 9.0
-top        SS      39.2                61.2                22.0                18.8
-top        TT      32.8                39.1                10.8                15.4
-top        FF      30.4                28.1                6.2                 13.3
+tile       SS      -2.7                -1.7                -0.1                +0.7
+tile       TT      -2.8                -1.6                -0.2                -0.8
+tile       FF      -2.6                -1.9                -0.5                -1.1
+top        SS      -4.0                -1.5                -1.7                -8.9
+top        TT      -3.6                -1.4                -1.6                -6.3
+top        FF      -3.6                -1.3                -1.6                -4.7
 =========  ======  ==================  ==================  ==================  ==================
 
-A run of the comparison with the derates set to 1.0 on both sides left the
-tile's inputs within 4.3 ps of the layout at SS, so the input gap is the
-missing variation. The outputs stayed 7.9 to 16.3 ps kinder. A view has one
-clock-to-output table, which serves as the earliest output as well as the
-latest, so the hold side of every output is kinder by the spread between
-them. With ideal clock edges and no derates, ``list_out[48]`` of the tile
-leaves its pin between 267.9 and 293.7 ps after the clock in the layout at
-SS, and at 288.5 ps at the earliest in the view. The setup side moves with
-the clock transition at the pin, for which the view has no index. Until the
-views agree with the layout, the chip should time the block's ports with
-these figures as extra margin, or time the netlist with its SPEF.
+The tile's output hold at SS stays 0.7 ps kinder than the layout at
+``list_out[149]``, within the tolerance.
 
-On the databases of the first full pass, with three threads, ``make
-handoff`` took 174 s, ``make handoff-compare`` 88 s for three corners and
-``make handoff-compare-case`` 13 s. Streaming the GDS of both levels, which
-``make tile-final`` and ``make array-final`` do before, took 19 s.
+With three threads, ``make handoff`` took 712 s on the second routed top, of
+which each of the top's three Liberty sessions took 200 to 237 s. ``make
+handoff-compare`` took 119 s for three corners, and ``make
+handoff-views-case`` about 2.5 minutes.

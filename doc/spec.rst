@@ -262,8 +262,10 @@ As built, the tree has four parts, all fed from the ``clk`` port:
 A clock pin over 70 ps of slew at the slow corner has its driver sized up,
 or its loads handed to buffers among them, one for each group within the
 leaf diameter, which keeps the sign-off limit of 60 ps at the typical
-corner. This repair runs before the leaves are equalised and once more
-after. Chains of delay buffers at the root
+corner. Behind a buffer, each group's buffer is a copy of it on the same
+input, so that the group keeps the leaf's depth. Behind a clock gate it
+hangs below the gate. This repair runs before the leaves are equalised and
+once more after. Chains of delay buffers at the root
 of each part then set the arrivals: the tiles' registers (the pin's arrival
 and the tile's own insertion, read from the routed tile's report), the
 edge registers and the band's registers at 595 ps, and the SRAM pins 60 ps

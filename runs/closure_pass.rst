@@ -464,3 +464,92 @@ buffers among them), which made the incremental global route take 1,375 s;
 with unchanged cells locked it rerouted 438 nets in about 100 s. The ECO in
 this pass extracts before it repairs and routes in the same session, so the
 first lead may explain the markers of its route.
+
+ECO in sessions of its own
+--------------------------
+
+The ECO of the second routed top extracted the layout, repaired it, routed
+it and wrote its database in one session. Extraction rewrites every wire of
+the block and drops the router's patches, which is why the final stage
+writes its database before it extracts. The markers of that route (corner
+spacing, via enclosure, four missing M2 stubs) are consistent with it. The
+stage was split:
+
+- ``flow/top/extract.tcl`` writes the SPEF in a session that writes no
+  database, and the ECO reads it for both corners.
+- Unchanged cells stay locked while new and resized cells are legalised.
+- A second repair on the global route's estimate of every net follows the
+  timing repair, since the new nets have no parasitics in the SPEF.
+- The first round routes the whole top again from its guides. A second
+  round, on the first round's extraction, repairs what that route moved and
+  routes only its own nets, around the kept wires.
+
+A trial of kept wires on the second top's routed database stopped in its
+first router pass on DRT-1231 (no access point for
+``compare_entries[583]/SE``). Run again in the same session after that net's
+wires were taken up, it kept 673 violations through 40 passes. On the third
+top, in a session of its own, the kept-wire round converged in seven passes
+(750, 163, 108, 6, 3, 3, 0) in 1,648 s.
+
+The whole-top route changes untouched nets. On the third top, one net
+(``place8729``, BUFx5, 21 pins) went from 275.6 to 388.7 ps of slew, and
+``scan_in[2]`` to tile (0, 0) went from +8.4 to -2.1 ps of hold at FF. This
+is why the second round exists.
+
+Third routed top
+----------------
+
+The third top starts again from the placed top of the split band. Three
+changes reach it:
+
+- The clock tree's slew repair now copies a driver that cannot grow onto its
+  own input, so that the split pins keep the leaf's depth. Before, they were
+  hung one stage below it.
+- ``jet_array.sdc`` reads the view derates (0.88 early on the tiles'
+  clock-to-output arcs).
+- The ECO runs in rounds (two at first, three since).
+
+==========================  ============  ============  ============  ============
+figure                      second top    third top,    round 2       round 3
+                                          round 1
+==========================  ============  ============  ============  ============
+routed setup before ECO     -18.4 ps      +6.1 ps       +16.4 ps      +15.0 ps
+routed hold before ECO      -7.2 ps (FF)  -27.0 ps      -2.1 ps (FF)  +7.6 ps (FF)
+slew pins before ECO        n/a           32            22            7
+ECO cells added             105           76            51            11
+ECO route                   whole top     whole top     own nets      own nets
+router time, violations     n/a           2,702 s, 0    1,648 s, 0    1,615 s, 0
+sign-off routing            FAIL (4,018)  PASS          PASS          PASS
+sign-off LVS                FAIL (4)      PASS          PASS          PASS
+sign-off slack              PASS          FAIL (-4.0)   PASS          PASS
+sign-off slew pins at SS    17            22            7             4
+flat hold at SS             -11.7 ps      +7.1 ps       +9.1 ps       +8.2 ps
+flat hold at FF             +0.9 ps       -1.2 ps       +0.9 ps       +0.9 ps
+clock skew, targets         134.0 ps      122.5 ps      122.5 ps      122.6 ps
+==========================  ============  ============  ============  ============
+
+The routed hold before round 1 is at SS, where the tiles' new early derate
+bites; the others are at FF. The log of round 1 was overwritten by a
+later session that was stopped at once, so its figures come from what was
+read during the run. Round 1's sign-off figures come from a run
+that was stopped after routing, LVS, slack and electrical had reported,
+before its DRC, and round 2's from one stopped before its DRC, once round 3
+had begun. The slack miss after round 1 was at four port-to-tile scan
+inputs, and 18 of its 22 slew pins were on ``place8729``. After round 3 the
+slew pins are one hold buffer of that round (``hold11125/Y``, 334.3 ps) and
+three INVx1 outputs that drive tile ``halo_south_in`` pins over long wires
+(320.1 to 322.2 ps), which every round's repair left over the limit.
+
+Sign-off of the third top after its third round (``signoff run --record``)
+passed every check it finished except electrical (the 4 slew pins) and
+parasitics ('tool:' row): slack, routing, LVS, clocks, IR, power, equivalence,
+gatesim, bench, coverage and mutants. Its DRC over 258 windows was still
+running at the end of the session and was stopped, so DRC, the record and
+the checks after it were not judged on this top.
+
+The skew is still set by the readout's packet registers. Those behind
+``clkslew_net_2`` and ``clkslew_net_3`` see the clock at 699 to 721 ps
+(late, SS), against 650 to 680 ps for most of the band. Both buffers came
+from the slew repair before the leaves were equalised, below the packet
+gate. The early end is the south edge registers on ``clkslew_net_5``, at
+613 ps.

@@ -33,6 +33,10 @@ top, split band        jet_array  detailed route  -45.8     -251       +1.75    
 top, split band        jet_array  GDS, no ECO     -30.4     -103       -8.9       0         0       3,467.3
 split band, run 2      jet_array  detailed route  -18.4     -18.4      -7.2       0         0       3,448.1
 split band, run 2      jet_array  GDS after ECO   +7.2      0          +6.3       0         19,969  3,460.4
+split band, run 3      jet_array  global route    -0.9      -0.9       -6.3       0         n/a     3,450.6
+split band, run 3      jet_array  detailed route  +6.1      0          -12.1      0         0       3,450.6
+run 3, ECO round 2     jet_array  GDS after ECO   +14.8     0          +6.4       0         n/a     3,463.5
+run 3, ECO round 3     jet_array  GDS after ECO   +11.7     0          +6.1       0         n/a     3,464.2
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
@@ -51,7 +55,9 @@ The split band's rows: global route after its repair (flow's figures),
 detailed route as extracted with the SDC read on the SPEF, and the GDS rows
 from sign-off, whose DRC column is then the deck's marker count (the ECO's
 route left 19,969 markers in the band; the route stage's database before it
-had none).
+had none). The third run's rows give the flow's figures at global route and
+as extracted before the ECO, and sign-off's figures after the ECO's second
+and third rounds.
 
 The pictures in this folder come from the flow's picture stages (the tile's
 placed and routed pictures and the top's placed one) and are reduced in
