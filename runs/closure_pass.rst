@@ -543,9 +543,9 @@ three INVx1 outputs that drive tile ``halo_south_in`` pins over long wires
 Sign-off of the third top after its third round (``signoff run --record``)
 passed every check it finished except electrical (the 4 slew pins) and
 parasitics ('tool:' row): slack, routing, LVS, clocks, IR, power, equivalence,
-gatesim, bench, coverage and mutants. Its DRC over 258 windows was still
-running at the end of the session and was stopped, so DRC, the record and
-the checks after it were not judged on this top.
+gatesim, bench, coverage and mutants. The run was started under a time-out
+of 90 minutes, which stopped it in its DRC after 215 of 258 windows, so DRC,
+the record and the checks after it were not judged on this top.
 
 The skew is still set by the readout's packet registers. Those behind
 ``clkslew_net_2`` and ``clkslew_net_3`` see the clock at 699 to 721 ps

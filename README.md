@@ -23,7 +23,7 @@ of `signoff run` (SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv` at
 commit c18225e). The top at its outline routes with no overflow and no
 violation, and after its three ECO rounds `signoff run` passes setup and hold
 in every mode and corner, routing, LVS, the clock bars and the drop limit.
-Its DRC run had not finished when the session ended. It is not signed off: 4 pins stay over the slew limit at SS (worst 334.3 ps
+Its DRC was cut off unfinished by the run's 90-minute time-out. It is not signed off: 4 pins stay over the slew limit at SS (worst 334.3 ps
 against 320 ps, on a hold buffer of the last ECO round and on inverters that
 drive tile pins), and the parasitics check cannot serve abutted tiles
 ('tool:' row). The targets script reads 122.6 ps of clock skew against
@@ -51,7 +51,7 @@ data); the run record Closure pass in `runs/` gives each run.
 | crossing interval | 25 cycles | 25 | bench, workload run |
 | candidate latency | at most 26 cycles | 25 | bench, workload run |
 | cells | tile 25,000, top 18,214 | tile 22,495, top 18,214 at synthesis | synthesis |
-| DRC, LVS, equivalence | clean | tile: pass; top: LVS and equivalence pass, routing check passes, DRC run not finished in the session | sign-off |
+| DRC, LVS, equivalence | clean | tile: pass; top: LVS and equivalence pass, routing check passes, DRC cut off unfinished by the run's time-out | sign-off |
 | power | | top: power check passed (figure in the run's report), tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants pass | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF (tile output hold 0.7 ps kinder at worst) | view comparison |
