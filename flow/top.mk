@@ -102,7 +102,32 @@ $(ARRAY_DIR)/5_2_eco3.odb: $(ARRAY_DIR)/5_2_eco2.odb $(ARRAY_DIR)/reports/5_2_ec
 	$(call array_stage,5_2_eco3,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_eco2.spef \
 		ECO_SOURCE=$(ARRAY_DIR)/5_2_eco2.odb ECO_OUT=$@ ECO_REROUTE_ALL=0)
 
-$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_eco3.odb flow/top/fill.tcl flow/top/settings.tcl
+$(ARRAY_DIR)/reports/5_2_eco3.spef: $(ARRAY_DIR)/5_2_eco3.odb flow/top/extract.tcl
+	$(call array_stage,5_2_eco3_extract,flow/top/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
+
+# The routed tree's spread, trimmed in whole delay buffers: a plan from the
+# third round's extraction at the slow corner alone, which the fourth round
+# carries out ahead of its repairs. A fifth round mends what the fourth
+# moved.
+$(ARRAY_DIR)/reports/5_2_clock_trim.txt: $(ARRAY_DIR)/5_2_eco3.odb $(ARRAY_DIR)/reports/5_2_eco3.spef flow/top/clock_trim.tcl \
+		$(ARRAY_TIMING) $(ARRAY_TILE_REPORT)
+	$(call array_stage,5_2_clock_trim,flow/top/clock_trim.tcl,TRIM_DB=$(ARRAY_DIR)/5_2_eco3.odb \
+		TRIM_SPEF=$(ARRAY_DIR)/reports/5_2_eco3.spef TRIM_PLAN=$@.tmp TILE_REPORT=$(ARRAY_TILE_REPORT))
+	mv $@.tmp $@
+
+$(ARRAY_DIR)/5_2_eco4.odb: $(ARRAY_DIR)/5_2_eco3.odb $(ARRAY_DIR)/reports/5_2_eco3.spef $(ARRAY_DIR)/reports/5_2_clock_trim.txt \
+		flow/top/eco.tcl $(ARRAY_FINISH)
+	$(call array_stage,5_2_eco4,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_eco3.spef \
+		ECO_SOURCE=$(ARRAY_DIR)/5_2_eco3.odb ECO_OUT=$@ ECO_REROUTE_ALL=0 ECO_CLOCK_TRIM=$(ARRAY_DIR)/reports/5_2_clock_trim.txt)
+
+$(ARRAY_DIR)/reports/5_2_eco4.spef: $(ARRAY_DIR)/5_2_eco4.odb flow/top/extract.tcl
+	$(call array_stage,5_2_eco4_extract,flow/top/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
+
+$(ARRAY_DIR)/5_2_eco5.odb: $(ARRAY_DIR)/5_2_eco4.odb $(ARRAY_DIR)/reports/5_2_eco4.spef flow/top/eco.tcl $(ARRAY_FINISH)
+	$(call array_stage,5_2_eco5,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_eco4.spef \
+		ECO_SOURCE=$(ARRAY_DIR)/5_2_eco4.odb ECO_OUT=$@ ECO_REROUTE_ALL=0)
+
+$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_eco5.odb flow/top/fill.tcl flow/top/settings.tcl
 	$(call array_stage,5_3_fill,flow/top/fill.tcl)
 
 $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef &: \
@@ -149,7 +174,7 @@ array-cts: $(ARRAY_DIR)/4_1_cts.odb
 array-repair: $(ARRAY_DIR)/4_2_repair.odb
 array-grt: $(ARRAY_DIR)/5_1_grt.odb
 array-route: $(ARRAY_DIR)/5_2_route.odb
-array-eco: $(ARRAY_DIR)/5_2_eco3.odb
+array-eco: $(ARRAY_DIR)/5_2_eco5.odb
 array-final: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef
 
 .PHONY: array-floorplan array-place array-place-report array-route-trial array-picture array-floorplan-check \

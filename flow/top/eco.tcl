@@ -133,6 +133,7 @@ proc finish_round {label} {
   set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
   set removed [expr {[dict size $cells_before] + $added_count - [llength [$block getInsts]]}]
   puts "eco $label: $added_count cells added ($added), $resized resized, $removed removed"
+  incr ::eco_edits [expr {$added_count + $resized + $removed}]
   connect_supplies
   detailed_placement
   foreach inst $locked {
@@ -173,10 +174,132 @@ proc finish_round {label} {
   global_route -end_incremental -congestion_report_file $top_dir/reports/[file rootname [file tail $::out_db]]_congestion_$label.rpt
 }
 
+# The plan of flow/top/clock_trim.tcl: delay buffers taken out ahead of the
+# latest groups of the routed tree, and added ahead of the earliest. An
+# added buffer stands just west of the pin that it feeds, and the round's
+# legalisation places it.
+proc carry_out_clock_trim {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set added 0
+  set removed 0
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set move [lindex $line 1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string is integer -strict $move]} {
+      error "clock trim: cannot read '$line' of $path"
+    }
+    if {$move < 0} {
+      foreach buffer_name [lrange $line 2 end] {
+        set buffer [$block findInst $buffer_name]
+        if {$buffer eq "NULL"} {
+          error "clock trim: $buffer_name of '$line' is not in the design"
+        }
+        set from [[$buffer findITerm A] getNet]
+        set to [[$buffer findITerm Y] getNet]
+        set loads [lmap iterm [$to getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        if {[llength $loads] != 1} {
+          error "clock trim: $buffer_name drives [llength $loads] pins"
+        }
+        set load [lindex $loads 0]
+        $load disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $to
+        $load connect $from
+        incr removed
+      }
+      if {[llength [lrange $line 2 end]] != -$move} {
+        error "clock trim: '$line' names [llength [lrange $line 2 end]] buffers"
+      }
+    } else {
+      set input [$inst findITerm A]
+      set box [$input getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set master [[ord::get_db] findMaster $::clock_delay_buffer]
+      set net [$input getNet]
+      for {set index 0} {$index < $move} {incr index} {
+        set buffer [odb::dbInst_create $block $master clktrim_${name}_$index]
+        $buffer setLocation [expr {[$box xMin] - [$master getWidth] * ($index + 1)}] [[$inst getLocation] 1]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block clktrim_${name}_${index}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        incr added
+      }
+      $input disconnect
+      $input connect $net
+    }
+  }
+  puts "clock trim: $removed delay buffers taken out, $added added, by $path"
+}
+
+# Drivers of pins over the slew limit less the margin, by the extracted
+# wires, one size up at a time. repair_design judges a routed net by its
+# own estimate of the wire, and left three inverters that drive 70 um to a
+# tile's pin at 320 to 322 ps through three rounds.
+set size_ladder {
+  INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+  BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+}
+proc size_slow_drivers {limit} {
+  global size_ladder
+  set block [ord::get_db_block]
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(INV|BUF)(x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> kind size flavour]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+          set worst [expr {max($worst, $value)}]
+        }
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    set index [lsearch -exact $size_ladder $kind$size]
+    if {$index < 0 || [string range [lindex $size_ladder [expr {$index + 1}]] 0 2] ne [string range $kind 0 2]} {
+      puts "eco slew: [$inst getName] ($master) at [format %.1f $worst] ps has no larger size"
+      continue
+    }
+    set bigger [lindex $size_ladder [expr {$index + 1}]]_ASAP7_75t_$flavour
+    replace_cell [$inst getName] $bigger
+    puts [format "eco slew: %s %s -> %s, %.1f ps" [$inst getName] $master $bigger $worst]
+    incr sized
+  }
+  return $sized
+}
+
 # first round: repairs on the extracted layout
+set eco_edits 0
 take_state
 global_route -start_incremental
+if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
+  carry_out_clock_trim $::env(ECO_CLOCK_TRIM)
+}
 repair_design -slew_margin $eco_slew_margin
+puts "eco slew: [size_slow_drivers [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]] drivers sized up"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -225,6 +348,15 @@ if {$reroute_all} {
     }
   }
   puts "eco: wires of all $cleared routed signal nets taken up for the detailed route"
+}
+
+# A round that changed nothing keeps its source's routing as it is.
+if {$eco_edits == 0 && !$reroute_all} {
+  puts "eco: no cell added, resized or removed; the source's routing is kept"
+  report_design_area
+  report_cell_shares
+  write_db $out_db
+  exit
 }
 
 set drc_report $top_dir/reports/[file rootname [file tail $out_db]]_drc.rpt

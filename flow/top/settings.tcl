@@ -111,6 +111,18 @@ set sram_clock_lead 60
 # Clocks: 595 ps, 565 to 625 ps accepted), and rounds of leaf balancing
 set clock_insertion_target 595
 set clock_leaf_rounds 3
+# Trim of the routed tree (flow/top/clock_trim.tcl): whole delay buffers of
+# this estimated delay, at most this many moves, and this many added ahead
+# of one group or taken out, until the routed spread is within the aim.
+set clock_trim_step 24
+set clock_trim_aim 80
+set clock_trim_moves 40
+set clock_trim_max_added 2
+set clock_trim_max_removed 1
+# Flat timing of the third routed top at the slow corner put the tiles'
+# earliest register 153.8 ps behind the tile's clock pin, where the tile's
+# own report gives 172.4 ps: the report times the tile from its port.
+set tile_clock_flat_shift 18.6
 # Leaves of the band's tree. The band beside the SRAM column is about 13 um
 # wide, and leaves 40 um across ran up to 145 ps of clock slew there.
 set clock_cluster_size 16
@@ -157,6 +169,8 @@ set hold_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 8
 set eco_slew_margin 10
+# the cells' own limit of transition, in ps, which sign-off applies
+set slew_limit 320
 # stream control fan-out, built at the start of repair
 set stream_ports {tower_valid tower_crossing*}
 set stream_buffer BUFx12f_ASAP7_75t_SL
