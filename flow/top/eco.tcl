@@ -203,7 +203,12 @@ proc carry_out_clock_trim {path} {
         }
         set from [[$buffer findITerm A] getNet]
         set to [[$buffer findITerm Y] getNet]
-        set loads [lmap iterm [$to getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        set loads {}
+        foreach iterm [$to getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+          }
+        }
         if {[llength $loads] != 1} {
           error "clock trim: $buffer_name drives [llength $loads] pins"
         }
@@ -225,7 +230,7 @@ proc carry_out_clock_trim {path} {
       set net [$input getNet]
       for {set index 0} {$index < $move} {incr index} {
         set buffer [odb::dbInst_create $block $master clktrim_${name}_$index]
-        $buffer setLocation [expr {[$box xMin] - [$master getWidth] * ($index + 1)}] [[$inst getLocation] 1]
+        $buffer setLocation [expr {[$box xMin] - [$master getWidth] * ($index + 1)}] [lindex [$inst getLocation] 1]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block clktrim_${name}_${index}_out]
