@@ -8,63 +8,73 @@ east edge. It contains 16 hardened ``jet_tile`` instances in a 4 x 4 array and
 a control band on the west side with six ``fakeram_256x64`` SRAMs. Ports,
 formats and registers are defined in the Interface document.
 
-The figures below come from the first full pass (the run record First full
-pass of the top, and First full sign-off of the tile for the tile), unless a
-line names another run. The block is not signed off: the README lists what
-failed in that pass. The closure pass will change the figures marked as such.
+The outline and pins below come from the final data of the third routed top
+of the split band at commit 0d88998 (the run record Closure pass, Third
+routed top) and, for the tile, from the tile's final data of the closure
+pass. The Clocks, Port budgets and Supply sections have not been refreshed
+yet, and their figures still come from the first full pass (the run record
+First full pass of the top, and First full sign-off of the tile for the tile)
+where they name it. Other lines name their run. The block is not signed off,
+and the README lists the open items.
 
 Outline and pins
 ----------------
 
-The die is 336.96 x 427.68 um with its origin at the lower left corner. The
-tiles are 72.576 x 99.36 um. These are the first full pass outlines, with the
-tile at 52.2% utilisation and the band sized for 45%. The closure pass sizes
-both for the specification's utilisation (58% in the tile, 52% in the band),
-which makes the tile 63.936 x 99.36 um, so the die will shrink. The edges, layers and order of the pins below
-stay.
+The die is 295.488 x 427.68 um (126,374 um2) with its origin at the lower
+left corner. The control band takes the west 36.288 um, the 4 x 4 tiles of
+63.936 x 99.36 um abut east of it, and a margin of 3.456 um is left at the
+east edge. On this data the targets script reads 57.5% utilisation in the
+tile and 51.1% in the band.
 
 Every signal pin sits on a routing track of M4 (48 nm pitch) or M6 (64 nm
 pitch), both horizontal, on the west or east edge, 0.24 um deep and as wide
-as the layer's minimum width. The north and south edges have no pins. West
-M4 pins keep clear of the two SRAM stacks (y = 3.8 to 133.3 um and 293.2 to
-422.7 um, halos included), where the SRAMs block M4, and M6 pins keep clear
-of the band's M6 supply straps.
+as the layer's minimum width. Neighbouring pins of one layer and edge leave
+at least one free track between them. The north and south edges have no pins.
+The SRAMs block M4 across the two stacks (y = 3.8 to 133.3 um and 293.2 to
+422.7 um, halos included). The only west M4 pins beside the stacks are 973 of
+the 1,600 ``tower_et`` pins. At the heights of the SRAMs their wires leave M4
+within 3.4 um of the edge, west of the SRAMs (x = 3.456 um). M6 pins keep
+clear of the M6 supply straps on both edges.
 
-====================================================  ======  =====  ============  ==============
-ports                                                 edge    pins   layers        y (um)
-====================================================  ======  =====  ============  ==============
-``tower_et``                                          west    1,600  M4 609,       8.7 to 418.9
-                                                                     M6 991
-``tower_halo_south``                                  west    160    M4 93, M6 67  8.8 to 85.6
-``tower_halo_north``                                  west    160    M4 90, M6 70  345.2 to 418.8
-``tower_valid``, ``tower_crossing``                   west    9      M6            214.3 to 216.6
-``sum_in``                                            west    192    M6 191, M4 1  12.4 to 341.1
-``cand_valid``, ``cand_crossing``, ``cand_data``      west    393    M6            86.1 to 344.7
-``l1a``, ``l1a_crossing``                             west    9      M6            175.9 to 180.0
-``ro_data``, ``ro_valid``, ``ro_last``, ``ro_ready``  west    67     M6            180.4 to 208.4
-``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``        west    4      M6            208.9 to 217.4
-``csr_*``                                             west    82     M6            217.7 to 258.2
-``scan_en``, ``test_mode``                            west    2      M6            209.7 to 210.2
-``scan_in[35:0]``                                     west    36     M6            105.8 to 418.9
-``scan_out[35:32]``                                   west    4      M6            212.3 to 214.0
-``sum_out``                                           east    192    M6 188, M4 4  12.4 to 341.1
-``scan_out[31:0]``                                    east    32     M6            105.8 to 418.9
-====================================================  ======  =====  ============  ==============
+====================================================  ====  =====  ==============  ==============
+ports                                                 edge  pins   layers          y (um)
+====================================================  ====  =====  ==============  ==============
+``tower_et``                                          west  1,600  M4              8.7 to 418.9
+``tower_halo_south``                                  west  160    M6              8.9 to 132.4
+``tower_halo_north``                                  west  160    M6              293.5 to 418.2
+``tower_valid``, ``tower_crossing``                   west  9      M4 7, M6 2      212.1 to 213.7
+``sum_in``                                            west  192    M4 1, M6 191    12.4 to 341.1
+``cand_valid``, ``cand_crossing``, ``cand_data``      west  393    M4 152, M6 241  133.6 to 293.1
+``l1a``, ``l1a_crossing``                             west  9      M4 4, M6 5      188.0 to 190.0
+``ro_data``, ``ro_valid``, ``ro_last``, ``ro_ready``  west  67     M4 29, M6 38    190.3 to 208.0
+``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``        west  4      M4 3, M6 1      208.2 to 214.1
+``csr_*``                                             west  83     M4 41, M6 42    214.3 to 241.5
+``scan_en``, ``test_mode``                            west  2      M6              208.7 to 209.0
+``scan_in[35:0]``                                     west  36     M4 2, M6 34     105.8 to 418.9
+``scan_out[35:32]``                                   west  4      M4 3, M6 1      210.9 to 211.9
+``sum_out``                                           east  192    M4 4, M6 188    12.4 to 341.1
+``scan_out[31:0]``                                    east  32     M6              105.8 to 418.9
+====================================================  ====  =====  ==============  ==============
 
 The exact place of every pin is in the LEF abstract.
 
 The tile's LEF is handed off as well. Its pins pair edge to edge with its
-neighbours' on the same track:
+neighbours' on the same track, except the eight ``list_crossing_out`` pins
+on the west edge and ``clk`` and ``scan_en`` on the south edge, which have
+no partner. A row's pin count covers both of its edges.
 
-=============================================================  ===========  =====  ==============
-pins                                                           edges        layer  range (um)
-=============================================================  ===========  =====  ==============
-``tower_in``, ``tower_out``                                    west, east   M4     y 0.1 to 99.2
-``tower_valid_*``, ``tower_crossing_*``, ``sum_*``, ``cfg_*``  west, east   M6     y 0.1 to 33.8
-``list_*``, ``scan_in``, ``scan_out``                          west, east   M6     y 34.0 to 99.2
-``halo_north_*``                                               north        M5     x 2.3 to 23.2
-``halo_south_*``, ``clk``, ``scan_en``                         south        M5     x 2.3 to 36.3
-=============================================================  ===========  =====  ==============
+=============================================================  ==========  ====  ======  ==============
+ports                                                          edge        pins  layers  range (um)
+=============================================================  ==========  ====  ======  ==============
+``tower_in``, ``tower_out``                                    west, east  800   M4      y 0.1 to 99.2
+``tower_valid_*``, ``tower_crossing_*``, ``sum_*``, ``cfg_*``  west, east  178   M6      y 0.1 to 33.8
+``list_*``, ``scan_in``, ``scan_out``                          west, east  338   M6      y 34.1 to 99.2
+``halo_north_*``                                               north       80    M5      x 2.3 to 23.2
+``halo_south_*``, ``clk``, ``scan_en``                         south       82    M5      x 2.3 to 32.0
+=============================================================  ==========  ====  ======  ==============
+
+``make integration-pins`` writes both tables and the outlines from the final
+databases of the two levels into ``build/handoff/pin_tables.rst``.
 
 Routing layers and what the chip may route over the block
 ---------------------------------------------------------

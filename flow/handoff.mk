@@ -114,6 +114,16 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.tcl
 .PHONY: handoff handoff-compare handoff-compare-case handoff-views-case
 handoff: $(HANDOFF_DIR)/manifest.csv
 
+# pin tables of the integration notes, on one thread
+.PHONY: integration-pins
+integration-pins: $(HANDOFF_DIR)/pin_tables.rst
+
+$(HANDOFF_DIR)/pin_tables.rst: HANDOFF_THREADS = 1
+$(HANDOFF_DIR)/pin_tables.rst: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TILE_DIR)/6_final.odb flow/handoff/pin_table.tcl
+	$(call handoff_session,pin_tables,flow/handoff/pin_table.tcl,PIN_TOP_DB=$(HANDOFF_TOP_DIR)/6_final.odb \
+		PIN_TILE_DB=$(HANDOFF_TILE_DIR)/6_final.odb PIN_OUT=$@.part)
+	mv $@.part $@
+
 # compare LEVEL VIEW NETLIST SPEF SDC MACROS REPORT: one sta session at the
 # corner in the shell's loop, with its log and run time beside the report
 define handoff_compare
