@@ -276,6 +276,14 @@ between them in the first full pass put sign-off's reference 40 ps before
 that of flat timing, and the north edge registers 70 ps from the band's
 mean. The flow's figures of each run are in its record.
 
+The tree is balanced on placement estimates, and the routed wires move the
+arrivals apart again (to 122.6 ps on the third routed top). The routed top
+is therefore trimmed once, from its extraction at the slow corner: whole
+delay buffers are taken out ahead of the latest leaves, where a delay chain
+of their own stands there, and added ahead of the earliest leaves or tile
+pin pairs, until the spread is within 80 ps. An ECO round carries out the
+trim ahead of its timing repair.
+
 ``reg_clk`` has a small tree in the band next to the register block.
 
 Between the clocks, the configuration loop, the status snapshot and the reset

@@ -245,10 +245,13 @@ proc carry_out_clock_trim {path} {
   puts "clock trim: $removed delay buffers taken out, $added added, by $path"
 }
 
-# Drivers of pins over the slew limit less the margin, by the extracted
-# wires, one size up at a time. repair_design judges a routed net by its
-# own estimate of the wire, and left three inverters that drive 70 um to a
-# tile's pin at 320 to 322 ps through three rounds.
+# Inverters and buffers whose net has a pin over the slew limit less the
+# margin, by the extracted wires, one size up a round. With the SPEF read and
+# no estimate set, repair_design judges a net it has not touched by wire load
+# models (EST-0027), and it left three INVx1 that drive 70 um (20 fF) to a
+# tile's pin at 320 to 322 ps through three rounds. The load pins count too:
+# the stream control buffers reached tile pins at up to 524 ps, which
+# neither the STA's slew count nor sign-off's electrical check reported.
 set size_ladder {
   INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
   BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
