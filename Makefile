@@ -23,7 +23,10 @@ include flow/handoff.mk
 # line. DFFHQx4 has no scan twin: without it every flop maps to DFFHQN, which
 # the scan swap replaces with SDFH.
 dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-orfs = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(dont_use)'
+# The flow's synthesis rule names its netlist and its SDC as two targets of
+# one recipe, so a parallel make runs Yosys twice into the same folder, and
+# one run then read the other's half-written mem.json. Its make runs serially.
+orfs = $(MAKE) -j1 -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(dont_use)'
 
 define synthesise
 rm -rf build/$(1)/orfs
