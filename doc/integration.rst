@@ -8,14 +8,12 @@ east edge. It contains 16 hardened ``jet_tile`` instances in a 4 x 4 array and
 a control band on the west side with six ``fakeram_256x64`` SRAMs. Ports,
 formats and registers are defined in the Interface document.
 
-The outline and pins below come from the final data of the third routed top
-of the split band at commit 0d88998 (the run record Closure pass, Third
-routed top) and, for the tile, from the tile's final data of the closure
-pass. The Clocks, Port budgets and Supply sections have not been refreshed
-yet, and their figures still come from the first full pass (the run record
-First full pass of the top, and First full sign-off of the tile for the tile)
-where they name it. Other lines name their run. The block is not signed off,
-and the README lists the open items.
+The figures below come from the final data of the third routed top of the
+split band after its fifth ECO round (the run record Closure pass), and for
+the tile from its sign-off in the same pass, unless a line names another
+run. The outline and pin tables were read from the top's final data of the
+third ECO round, which has the same floorplan. The top is not signed off:
+the README lists the open item.
 
 Outline and pins
 ----------------
@@ -97,19 +95,22 @@ clock to the ``clk`` pins of both blocks at the same time. Every port budget
 counts from the mean clock arrival at the block's registers.
 
 ==========================================  ============  ====================
-item                                        designed      first full pass
+item                                        designed      final data
 ==========================================  ============  ====================
-mean insertion, every ``clk`` register      595 ps        572.1 ps
-range of insertion                          565 to 625    506.4 to 611.4 ps
-skew over 52,923 ``clk`` registers          100 ps        105.0 ps
+mean insertion, every ``clk`` register      595 ps        595.3 ps
+range of insertion                          565 to 625    571.1 to 650.3 ps
+skew over 52,923 ``clk`` registers          100 ps        79.2 ps
 ==========================================  ============  ====================
 
 The clock figures come from the targets script, flat over the top and all 16
-tiles at SS. The tree clocks the tiles' registers 40 ps after the band's and
-the SRAM clock pins 60 ps before the band's, and was balanced to targets of
-597.2, 557.2 and 497.2 ps for them. The mean is 22.9 ps early and the skew
-5 ps over the limit. The closure pass rebalances the tree, and both figures
-will change.
+tiles at SS, on the final data after the fifth ECO round (the run record
+Closure pass, Routed clock trim and driver sizing). The tree clocks the
+band's registers, the edge registers and the tiles' registers to one target
+and the SRAM clock pins 60 ps before them. Two delay buffers were added
+ahead of the row-2 tile pins and two taken out ahead of two readout leaves
+on the routed top, since the routed wires had spread the arrivals to
+122.6 ps. The earliest registers are four south edge registers, and the
+latest the readout's packet registers.
 
 ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``, so no phase
 relation to any other clock is needed. Its small tree sits in the band next
@@ -145,13 +146,10 @@ buffer outside the block. ``rst_n`` and ``reg_rst_n`` are bounded by a
 maximum delay of 1.0 ns from their pins to the first synchroniser stage and
 have no hold requirement.
 
-The top's sign-off in the first full pass met these budgets at TT and FF and
-in ``shift`` for setup, and at SS for hold. It missed setup at SS in
-``func`` by 36.3 ps (24 endpoints, ``tower_valid`` into the configuration
-registers), and hold by 3.4 ps at FF and 2.4 ps at TT (SRAM data inputs).
-Flat timing of the same layout missed setup by 115.8 ps from the ports into
-the column-0 tiles. The closure pass is to meet every budget, and these
-figures will change.
+The top's sign-off meets these budgets in both modes at SS, TT and FF. Its
+least setup slack, +11.9 ps at SS in ``func``, is from ``tower_crossing[4]``
+into tile (0, 0), and flat timing of the top with all 16 tiles gives at
+least +36.9 ps of setup from the ports into the tiles.
 
 Resets
 ------
@@ -201,8 +199,7 @@ delivers the inverse of what was shifted in. Chain k of the 32 row chains is
 segment k mod 8 of the four tiles of row k div 8, from ``scan_in[k]`` on the
 west edge to ``scan_out[k]`` on the east edge. The four top chains start and
 end on the west edge. The lengths and polarities below are those of the scan
-shift simulation of the first full pass on the final netlists, and the
-closure pass will change the lengths.
+shift simulation on the final netlists.
 
 ================================  ===========  =========  ========  =============
 chains                            clock        segments   flops     output
@@ -238,19 +235,18 @@ only with bumps placed so; a chip whose bump grid falls otherwise on the
 block should run the drop again, since the drop is largest along an edge
 that is farthest from a bump row.
 
-=========  ==============  ===================================  ==========================
-level      share of drop   first full pass                      run
-=========  ==============  ===================================  ==========================
-tile       0.5%, 3.15 mV   0.147%                               tile sign-off
-top        1.5%, 9.45 mV   24.7% (VDD), 25.1% (VSS) at SRAM     top sign-off
-                           bank 3
-=========  ==============  ===================================  ==========================
+=========  ==============  ===========================  ==========================
+level      share of drop   final data                   run
+=========  ==============  ===========================  ==========================
+tile       0.5%, 3.15 mV   0.153%                       tile sign-off
+top        1.5%, 9.45 mV   1.01% (VDD), 1.40% (VSS)     top sign-off, final data
+=========  ==============  ===========================  ==========================
 
-The top's drop is far over its share, mid-column over the SRAMs, where the
-band kept one M6 strap pair in four. The closure pass feeds each SRAM from M6
-strap pairs of its own, and the figure will change. The workload run of the top's
-sign-off gave 182.4 mW for the block. The plan's first estimate was about
-0.24 W.
+The top's largest drop is on VSS at SRAM bank 0 (9.8 mV) and on VDD at the
+south edge of the band (7.1 mV). The workload run of the top's sign-off
+gives 178.0 mW for the block, of which 171.0 mW is the power of its macros:
+the 16 tiles at the 9.06 mW of the tile's own workload run (145.0 mW) and
+the SRAMs. The plan's first estimate was about 0.24 W.
 
 SRAM model
 ----------
@@ -260,9 +256,8 @@ of it. Its timing is derated by 10% early and late at every corner, and each
 SRAM is taken at 1.5 mW for power and IR drop. These figures are therefore
 estimates:
 
-- setup and hold of the paths into and out of the SRAMs, among them the hold
-  miss of 3.4 ps at FF above;
-- the SRAMs' 9 mW of the 182.4 mW and their share of the IR drop;
+- setup and hold of the paths into and out of the SRAMs;
+- the SRAMs' part of the 178.0 mW and their share of the IR drop;
 - the SRAM clock pins' lead of 60 ps, which was chosen from the typical hold
   requirement.
 
@@ -350,7 +345,7 @@ on the output that this leaves kinder. The top is compared with its tiles on
 their views, so the tile's own gap is measured at the tile level.
 
 Both levels pass at every corner on the final data of the third routed top
-(second ECO round). The largest amount by which a view was kinder than the
+after its fifth ECO round. The largest amount by which a view was kinder than the
 layout, over all interfaces, was as follows, where a negative figure means
 that the view is the more pessimistic:
 

@@ -553,3 +553,117 @@ The skew is still set by the readout's packet registers. Those behind
 from the slew repair before the leaves were equalised, below the packet
 gate. The early end is the south edge registers on ``clkslew_net_5``, at
 613 ps.
+
+Routed clock trim and driver sizing
+-----------------------------------
+
+The tree is balanced on placement estimates with clock wires at M5's
+resistance. A session that timed every leaf of the third top at SS, on its
+placement estimate after the tree and on the final extraction, found the
+skew in three places:
+
+- The tile pins' tree spread over 48 ps once routed, where the estimate gave
+  8 ps. Row 0's pins came 32 ps later than estimated (446.2 ps) and row 2's
+  15 ps earlier (398.1 ps), so the row-2 tiles' registers started at 551.8
+  ps, the early end.
+- Two leaves of the readout's packet registers sat behind a chain of delay
+  buffers that the leaf balancing had asked for. Routed, ``clkslew_net_2``
+  came 57.7 ps later than estimated, at 674.4 ps, the late end. Its first
+  chain buffer takes the long branch wire from the packet gate's tree, and
+  the path report gives it 115.5 ps::
+
+       61.2   68.8   39.3 1459.4 ^ clkbuf_1_1_1_u_readout.packet_clk/Y (BUFx12f_ASAP7_75t_L)
+        0.5   18.5  115.5 1575.0 ^ clkleaf_96_0/Y (BUFx2_ASAP7_75t_R)
+        2.0   21.0   29.9 1604.9 ^ clkleaf_96_1/Y (BUFx2_ASAP7_75t_R)
+        3.9   10.4   21.7 1626.6 ^ clkslew_2/Y (BUFx16f_ASAP7_75t_L)
+
+- The band's leaves came about 28 ps later than estimated, evenly.
+
+A tree built again on the same estimates would miss in the same way, so
+the spread is trimmed on the routed top. ``flow/top/clock_trim.tcl`` reads
+the third round's extraction at the slow corner alone (with both corners
+loaded the arrivals mix them). It groups the registers by their leaf driver,
+or by the pair buffer of two tiles, and plans whole delay buffers: one out
+ahead of the latest groups, where a chain buffer of their own stands there,
+and one in ahead of the earliest, until the spread is within 80 ps. Only
+the chain buffer nearest the leaf may go. The next one takes the long wire,
+and by its own delay it was worth 70 ps, far more than a step. The plan for
+the third top was::
+
+    clkslew_2 -1 clkleaf_96_1
+    clkslew_3 -1 clkleaf_97_3
+    clktree_pair_2_1 +1
+    clktree_pair_2_0 +1
+    clock trim: 4 groups moved, expected spread 573.5 to 650.4 ps, 76.9 ps
+
+A fourth ECO round carries the plan out ahead of its repairs, so that its
+setup and hold repair sees the new clock. A fifth round mends what the
+fourth moved.
+
+The slew pins had a cause of their own. With the SPEF read and no estimate
+set, ``repair_design`` judges the nets that it has not touched by wire load
+models (EST-0027). On the third top it saw 18 nets over the margin, none of
+them the three INVx1 outputs (``_16532_``, ``_16511_``, ``_16999_``), each of
+which drives 19 to 20 fF of wire, about 70 um, to one tile pin. Each round
+now also sizes up, by one step, every inverter or buffer whose net has a pin
+over the limit less the 10% margin on the extracted wires. In the fourth
+round that took 63 drivers one size up, in the fifth 27. Most of them drive
+the stream control fan-out to the tiles' pins. Those pins read 405 to 524
+ps in the fourth round, although neither the STA's slew count nor
+sign-off's electrical check reported them.
+
+==============================  ============  ============  ============
+figure                          round 3       round 4       round 5
+==============================  ============  ============  ============
+routed setup at SS before ECO   +15.0 ps      +14.1 ps      +13.3 ps
+routed hold before ECO (FF)     +7.6 ps       +6.1 ps       +5.2 ps
+slew pins before ECO            7             4             0
+clock buffers out, in           0, 0          2, 2          0, 0
+cells resized                   10            64            28
+hold buffers added              4             6             4
+router time, violations         1,615 s, 0    2,037 s, 0    1,471 s, 0
+flat setup, hold at SS          +18.3, +8.2   n/a           +18.3, +9.4
+clock spread, targets           122.6 ps      n/a           79.2 ps
+clock mean, targets             589.2 ps      n/a           595.3 ps
+==============================  ============  ============  ============
+
+The routed figures before each round are the ECO session's own (both
+corners loaded, extracted wires), and the resized cells include
+``repair_design``'s own resizing. Round 5 took up no wires of the nets of
+its resized cells (its log shows 64 nets touched and no wire taken up, for
+a cause not found), and the router mended them from 1,551 violations in its
+first pass to none.
+
+Sign-off of the final data (``signoff run --record``, the fifth round's
+fill and final stages) gives SIGNOFF OPEN: 28 checks pass, among them
+electrical (worst slew 294.7 ps at SS), slack in every mode and corner,
+clocks (clock-pin slew 59.6 ps at TT, port skew at most 26.2 ps), routing,
+LVS, DRC on its 258 windows and IR drop, and only the parasitics 'tool:'
+row is open::
+
+    PASS  electrical   13 of 13 items passed, 194 s
+    PASS  slack        36 of 36 items passed, 194 s
+    PASS  drc          3 of 3 items passed, 2891 s
+    SIGNOFF OPEN jet_array (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, faults, record
+
+===============  ==============  ==============
+mode, corner     setup           hold
+===============  ==============  ==============
+func, SS         +11.9 ps        +9.1 ps
+func, TT         +159.6 ps       +14.6 ps
+func, FF         +235.3 ps       +7.6 ps
+shift, SS        +691.5 ps       +9.1 ps
+shift, TT        +793.0 ps       +14.6 ps
+shift, FF        +851.5 ps       +7.6 ps
+===============  ==============  ==============
+
+IR drop is 1.01% on VDD and 1.40% on VSS against the top's share of 1.5%,
+and the workload run gives 178.0 mW. Flat timing of the top with all 16
+tiles passes in both modes at SS and FF (setup +18.3 ps and hold +9.4 ps at
+SS, hold +0.9 ps at FF inside ``u_tile_1_2``), the targets script passes all 12
+rows, the scan shift simulation passes on both seeds, and the hand-off views
+pass their comparison at every corner with the same worst figures as
+before. These figures come from one checkout whose stages ran at several
+commits (the ECO's rounds 1 to 3 at dc13faf, the trim and rounds 4 and 5
+at 2643c6e), not from one ``make signoff`` from a clean checkout. A clean
+run would also size drivers in rounds 1 to 3.

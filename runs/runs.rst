@@ -37,6 +37,7 @@ split band, run 3      jet_array  global route    -0.9      -0.9       -6.3     
 split band, run 3      jet_array  detailed route  +6.1      0          -12.1      0         0       3,450.6
 run 3, ECO round 2     jet_array  GDS after ECO   +14.8     0          +6.4       0         n/a     3,463.5
 run 3, ECO round 3     jet_array  GDS after ECO   +11.7     0          +6.1       0         n/a     3,464.2
+run 3, ECO round 5     jet_array  GDS after ECO   +11.9     0          +7.6       0         0       3,466.8
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
@@ -56,8 +57,9 @@ detailed route as extracted with the SDC read on the SPEF, and the GDS rows
 from sign-off, whose DRC column is then the deck's marker count (the ECO's
 route left 19,969 markers in the band; the route stage's database before it
 had none). The third run's rows give the flow's figures at global route and
-as extracted before the ECO, and sign-off's figures after the ECO's second
-and third rounds.
+as extracted before the ECO, and sign-off's figures after the ECO's second,
+third and fifth rounds (the fifth after the routed clock trim, with DRC
+passing on sign-off's 258 windows).
 
 The pictures in this folder come from the flow's picture stages (the tile's
 placed and routed pictures and the top's placed one) and are reduced in

@@ -18,41 +18,40 @@ band on the west side with the SRAM column split into a south and a north
 stack, the row merge between them, and the 4 x 4 tiles of 63.936 x
 99.36 um (die 295.488 x 427.68 um, 126,375 um2).
 
-**`jet_tile` is signed off; `jet_array` is not.** The tile passes every check
-of `signoff run` (SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv` at
-commit c18225e). The top at its outline routes with no overflow and no
-violation, and after its three ECO rounds `signoff run` passes setup and hold
-in every mode and corner, routing, LVS, the clock bars and the drop limit.
-Its DRC was cut off unfinished by the run's 90-minute time-out. It is not signed off: 4 pins stay over the slew limit at SS (worst 334.3 ps
-against 320 ps, on a hold buffer of the last ECO round and on inverters that
-drive tile pins), and the parasitics check cannot serve abutted tiles
-('tool:' row). The targets script reads 122.6 ps of clock skew against
-100 ps. Flat timing of the top with all 16 tiles passes in both modes at SS
-and FF, and the hand-off views agree with it. Each open item stands in
-`signoff/pending` with its figure and cause. The figures below come from the
-flow at commit dc13faf (the third routed top, its three ECO rounds and final
-data); the run record Closure pass in `runs/` gives each run.
+**`jet_tile` is signed off; `jet_array` is open on one tool item.** The tile
+passes every check of `signoff run` (SIGNOFF PASS, 27 checks, recorded in
+`runs/signoff.csv` at commit c18225e). The top gives SIGNOFF OPEN: its final
+data after five ECO rounds pass 28 checks, among them slack in every mode and
+corner, electrical, clocks, routing, LVS, DRC and IR drop, and the one open
+item is the parasitics check, which cannot serve abutted tiles ('tool:' row
+in `signoff/pending`). Flat timing of the top with all 16 tiles, the targets
+script (clock skew 79.2 ps), the scan shift simulation and the hand-off view
+comparison pass on the same data. These figures come from one checkout whose
+stages ran at several commits: the top up to its third ECO round at dc13faf,
+the routed clock trim, the fourth and fifth ECO rounds and the final data at
+2643c6e. The release run, one `make signoff` from a clean checkout, has not
+been made yet. The run record Closure pass in `runs/` gives each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top +11.7 ps (func), shift +691.4 ps; flat +18.3 ps | tile sign-off; top sign-off and flat timing, final data |
-| hold | slack >= 0 | tile +1.8 ps (FF); top +7.2 ps (SS), +6.1 ps (FF); flat +8.2 ps (SS), +0.9 ps (FF) | as above |
-| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 589.2 ps over 52,923 clk flops, 551.8 to 674.4 ps, skew 122.6 ps | targets script, final data |
-| clock slew | 60 ps at TT | met on every clock pin | top sign-off |
-| utilisation | tile 58%, top band 52% | tile 57.5%, band 51.1% | targets script |
-| die area goal | tile at most 6,600 um2, top at most 131,500 um2 | tile 6,352.7 um2; top 126,375 um2 | sign-off goals |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top +11.9 ps (func), shift +691.5 ps; flat +18.3 ps | tile sign-off; top sign-off and flat timing, final data |
+| hold | slack >= 0 | tile +1.8 ps (FF); top +9.1 ps (SS), +7.6 ps (FF); flat +9.4 ps (SS), +0.9 ps (FF) | as above |
+| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 595.3 ps over 52,923 clk flops, 571.1 to 650.3 ps, skew 79.2 ps | targets script, final data |
+| clock slew | 60 ps at TT | 59.6 ps at worst | top sign-off |
+| utilisation | tile 58%, top band 52% | tile 57.5%, band 51.2% | targets script |
+| die area goal | tile at most 6,600 um2, top at most 131,500 um2 | tile 6,352.7 um2; top 126,374 um2 | sign-off goals |
 | channels | at most 10 um | 8.64 um south and north, 4.32 um inner | targets script |
 | inter-tile pin pairs on one track | all | 734 pin pairs, 0 off | targets script |
-| hold buffers | under 8% of cell area | tile 5.44%; top 5.40% | targets script, ECO log |
+| hold buffers | under 8% of cell area | tile 5.44%; top 5.42% | targets script |
 | SLVT | at most 32% of cells | tile 0.1%; top 10.3% | targets script |
-| static IR drop | 2% a rail, tile share 0.5%, top 1.5% | tile 0.153%; top within its share (ir check passed) | tile sign-off; top sign-off |
-| slew | 320 ps | tile met; top 4 pins over at SS (worst 334.3 ps) | sign-off |
+| static IR drop | 2% a rail, tile share 0.5%, top 1.5% | tile 0.153%; top 1.01% (VDD), 1.40% (VSS) | tile sign-off; top sign-off |
+| slew | 320 ps | tile met; top 294.7 ps at worst (SS) | sign-off |
 | scan chains | 32 + 4, none over 3,000 flops | longest 1,548; shift simulation passed on both final netlists | targets script; scan shift simulation |
 | crossing interval | 25 cycles | 25 | bench, workload run |
 | candidate latency | at most 26 cycles | 25 | bench, workload run |
 | cells | tile 25,000, top 18,214 | tile 22,495, top 18,214 at synthesis | synthesis |
-| DRC, LVS, equivalence | clean | tile: pass; top: LVS and equivalence pass, routing check passes, DRC cut off unfinished by the run's time-out | sign-off |
-| power | | top: power check passed (figure in the run's report), tile 9.06 mW | sign-off workload run |
+| DRC, LVS, equivalence | clean | both levels pass (the top's DRC on its 258 windows) | sign-off |
+| power | | top 178.0 mW, tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants pass | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF (tile output hold 0.7 ps kinder at worst) | view comparison |
 | CI time | about 20 minutes | 16 min 9 s on a clean clone of dc13faf beside two sign-off runs and flat timing (5 passed, 0 failed) | `.ci/run` |
@@ -75,7 +74,7 @@ review finding or a failing test, named in its commit.
 | `make synth` | synthesis of both levels into `build/jet_tile` and `build/jet_array` |
 | `make tile-place`, `make array-place` | the back end of each level through detailed placement |
 | `make tile-final` | the tile through clock tree, repair, routing, fill, GDS and hand-off views |
-| `make array-final` | the top from its netlist through floorplan, placement, clock tree, repair, routing, three ECO rounds on the extracted top, fill and GDS on the tile's views |
+| `make array-final` | the top from its netlist through floorplan, placement, clock tree, repair, routing, five ECO rounds on the extracted top (the fourth after a trim of the routed clock tree), fill and GDS on the tile's views |
 | `make flat-timing`, `make targets`, `make scan-shift`, `make fourstate` | the project's own checks on the final data |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels into `build/handoff` with their manifest, and the comparison of each level's Liberty with flat timing |
 | `make floorplan-check-case`, `make floorplan-check-strap-case`, `make targets-case`, `make targets-outline-case`, `make abutments-case`, `make handoff-compare-case`, `make handoff-views-case` | each check of the project on a bad input, which it must fail |
@@ -96,7 +95,7 @@ One item of `signoff` cannot serve this design as it stands: its parasitics
 check counts the 7,848 nets between abutting tiles, which meet at their
 shared edge with no wire of the top, as nets without parasitics, although
 its routing check finds no open on them (seen again with `signoff` 1.6d on
-all three routed tops of the split band). That item stays open in
+all three routed tops of the split band and on the final top). That item stays open in
 `signoff/pending` as a row whose reason starts with 'tool:', and the targets
 script's check that every inter-tile pin pair lies on one track stands in.
 
