@@ -10,7 +10,6 @@ export NUM_CORES
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 signoff_run = signoff run -j $(NUM_CORES)
-project_checks =
 
 include flow/backend.mk
 include flow/top.mk
@@ -87,17 +86,32 @@ early-array: build/jet_array/1_synth.v
 	signoff run -j $(CI_EARLY_THREADS) signoff/jet_array_early.toml --early $< --out build/ci/jet_array.early
 
 # sign-off
-# The array runs even when the tile fails, so that one run shows the
-# failures of both levels.
-.PHONY: signoff signoff-tile signoff-array
-# The project's own checks run after sign-off, each whatever the others
-# gave, and the target fails if any of them does.
-signoff: tile-final array-final
-	status=0; \
-	$(signoff_run) signoff/jet_tile.toml || status=1; \
-	$(signoff_run) signoff/jet_array.toml || status=1; \
-	for check in $(project_checks); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+# Five lanes run side by side, and each goes on whatever the others give:
+# the tile's sign-off beside the top's back end, and the top's sign-off
+# beside the project's own checks. The target fails if any lane does.
+# Targets read the clock file of flat timing, and the comparison reads the
+# views, so each pair shares a lane.
+SIGNOFF_LANES = tile array timing views scan
+SIGNOFF_ARRAY_CORES = 6
+
+.PHONY: signoff signoff-tile signoff-array $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+signoff:
+	$(MAKE) -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+
+signoff-lane-tile: tile-final
+	$(signoff_run) signoff/jet_tile.toml
+
+signoff-lane-array: tile-final array-final
+	signoff run -j $(SIGNOFF_ARRAY_CORES) signoff/jet_array.toml
+
+signoff-lane-timing: tile-final array-final
+	status=0; $(MAKE) -j1 flat-timing || status=1; $(MAKE) -j1 targets || status=1; exit $$status
+
+signoff-lane-views: tile-final array-final
+	status=0; $(MAKE) -j1 handoff || status=1; $(MAKE) -j1 handoff-compare || status=1; exit $$status
+
+signoff-lane-scan: tile-final array-final
+	status=0; $(MAKE) -j1 scan-shift || status=1; $(MAKE) -j1 fourstate || status=1; exit $$status
 
 signoff-tile: tile-final
 	$(signoff_run) signoff/jet_tile.toml

@@ -72,7 +72,6 @@ flat-timing-placed: $(placed_dir)/jet_tile.v $(placed_dir)/jet_tile.spef $(place
 	done; done; \
 	exit $$status
 
-project_checks += flat-timing targets
 
 flat-timing: $(flat_inputs) $(foreach level,$(CHECK_TILE_FINAL) $(CHECK_TOP_FINAL),$(level)/6_final.v $(level)/6_final.spef) \
 		$(final_dir)/abutments.spef

@@ -12,7 +12,6 @@ check_libraries = $(foreach vt,RVT LVT SLVT,$(addprefix $(check_platform)/lib/NL
   SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
 flop_count = grep -cE '^ *(SDF|DFF|DHL|DLL)[A-Za-z0-9]*_ASAP7' $(1)
 
-project_checks += scan-shift fourstate
 
 .PHONY: scan-shift scan-shift-tile scan-shift-array scan-shift-case fourstate fourstate-case
 

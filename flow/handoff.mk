@@ -140,7 +140,6 @@ endef
 handoff_compare_dir = $(HANDOFF_DIR)/compare
 handoff_tile_sdc = constraints/jet_tile.sdc constraints/jet_tile_drive.sdc
 
-project_checks += handoff handoff-compare
 
 # Every session runs, and the target fails if one of them does.
 handoff-compare: $(HANDOFF_VIEWS) flow/handoff/compare_views.tcl $(handoff_tile_sdc) constraints/jet_array.sdc

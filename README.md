@@ -78,7 +78,7 @@ review finding or a failing test, named in its commit.
 | `make flat-timing`, `make targets`, `make scan-shift`, `make fourstate` | the project's own checks on the final data |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels into `build/handoff` with their manifest, and the comparison of each level's Liberty with flat timing |
 | `make floorplan-check-case`, `make floorplan-check-strap-case`, `make targets-case`, `make targets-outline-case`, `make abutments-case`, `make handoff-compare-case`, `make handoff-views-case` | each check of the project on a bad input, which it must fail |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `jet_tile` and `jet_array` and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on `jet_tile` and `jet_array`, and the project's own checks, in five lanes side by side: the tile's sign-off beside the top's back end, and the top's sign-off beside flat timing with targets, the hand-off views with their comparison, and scan shift with four-state |
 
 `build/` holds every generated file and is not committed. CI runs
 `.ci/run`, which installs what it needs and calls `make ci`.
