@@ -54,7 +54,7 @@ been made yet. The run record Closure pass in `runs/` gives each run.
 | power | | top 178.0 mW, tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants pass | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF (tile output hold 0.7 ps kinder at worst) | view comparison |
-| CI time | about 20 minutes | 16 min 9 s on a clean clone of dc13faf beside two sign-off runs and flat timing (5 passed, 0 failed) | `.ci/run` |
+| CI time | about 20 minutes | 12 min 21 s on a clean clone of 3990639 with an empty HOME (5 passed, 0 failed) | `.ci/run` |
 
 Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
