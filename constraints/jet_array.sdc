@@ -53,6 +53,15 @@ set_case_analysis 0 $sdc_constant_slot
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# slew
+# The kit's Liberty holds every cell pin to 320 ps, but the tile's view sets
+# no limit on its input pins, so neither repair nor the timer judged a wire
+# into a tile: on the final data of the split band's third run, long
+# configuration trunks reached 658 ps at the column-0 tiles' cfg_in pins at
+# SS. The design's limit holds every pin, the tiles' and the SRAMs' among
+# them, to the same 320 ps.
+set_max_transition 320 [current_design]
+
 # variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

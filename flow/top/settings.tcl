@@ -13,7 +13,9 @@ set top_sdc [setting_from_env TOP_SDC $top_dir/1_synth.sdc]
 set tile_lef [setting_from_env TILE_LEF build/jet_tile/views/jet_tile.lef]
 set tile_lib [setting_from_env TILE_LIB build/jet_tile/views/jet_tile_ss.lib]
 set top_threads [setting_from_env TOP_THREADS 4]
-set route_threads [setting_from_env ROUTE_THREADS 8]
+# Detailed routing is most of the top's run and nothing else of
+# `make signoff` runs beside it, so it takes 12 of the machine's 15 cores.
+set route_threads [setting_from_env ROUTE_THREADS 12]
 
 # platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
