@@ -629,10 +629,12 @@ clock mean, targets             589.2 ps      n/a           595.3 ps
 
 The routed figures before each round are the ECO session's own (both
 corners loaded, extracted wires), and the resized cells include
-``repair_design``'s own resizing. Round 5 took up no wires of the nets of
-its resized cells (its log shows 64 nets touched and no wire taken up, for
-a cause not found), and the router mended them from 1,551 violations in its
-first pass to none.
+``repair_design``'s own resizing. Round 5's log shows 64 nets touched and no wire taken up. Its
+steps, run again on ``5_2_eco4.odb`` with its SPEF and a count of the nets
+with wires after each step, show why: ``repair_timing -hold`` takes up the wires of 60 nets, the nets of the 28 resized drivers and of
+the 4 new hold buffers, so none was left for the round's own take-up. The
+router then routed them anew, from 1,551 violations in its first pass to
+none.
 
 Sign-off of the final data (``signoff run --record``, the fifth round's
 fill and final stages) gives SIGNOFF OPEN: 28 checks pass, among them
@@ -667,3 +669,29 @@ before. These figures come from one checkout whose stages ran at several
 commits (the ECO's rounds 1 to 3 at dc13faf, the trim and rounds 4 and 5
 at 2643c6e), not from one ``make signoff`` from a clean checkout. A clean
 run would also size drivers in rounds 1 to 3.
+
+Slew at the tiles' input pins
+-----------------------------
+
+The stream control pins that the sizing step read at 405 to 524 ps are one
+case of a wider miss. The kit's Liberty holds every cell pin to 320 ps, but
+the tile's view sets no limit on its input pins, and the top's SDC set
+none either, so no repair, no STA count and no sign-off check judged a wire
+into a tile. On the final data above, timed at SS alone with the extracted
+wires, 23 tile input pins are over 320 ps, all of them ``cfg_in`` pins of
+the column-0 tiles, the worst ``u_tile_0_0/cfg_in[26]`` at 658.4 ps. Its
+driver, ``place8214`` (BUFx10), switches in 28.5 ps; the slew comes from the
+trunk's own resistance, 74.4 fF of wire from the band at y = 253 um to four
+tiles from y = 41 to 352 um, with 216.8 ps of wire delay, so sizing the
+driver up cannot mend it. Sign-off's worst slew of 294.7 ps is that of the
+cell pins alone.
+
+The top's SDC now sets ``set_max_transition 320 [current_design]``. On the
+repaired placement of the same run, with the placement estimate, 41 tile
+pins read over 320 ps (worst ``u_tile_0_0/cfg_in[14]``, 511.9 ps, and
+``scan_en`` of five tiles up to 458.2 ps), and ``repair_design`` with the
+design's limit brings all of them to 320 ps or less. On the fourth round's
+extraction, the ECO's ``repair_design`` sees 28 and mends them with 29
+buffers in 27 nets. These were probes on the saved databases; the design
+with the limit is built by the release run.
+
