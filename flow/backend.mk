@@ -138,11 +138,13 @@ $(TILE_DIR)/views/jet_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.sp
 
 $(TILE_DIR)/views/jet_tile.lef: $(TILE_DIR)/views/jet_tile_ss.lib
 
+# Under make -j these two may run before the Liberty stages have made the
+# folder.
 $(TILE_DIR)/views/jet_tile.v: $(TILE_DIR)/6_final.v
-	cp $< $@
+	mkdir -p $(@D) && cp $< $@
 
 $(TILE_DIR)/views/jet_tile.spef: $(TILE_DIR)/6_final.spef
-	cp $< $@
+	mkdir -p $(@D) && cp $< $@
 
 # a palette of 32 colours keeps the picture under 100 kB
 $(TILE_DIR)/jet_tile_routed.png: $(TILE_DIR)/6_final.odb flow/tile/routed_picture.tcl
