@@ -40,15 +40,18 @@ proc midway {pin} {
 set file [open $tile_report]
 set text [read $file]
 close $file
-if {![regexp {clock: \d+ register pins, insertion [\d.]+ ps \(([\d.]+) to ([\d.]+)\)} $text -> tile_low tile_high]} {
+if {![regexp {clock: (\d+) register pins, insertion ([\d.]+) ps \(([\d.]+) to ([\d.]+)\)} $text -> tile_count tile_mean tile_low tile_high]} {
   error "clock trim: $tile_report gives no register spread"
 }
+set tile_mean [expr {$tile_mean - $tile_clock_flat_shift}]
 set tile_low [expr {$tile_low - $tile_clock_flat_shift}]
 set tile_high [expr {$tile_high - $tile_clock_flat_shift}]
 puts [format "clock trim: tile registers %.1f to %.1f ps behind the tile's pin" $tile_low $tile_high]
 
-# groups: driver instance -> {low high input-iterm}
+# groups: driver instance -> {low high input-iterm}; weights: driver ->
+# {registers, sum of their arrivals, tile pins}
 set groups [dict create]
+set weights [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -59,6 +62,9 @@ foreach net [$block getNets] {
   }
   set inst [$driver getInst]
   set values {}
+  set count 0
+  set sum 0.0
+  set tiles 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -72,8 +78,14 @@ foreach net [$block getNets] {
     if {[$master getName] eq $tile_master} {
       set arrival [midway $pin]
       lappend values [expr {$arrival + $tile_low}] [expr {$arrival + $tile_high}]
+      incr count $tile_count
+      set sum [expr {$sum + $tile_count * ($arrival + $tile_mean)}]
+      incr tiles
     } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-      lappend values [midway $pin]
+      set arrival [midway $pin]
+      lappend values $arrival
+      incr count
+      set sum [expr {$sum + $arrival}]
     }
   }
   if {$values eq {}} {
@@ -83,6 +95,7 @@ foreach net [$block getNets] {
     error "clock trim: [$inst getName] drives registers of clk but is no buffer"
   }
   dict set groups [$inst getName] [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [$inst findITerm A]]
+  dict set weights [$inst getName] [list $count $sum $tiles]
 }
 
 # A delay buffer that may go: one of the tree's delay cells that drives
@@ -118,12 +131,21 @@ dict for {name group} $groups {
   dict set moves $name 0
   dict set chains $name [removable_chain [lindex $group 2]]
 }
+# The shift of a group: its own moves, and the tile root's for a group of
+# tile pins.
+proc group_shift {name} {
+  set moves [dict get $::moves $name]
+  if {[lindex [dict get $::weights $name] 2] > 0} {
+    incr moves $::tile_root_moves
+  }
+  return [expr {$moves * $::clock_trim_step}]
+}
 proc span {} {
   set lows {}
   set highs {}
   dict for {name group} $::groups {
     lassign $group low high
-    set shift [expr {[dict get $::moves $name] * $::clock_trim_step}]
+    set shift [group_shift $name]
     lappend lows [expr {$low + $shift}]
     lappend highs [expr {$high + $shift}]
   }
@@ -131,12 +153,60 @@ proc span {} {
 }
 proc shifted {name} {
   lassign [dict get $::groups $name] low high
-  set shift [expr {[dict get $::moves $name] * $::clock_trim_step}]
+  set shift [group_shift $name]
   return [list [expr {$low + $shift}] [expr {$high + $shift}]]
 }
+# {mean of the top's own registers, mean of the tiles' registers, mean of
+# every register}, as the moves so far leave them
+proc means {} {
+  set own_count 0
+  set own_sum 0.0
+  set tile_count 0
+  set tile_sum 0.0
+  dict for {name weight} $::weights {
+    lassign $weight count sum tiles
+    set sum [expr {$sum + $count * [group_shift $name]}]
+    if {$tiles > 0} {
+      incr tile_count $count
+      set tile_sum [expr {$tile_sum + $sum}]
+    } else {
+      incr own_count $count
+      set own_sum [expr {$own_sum + $sum}]
+    }
+  }
+  return [list [expr {$own_sum / $own_count}] [expr {$tile_sum / $tile_count}] \
+    [expr {($own_sum + $tile_sum) / ($own_count + $tile_count)}]]
+}
 
+set tile_root_moves 0
 lassign [span] low high
 puts [format "clock trim: routed, %d groups from %.1f to %.1f ps, spread %.1f ps" [dict size $groups] $low $high [expr {$high - $low}]]
+
+# The port budgets count from the mean arrival at the top's own registers
+# (the band's and the edges', which sign-off takes without the tiles), and
+# the ports' paths end at the tiles' registers. Routed, the band's leaves
+# come out later than estimated and the tile pins' tree earlier: on the
+# release run's third ECO round the tiles' registers sat about 80 ps before
+# the top's own, and a stream port missed setup into tile (0, 0) by 7.4 ps.
+# One delay buffer ahead of the tile pins' root moves all 16 tiles at once;
+# it is added while the tiles sit more than half a step before the top's
+# registers and the mean over every register stays within the aim's margin
+# of the insertion target.
+for {set step 0} {$step < $clock_trim_root_moves} {incr step} {
+  lassign [means] own tile all
+  if {$own - $tile <= $clock_trim_step / 2.0} {
+    break
+  }
+  incr tile_root_moves
+  lassign [means] new_own new_tile new_all
+  if {$new_all > $clock_insertion_target + $clock_trim_mean_margin} {
+    incr tile_root_moves -1
+    break
+  }
+}
+lassign [means] own tile all
+puts [format "clock trim: means, top's registers %.1f ps, tiles' registers %.1f ps, every register %.1f ps, after %d delay buffers ahead of %s" \
+  $own $tile $all $tile_root_moves $clock_tile_root]
 
 # Greedy, one buffer at a time: the move that narrows the spread most,
 # lowering the latest group where a chain buffer ahead of it may go (one at
@@ -178,6 +248,10 @@ for {set step 0} {$step < $clock_trim_moves} {incr step} {
 set plan [open $plan_path w]
 puts $plan "# clock trim plan, written by flow/top/clock_trim.tcl: group, buffers to add (+) or take out (-)"
 set count 0
+if {$tile_root_moves > 0} {
+  puts $plan [format "%s %+d" $clock_tile_root $tile_root_moves]
+  incr count
+}
 dict for {name move} $moves {
   if {$move == 0} {
     continue
@@ -199,4 +273,6 @@ dict for {name move} $moves {
 }
 close $plan
 lassign [span] low high
-puts [format "clock trim: %d groups moved, expected spread %.1f to %.1f ps, %.1f ps" $count $low $high [expr {$high - $low}]]
+lassign [means] own tile all
+puts [format "clock trim: %d groups moved, expected spread %.1f to %.1f ps, %.1f ps; means %.1f ps (top's registers), %.1f ps (tiles'), %.1f ps (every register)" \
+  $count $low $high [expr {$high - $low}] $own $tile $all]

@@ -121,6 +121,12 @@ set clock_trim_aim 80
 set clock_trim_moves 40
 set clock_trim_max_added 2
 set clock_trim_max_removed 1
+# Delay buffers that the trim may add ahead of the tile pins' root, and how
+# far above the insertion target they may take the mean over every
+# register (the specification accepts 30 ps).
+set clock_tile_root clktree_root
+set clock_trim_root_moves 3
+set clock_trim_mean_margin 20
 # Flat timing of the third routed top at the slow corner put the tiles'
 # earliest register 153.8 ps behind the tile's clock pin, where the tile's
 # own report gives 172.4 ps: the report times the tile from its port.
