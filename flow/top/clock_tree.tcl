@@ -261,8 +261,12 @@ foreach {edge feed} [list south [output_net [lindex $splits 0]] north [output_ne
 }
 lappend tile_buffers $north_feed
 
-# The SRAM branch: one buffer beside each SRAM clock pin, fed from a buffer
-# at the column's centre.
+# The SRAM branch: one buffer beside each SRAM clock pin. A buffer at the
+# column's centre feeds, for each stack, a chain of buffers at most
+# clock_sram_segment apart that ends at the stack's centre, and that buffer
+# feeds the stack's leaves. With the centre's buffer driving all six leaves,
+# the routed trunk of about 190 um each way gave the far leaf's input 340
+# ps of slew at SS (sign-off, run at 384f402).
 set sram_y {}
 foreach iterm $sram_pins {
   lappend sram_y [lindex [iterm_centre $iterm] 1]
@@ -270,12 +274,27 @@ foreach iterm $sram_pins {
 set sram_x [expr {[lindex [iterm_centre [lindex $sram_pins 0]] 0] + $clock_sram_offset}]
 set sram_centre_y [expr {([tcl::mathfunc::min {*}$sram_y] + [tcl::mathfunc::max {*}$sram_y]) / 2}]
 set sram_root [clock_buffer clktree_sram $clock_root_buffer $sram_x $sram_centre_y $clk_net]
-set index 0
+set sram_stacks [dict create]
 foreach iterm $sram_pins {
-  lassign [iterm_centre $iterm] x y
-  set leaf [clock_buffer clktree_sram_$index $clock_leaf_buffer $sram_x $y [output_net $sram_root]]
-  $iterm connect [output_net $leaf]
-  incr index
+  dict lappend sram_stacks [expr {[lindex [iterm_centre $iterm] 1] < $sram_centre_y ? "south" : "north"}] $iterm
+}
+set index 0
+dict for {stack iterms} $sram_stacks {
+  set stack_ys [lmap iterm $iterms {lindex [iterm_centre $iterm] 1}]
+  set stack_y [expr {([tcl::mathfunc::min {*}$stack_ys] + [tcl::mathfunc::max {*}$stack_ys]) / 2}]
+  set segments [expr {max(1, int(ceil(abs($stack_y - $sram_centre_y) / $clock_sram_segment)))}]
+  set feed $sram_root
+  for {set step 1} {$step <= $segments} {incr step} {
+    set y [expr {$sram_centre_y + ($stack_y - $sram_centre_y) * $step / double($segments)}]
+    set feed [clock_buffer clktree_sram_${stack}_$step $clock_root_buffer $sram_x $y [output_net $feed]]
+  }
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] x y
+    set leaf [clock_buffer clktree_sram_$index $clock_leaf_buffer $sram_x $y [output_net $feed]]
+    $iterm connect [output_net $leaf]
+    incr index
+  }
+  puts [format "clock: SRAM stack %s, %d leaves from a buffer at y = %.1f um after %d segments" $stack [llength $iterms] $stack_y $segments]
 }
 
 top_constraints_after_tree

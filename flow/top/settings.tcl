@@ -107,6 +107,8 @@ set clock_trunk_inset 2.0
 set clock_tap_drop 2.16
 # the SRAM clock buffers stand this far east of the SRAM clock pins
 set clock_sram_offset 2.0
+# the SRAM branch's trunk has a buffer at least this often (um)
+set clock_sram_segment 80
 # the SRAM clock pins see the clock this much before the band's registers
 set sram_clock_lead 60
 # mean clock arrival over every clk register of the array (Specification,
