@@ -142,7 +142,10 @@ scan ports               400 ps       450 ps        4 ns         4 ns
 Input minimum delays are 0 and output minimum delays are 0, in both modes.
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
 with a 5 fF load, so a port with a weaker driver or a larger load needs a
-buffer outside the block. ``rst_n`` and ``reg_rst_n`` are bounded by a
+buffer outside the block. The SDC of each mode also holds every pin of the
+block to 320 ps of slew (``set_max_transition`` on the design), the pins of
+the tiles and the SRAMs among them, so the chip's driver must bring each
+input pin within the same 320 ps. ``rst_n`` and ``reg_rst_n`` are bounded by a
 maximum delay of 1.0 ns from their pins to the first synchroniser stage and
 have no hold requirement.
 

@@ -695,3 +695,97 @@ extraction, the ECO's ``repair_design`` sees 28 and mends them with 29
 buffers in 27 nets. These were probes on the saved databases; the design
 with the limit is built by the release run.
 
+
+Release attempt with the slew limit
+-----------------------------------
+
+A ``make signoff`` from a clean clone, with ``build/`` a fresh empty link,
+ran at cccc4c7, which carries the design's slew limit (3194c27) and routes
+on 12 threads. The tile's lane gave the same figures as
+its sign-off at c18225e, and ``signoff run --release`` on the tile gave
+SIGNOFF PASS (27 checks; the lock check was not applicable there, since
+that clone had no locked limits beside it). An earlier start of the same
+run had stopped its tile lane: under ``make -j`` the copies of the tile's
+netlist and SPEF into ``build/jet_tile/views`` ran before the Liberty
+stages had made the folder, and every lane that waits on ``tile-final``
+stopped with it. The copies now make their folder (cccc4c7).
+
+The top's figures, from the flow's own reports with both corners loaded.
+Each routed row gives the figures that the next ECO round reads from the
+extraction before its edits:
+
+=====================================  ==========  ==========  =========  ==========  ===========
+stage                                  setup SS    hold FF     slew pins  violations  router time
+=====================================  ==========  ==========  =========  ==========  ===========
+global route, after repair             -6.7 ps     -4.1 ps     n/a        overflow 0  n/a
+detailed route                         -17.8 ps    -27.9 ps    105        0           1,572 s
+ECO round 1                            -7.5 ps     -4.3 ps     10         0           1,878 s
+ECO round 2                            -7.7 ps     +8.0 ps     3          0           1,363 s
+ECO round 3                            -7.7 ps     +8.1 ps     3          0           1,120 s
+ECO round 4, after the trim (384f402)  +3.5 ps     +8.0 ps     3          0           1,123 s
+=====================================  ==========  ==========  =========  ==========  ===========
+
+The slew pins are now counted against the design's limit, so the tiles'
+and the SRAMs' input pins are among them; the rounds' ``repair_design``
+mended them to 3. The limit acts from global placement on, whose first
+timing-driven repair found 379 slew misses, and the repaired top had 25,398
+cells (3,468.0 um2) at global route, where the run before the limit had
+25,021 (3,450.6 um2). Hold buffers rose from 5.11% to 5.52% of cell area there,
+and to 6.25% after the third round, against 8%.
+
+The setup miss that three rounds left was a stream port into tile (0, 0),
+``tower_crossing[2]`` at -7.4 ps, on the stream fan-out, which is
+``dont_touch`` and so beyond repair. Its budget counts from the mean
+arrival at the top's own registers (sign-off's reference, taken without the
+tiles), launched late at 645.9 ps with the late derate, and its capture
+clock at the tile's pin came at 387.5 ps with the early one. Against the
+run before the limit, the tile's pin saw the clock 30.8 ps earlier and the
+reference 13.6 ps earlier. The trim's log on the third round's extraction
+gives the cause as a whole: the top's own registers averaged 601.7 ps and
+the tiles' registers 570.6 ps, since the band's leaves come out later than
+estimated once routed and the tile pins' tree earlier. The trim now adds a
+delay buffer ahead of the tile pins' root while the tiles sit more than
+half a step before the top's registers, within 20 ps of the insertion
+target for the mean over every register. On that data it planned one,
+beside the three leaf moves that it planned before, for means of 601.5 ps
+(top's registers), 594.6 ps (tiles') and 595.0 ps over every register.
+
+That trim and the fourth and fifth rounds ran again on the same checkout at
+384f402 from the third round's database and extraction, which that commit
+leaves unchanged. The fourth round's setup repair then started at -10.9 ps
+on the row merge's ``compare_at_least[38]``, which launches from the tiles,
+and sized it to +6.8 ps. Routed and extracted after the fourth round, setup
+is +3.5 ps at SS and hold +8.0 ps at FF, with 3 slew pins (the table's
+last row).
+
+The fifth round then mended one slew pin and left the top at the figures
+below. ``signoff run --only slack,electrical,clocks,routing`` on its final
+data (run ``jet_array_partial``) passes slack in every mode and corner
+(setup +11.2 ps at SS in ``func``, hold +8.1 ps at FF), clocks (clock-pin
+slew 56.8 ps at TT) and routing, and fails electrical on three pins at SS::
+
+    FAIL  electrical   7 of 13 items passed, 118 s
+            fail slew/func/SS: 3 pins over; worst u_edge_halo.g_column[1].north_delay[27]$_DFF_P_/D 0.4355 ns (at most 0.32), clktree_sram_5/A 0.3402 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 118 s
+    PASS  routing      6 of 6 items passed, 393 s
+    PASS  clocks       16 of 16 items passed, 822 s
+
+Both are pins that sign-off judges only since the SDC limits the design;
+the run before the limit passed electrical with its worst cell output at
+294.7 ps. The first is the input of a north edge register, 102 um from the
+BUFx2 that the fifth round's ``repair_design`` inserted, on the placement
+estimate, to split a long wire (``wire11350``); no later round judged it.
+Run again on the fourth round's database with passes of one size step on
+the global-route estimate, that driver went from BUFx2 to BUFx5 and the
+estimate from 481.4 to 419.4 ps: the slew is the wire's own, and sizing
+cannot mend it, so those passes were not kept. The second is the input of
+the southmost SRAM's clock buffer, at the far end of the SRAM branch's
+trunk, which one BUFx12f at the column's centre drove about 190 um each
+way. The SRAM branch now has a buffer at least every 80 um: the centre's
+buffer feeds a chain to a buffer at each stack's centre, which feeds that
+stack's three leaves. Its tree stage, run on this run's placement, builds
+two segments for each stack and puts the six SRAM clock pins at 534.0 to
+538.3 ps against their target of 535 ps; it has not yet been routed.
+
+Flat timing of this final data with all 16 tiles passes (below), and the
+trim's log gave the means quoted above.

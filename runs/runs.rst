@@ -38,6 +38,9 @@ split band, run 3      jet_array  detailed route  +6.1      0          -12.1    
 run 3, ECO round 2     jet_array  GDS after ECO   +14.8     0          +6.4       0         n/a     3,463.5
 run 3, ECO round 3     jet_array  GDS after ECO   +11.7     0          +6.1       0         n/a     3,464.2
 run 3, ECO round 5     jet_array  GDS after ECO   +11.9     0          +7.6       0         0       3,466.8
+slew limit             jet_array  global route    -6.7      -10.1      -4.1       0         n/a     3,468.0
+slew limit, ECO 3      jet_array  detailed route  -7.7      -11.0      +8.1       0         0       3,498.3
+slew limit, ECO 5      jet_array  GDS after ECO   +11.2     0          +8.1       0         n/a     3,498.9
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
@@ -64,3 +67,10 @@ passing on sign-off's 258 windows).
 The pictures in this folder come from the flow's picture stages (the tile's
 placed and routed pictures and the top's placed one) and are reduced in
 colours with ImageMagick to keep them small.
+
+The slew-limit rows are the clean-clone build at cccc4c7, with the clock
+trim and ECO rounds 4 and 5 at 384f402 (run record Closure pass, Release
+attempt with the slew limit): global route after its repair and the third
+round as extracted (the flow's figures), and the final row from sign-off's
+slack check alone, whose area is the flow's.
+

@@ -18,26 +18,33 @@ band on the west side with the SRAM column split into a south and a north
 stack, the row merge between them, and the 4 x 4 tiles of 63.936 x
 99.36 um (die 295.488 x 427.68 um, 126,375 um2).
 
-**`jet_tile` is signed off; `jet_array` is open on one tool item.** The tile
-passes every check of `signoff run` (SIGNOFF PASS, 27 checks, recorded in
-`runs/signoff.csv` at commit c18225e). The top gives SIGNOFF OPEN: its final
-data after five ECO rounds pass 28 checks, among them slack in every mode and
-corner, electrical, clocks, routing, LVS, DRC and IR drop, and the one open
-item is the parasitics check, which cannot serve abutted tiles ('tool:' row
-in `signoff/pending`). Flat timing of the top with all 16 tiles, the targets
-script (clock skew 79.2 ps), the scan shift simulation and the hand-off view
-comparison pass on the same data. These figures come from one checkout whose
-stages ran at several commits: the top up to its third ECO round at dc13faf,
-the routed clock trim, the fourth and fifth ECO rounds and the final data at
-2643c6e. The release run, one `make signoff` from a clean checkout, has not
-been made yet. The run record Closure pass in `runs/` gives each run.
+**`jet_tile` is signed off; `jet_array` is not, and release 1.0 has not
+been made.** The tile passes every check of `signoff run` (SIGNOFF PASS, 27
+checks, recorded in `runs/signoff.csv` at commit c18225e), and a clean-clone
+build at cccc4c7 gave it the same figures and SIGNOFF PASS under
+`signoff run --release`.
+
+The top's SDC now holds every pin to 320 ps of slew, the tiles' and the
+SRAMs' input pins among them (3194c27). Before that, no check judged a wire
+into a tile: the top's final data at 2643c6e, which gave SIGNOFF OPEN with
+only the parasitics 'tool:' row open (run r6, `runs/signoff.csv`), has 23
+tile input pins over 320 ps at SS, up to 658.4 ps, so that verdict no longer
+stands. The latest top, a clean-clone build at cccc4c7 whose clock trim and
+last two ECO rounds ran at 384f402, passes slack in every mode and corner,
+clocks and routing in sign-off, and flat timing with all 16 tiles, but fails
+electrical on three pins at SS: the input of one north edge register
+(435.5 ps, behind a buffer that the last ECO round inserted) and the input
+of one SRAM clock buffer (340.2 ps). The SRAM branch's trunk has since been
+given a buffer at least every 80 um (25f65bc); the register's wire is open.
+The parasitics check remains open as a 'tool:' row. The run record Closure
+pass gives each run; the rows below name the run of each figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top +11.9 ps (func), shift +691.5 ps; flat +18.3 ps | tile sign-off; top sign-off and flat timing, final data |
-| hold | slack >= 0 | tile +1.8 ps (FF); top +9.1 ps (SS), +7.6 ps (FF); flat +9.4 ps (SS), +0.9 ps (FF) | as above |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top +11.2 ps (func), shift +684.6 ps; flat +18.3 ps | tile sign-off; top sign-off (slack only) and flat timing, run at 384f402 |
+| hold | slack >= 0 | tile +1.8 ps (FF); top +17.5 ps (SS), +8.1 ps (FF); flat +11.5 ps (SS) | as above |
 | array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 595.3 ps over 52,923 clk flops, 571.1 to 650.3 ps, skew 79.2 ps | targets script, final data |
-| clock slew | 60 ps at TT | 59.6 ps at worst | top sign-off |
+| clock slew | 60 ps at TT | 56.8 ps at worst | top sign-off (clocks only), run at 384f402 |
 | utilisation | tile 58%, top band 52% | tile 57.5%, band 51.2% | targets script |
 | die area goal | tile at most 6,600 um2, top at most 131,500 um2 | tile 6,352.7 um2; top 126,374 um2 | sign-off goals |
 | channels | at most 10 um | 8.64 um south and north, 4.32 um inner | targets script |
@@ -45,7 +52,7 @@ been made yet. The run record Closure pass in `runs/` gives each run.
 | hold buffers | under 8% of cell area | tile 5.44%; top 5.42% | targets script |
 | SLVT | at most 32% of cells | tile 0.1%; top 10.3% | targets script |
 | static IR drop | 2% a rail, tile share 0.5%, top 1.5% | tile 0.153%; top 1.01% (VDD), 1.40% (VSS) | tile sign-off; top sign-off |
-| slew | 320 ps | tile met; top 294.7 ps at worst (SS) | sign-off |
+| slew | 320 ps at every pin | tile met; top 435.5 ps at one register input and 340.2 ps at one SRAM clock buffer input (SS), FAIL | top sign-off (electrical only), run at 384f402 |
 | scan chains | 32 + 4, none over 3,000 flops | longest 1,548; shift simulation passed on both final netlists | targets script; scan shift simulation |
 | crossing interval | 25 cycles | 25 | bench, workload run |
 | candidate latency | at most 26 cycles | 25 | bench, workload run |
