@@ -787,5 +787,10 @@ stack's three leaves. Its tree stage, run on this run's placement, builds
 two segments for each stack and puts the six SRAM clock pins at 534.0 to
 538.3 ps against their target of 535 ps; it has not yet been routed.
 
-Flat timing of this final data with all 16 tiles passes (below), and the
-trim's log gave the means quoted above.
+Flat timing of this final data with all 16 tiles passes in both modes at
+SS and FF: setup +18.3 ps and hold +11.5 ps at SS in ``func``, hold +0.8 ps
+at FF inside ``u_tile_1_2``, all 70 abutments, and the ports into the tiles
+at +25.4 ps of setup at SS. The targets script passes all 12 rows: mean
+insertion 595.6 ps over 52,923 ``clk`` registers, from 570.4 to 635.9 ps,
+so the skew is 65.5 ps; band utilisation 51.4%; hold buffers 6.26% of the
+top's cell area; SLVT 10.2% of its cells.

@@ -43,14 +43,14 @@ pass gives each run; the rows below name the run of each figure.
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top +11.2 ps (func), shift +684.6 ps; flat +18.3 ps | tile sign-off; top sign-off (slack only) and flat timing, run at 384f402 |
 | hold | slack >= 0 | tile +1.8 ps (FF); top +17.5 ps (SS), +8.1 ps (FF); flat +11.5 ps (SS) | as above |
-| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 595.3 ps over 52,923 clk flops, 571.1 to 650.3 ps, skew 79.2 ps | targets script, final data |
+| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 595.6 ps over 52,923 clk flops, 570.4 to 635.9 ps, skew 65.5 ps | targets script, run at 384f402 |
 | clock slew | 60 ps at TT | 56.8 ps at worst | top sign-off (clocks only), run at 384f402 |
-| utilisation | tile 58%, top band 52% | tile 57.5%, band 51.2% | targets script |
+| utilisation | tile 58%, top band 52% | tile 57.5%, band 51.4% | targets script, run at 384f402 |
 | die area goal | tile at most 6,600 um2, top at most 131,500 um2 | tile 6,352.7 um2; top 126,374 um2 | sign-off goals |
-| channels | at most 10 um | 8.64 um south and north, 4.32 um inner | targets script |
-| inter-tile pin pairs on one track | all | 734 pin pairs, 0 off | targets script |
-| hold buffers | under 8% of cell area | tile 5.44%; top 5.42% | targets script |
-| SLVT | at most 32% of cells | tile 0.1%; top 10.3% | targets script |
+| channels | at most 10 um | 8.64 um south and north, 4.32 um inner | targets script, run at 384f402 |
+| inter-tile pin pairs on one track | all | 734 pin pairs, 0 off | targets script, run at 384f402 |
+| hold buffers | under 8% of cell area | tile 5.44%; top 6.26% | targets script, run at 384f402 |
+| SLVT | at most 32% of cells | tile 0.1%; top 10.2% | targets script, run at 384f402 |
 | static IR drop | 2% a rail, tile share 0.5%, top 1.5% | tile 0.153%; top 1.01% (VDD), 1.40% (VSS) | tile sign-off; top sign-off |
 | slew | 320 ps at every pin | tile met; top 435.5 ps at one register input and 340.2 ps at one SRAM clock buffer input (SS), FAIL | top sign-off (electrical only), run at 384f402 |
 | scan chains | 32 + 4, none over 3,000 flops | longest 1,548; shift simulation passed on both final netlists | targets script; scan shift simulation |
@@ -63,7 +63,11 @@ pass gives each run; the rows below name the run of each figure.
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF (tile output hold 0.7 ps kinder at worst) | view comparison |
 | CI time | about 20 minutes | 12 min 21 s on a clean clone of 3990639 with an empty HOME (5 passed, 0 failed) | `.ci/run` |
 
-Timing that touches the SRAMs rests on their typical-only model and is an
+Rows that name no commit come from the top's final data at 2643c6e
+(sign-off run r6 and the project's checks on it), from before the slew
+limit, or from the tile's sign-off at c18225e; IR drop, DRC, LVS, power and
+the hand-off views have not been judged again on the run at 384f402. Timing
+that touches the SRAMs rests on their typical-only model and is an
 estimate.
 
 ## RTL freeze
