@@ -61,7 +61,7 @@ pass gives each run; the rows below name the run of each figure.
 | power | | top 178.0 mW, tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants pass | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF (tile output hold 0.7 ps kinder at worst) | view comparison |
-| CI time | about 20 minutes | 12 min 21 s on a clean clone of 3990639 with an empty HOME (5 passed, 0 failed) | `.ci/run` |
+| CI time | about 20 minutes | 13 min 40 s on a clean clone of 25f65bc with an empty HOME, flat timing running beside it (5 passed, 0 failed) | `.ci/run` |
 
 Rows that name no commit come from the top's final data at 2643c6e
 (sign-off run r6 and the project's checks on it), from before the slew
