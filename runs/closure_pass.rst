@@ -778,7 +778,11 @@ estimate, to split a long wire (``wire11350``); no later round judged it.
 Run again on the fourth round's database with passes of one size step on
 the global-route estimate, that driver went from BUFx2 to BUFx5 and the
 estimate from 481.4 to 419.4 ps: the slew is the wire's own, and sizing
-cannot mend it, so those passes were not kept. The second is the input of
+cannot mend it, so those passes were not kept. ``repair_design`` on the
+global-route estimate, tried on the same database, still stops with
+RSZ-0074 on an untouched net (``net6964``), so the wire needs a repair of
+the round's own nets, or a buffer that the round places on it. The second
+is the input of
 the southmost SRAM's clock buffer, at the far end of the SRAM branch's
 trunk, which one BUFx12f at the column's centre drove about 190 um each
 way. The SRAM branch now has a buffer at least every 80 um: the centre's
