@@ -798,3 +798,63 @@ at +25.4 ps of setup at SS. The targets script passes all 12 rows: mean
 insertion 595.6 ps over 52,923 ``clk`` registers, from 570.4 to 635.9 ps,
 so the skew is 65.5 ps; band utilisation 51.4%; hold buffers 6.26% of the
 top's cell area; SLVT 10.2% of its cells.
+
+Port buffers in a channel
+-------------------------
+
+The electrical miss at ``u_edge_halo.g_column[1].north_delay[27]`` (D pin
+at 435.5 ps at SS in the final data of the run at 384f402) was traced back
+on the fourth round's database. The register sits in the north strip at
+(89.0, 420.4) um. Its data comes from the port ``tower_halo_north[67]`` on
+the west edge at y = 352.7 um, through the port buffer ``input2649``, which
+the global placement had put in the channel below row 3, at (88.6, 319.1)
+um, and then through four BUFx2 (``wire11059``, ``wire11318``,
+``wire11342``, ``wire11343``) side by side beside it, one from each earlier
+repair. The fifth round added a sixth beside them (``wire11350``). The last
+of the chain drives 100 um north to the register. The wire cannot cross
+tile (3, 0), so the global route takes it round through the band: 38.1 fF
+of wire. The placement estimate takes the straight line over the tile
+instead, and each repair placed its buffer on that line, which the
+legaliser could only put back in the channel beside the last one.
+
+Three things were tried on the fourth round's database in sessions of their
+own, with no routing:
+
+* Driver sizing on the global-route estimate (last session): from BUFx2 to
+  BUFx5 brought the estimate from 481.4 to 419.4 ps. Not kept.
+* A buffer halfway along each wire that only the global route shows over
+  the limit, with ``insert_buffer -location``. The halfway point lies inside
+  tile (3, 0). The legaliser put the new buffer in the north strip beside
+  the register, so the long wire moved to that buffer's input: 532.9 ps on
+  the global-route estimate. The command also stopped with a segmentation
+  fault when it was given no names for the new cell and net. Not kept.
+* At the cause, in the placement stage: a buffer or inverter in a channel
+  now moves to the channel's nearer end, as logic cells already do,
+  whenever a pin of its nets lies more than half a tile row past the
+  channel (155083e). Only the four ``tower_halo_north`` port buffers
+  qualified. They now sit in the band at x = 34 to 36 um. The legaliser put
+  one of them back into the full channel end on the first try, and the
+  stage's own check stopped on it; moved cells now go again, a little
+  farther out, for up to four passes (two were needed).
+
+The same check on the earlier databases of that run, which counts the cells
+in a channel with a pin more than a row away, found the four port buffers
+after placement and repair, and only ``wire11350`` in the final data.
+
+The clock tree, repair and global route, run on the new placement with the
+flow at 155083e (so with the SRAM branch's new trunk too), give the
+figures below at global route after repair. They come from the flow's own
+log, with both corners loaded:
+
+===============================  ==============  ==============
+figure                           run at cccc4c7  155083e
+===============================  ==============  ==============
+setup WNS, SS                    -6.7 ps         +10.3 ps
+hold WNS, SS                     +3.4 ps         -7.5 ps
+hold WNS, FF                     -4.1 ps         -3.4 ps
+slew misses before repair        3               1
+hold buffers inserted            359             224
+cells                            25,398          25,257
+===============================  ==============  ==============
+
+The release run starts from a clean clone of 155083e.
