@@ -41,6 +41,10 @@ run 3, ECO round 5     jet_array  GDS after ECO   +11.9     0          +7.6     
 slew limit             jet_array  global route    -6.7      -10.1      -4.1       0         n/a     3,468.0
 slew limit, ECO 3      jet_array  detailed route  -7.7      -11.0      +8.1       0         0       3,498.3
 slew limit, ECO 5      jet_array  GDS after ECO   +11.2     0          +8.1       0         n/a     3,498.9
+release run            jet_array  global route    +10.3     0          -3.4       0         n/a     3,453.6
+release run            jet_array  detailed route  +13.7     0          -11.4      0         0       3,453.6
+release run            jet_tile   GDS             +17.3     0          +1.8       0         0       3,617.9
+release run            jet_array  GDS after ECO   +23.5     0          +6.8       0         0       3,470.6
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
@@ -74,3 +78,7 @@ attempt with the slew limit): global route after its repair and the third
 round as extracted (the flow's figures), and the final row from sign-off's
 slack check alone, whose area is the flow's.
 
+The release rows are the clean-clone ``make signoff`` at 155083e (run
+record Release 1.0): global route after its repair and the route as
+extracted before the ECO (the flow's figures), and the GDS rows from each
+level's ``signoff run``.

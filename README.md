@@ -16,59 +16,74 @@ every later stage is the project's own OpenROAD Tcl.
 The picture is the routed top at the specification's outline: a 36.288 um
 band on the west side with the SRAM column split into a south and a north
 stack, the row merge between them, and the 4 x 4 tiles of 63.936 x
-99.36 um (die 295.488 x 427.68 um, 126,375 um2).
+99.36 um (die 295.488 x 427.68 um, 126,374 um2), from the release run.
 
-**`jet_tile` is signed off; `jet_array` is not, and release 1.0 has not
-been made.** The tile passes every check of `signoff run` (SIGNOFF PASS, 27
-checks, recorded in `runs/signoff.csv` at commit c18225e), and a clean-clone
-build at cccc4c7 gave it the same figures and SIGNOFF PASS under
-`signoff run --release`.
+**Release run at 155083e: `jet_tile` is signed off; `jet_array` is not.**
+One `make signoff` from a clean clone of 155083e (the run record Release
+1.0) ran both levels to GDS, every ECO stage, `signoff run` at each level,
+the project's own checks and `make handoff`, and ended with exit status 0.
 
-The top's SDC now holds every pin to 320 ps of slew, the tiles' and the
-SRAMs' input pins among them (3194c27). Before that, no check judged a wire
-into a tile: the top's final data at 2643c6e, which gave SIGNOFF OPEN with
-only the parasitics 'tool:' row open (run r6, `runs/signoff.csv`), has 23
-tile input pins over 320 ps at SS, up to 658.4 ps, so that verdict no longer
-stands. The latest top, a clean-clone build at cccc4c7 whose clock trim and
-last two ECO rounds ran at 384f402, passes slack in every mode and corner,
-clocks and routing in sign-off, and flat timing with all 16 tiles, but fails
-electrical on three pins at SS: the input of one north edge register
-(435.5 ps, behind a buffer that the last ECO round inserted) and the input
-of one SRAM clock buffer (340.2 ps). The SRAM branch's trunk has since been
-given a buffer at least every 80 um (25f65bc); the register's wire is open.
-The parasitics check remains open as a 'tool:' row. The run record Closure
-pass gives each run; the rows below name the run of each figure.
+- `jet_tile`: SIGNOFF PASS (28 checks), and SIGNOFF PASS under
+  `signoff run --release`.
+- `jet_array`: SIGNOFF OPEN. 29 checks pass, DRC on all 258 windows, LVS,
+  routing, slack, electrical, clocks, IR, power, goals and the record among
+  them. The one open item is the parasitics check's 'tool:' row (see
+  Tools). So the top is not signed off.
+- `signoff run --release` on `jet_array` was stopped unfinished (172 of 258
+  DRC windows); with the 'tool:' row open it fails by rule. Release 1.0 is
+  therefore not declared, and `runs/signoff.csv` still holds the record of
+  the run at 2643c6e, which this run's figures match within 2%.
+- The project's own checks on the same data all pass: flat timing in both
+  modes at SS and FF with all 70 abutments, the targets script (12 of 12),
+  the view comparison at SS, TT and FF, scan shift and four-state.
 
-| target | specification | measured | run |
+Every figure below comes from that run.
+
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top +11.2 ps (func), shift +684.6 ps; flat +18.3 ps | tile sign-off; top sign-off (slack only) and flat timing, run at 384f402 |
-| hold | slack >= 0 | tile +1.8 ps (FF); top +17.5 ps (SS), +8.1 ps (FF); flat +11.5 ps (SS) | as above |
-| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 595.6 ps over 52,923 clk flops, 570.4 to 635.9 ps, skew 65.5 ps | targets script, run at 384f402 |
-| clock slew | 60 ps at TT | 56.8 ps at worst | top sign-off (clocks only), run at 384f402 |
-| utilisation | tile 58%, top band 52% | tile 57.5%, band 51.4% | targets script, run at 384f402 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, slack >= 0 | tile +17.3 ps; top +23.5 ps (func), shift +695.9 ps; flat +18.3 ps | sign-off of each level; flat timing |
+| hold | slack >= 0 | tile +1.8 ps (FF); top +17.7 ps (SS), +6.8 ps (FF); flat +12.8 ps (SS), +0.8 ps (FF) | as above |
+| array insertion delay and skew | 595 ps mean (565 to 625), 100 ps | mean 597.7 ps over 52,923 clk flops, 569.2 to 636.6 ps, skew 67.4 ps | targets script |
+| clock slew | 60 ps at TT | 57.3 ps at worst | top sign-off |
+| port skew | 50 ps | 29.9 ps | top sign-off |
+| utilisation | tile 58%, top band 52% | tile 57.5%, band 51.2% | targets script |
 | die area goal | tile at most 6,600 um2, top at most 131,500 um2 | tile 6,352.7 um2; top 126,374 um2 | sign-off goals |
-| channels | at most 10 um | 8.64 um south and north, 4.32 um inner | targets script, run at 384f402 |
-| inter-tile pin pairs on one track | all | 734 pin pairs, 0 off | targets script, run at 384f402 |
-| hold buffers | under 8% of cell area | tile 5.44%; top 6.26% | targets script, run at 384f402 |
-| SLVT | at most 32% of cells | tile 0.1%; top 10.2% | targets script, run at 384f402 |
-| static IR drop | 2% a rail, tile share 0.5%, top 1.5% | tile 0.153%; top 1.01% (VDD), 1.40% (VSS) | tile sign-off; top sign-off |
-| slew | 320 ps at every pin | tile met; top 435.5 ps at one register input and 340.2 ps at one SRAM clock buffer input (SS), FAIL | top sign-off (electrical only), run at 384f402 |
+| channels | at most 10 um | 8.64 um south and north, 4.32 um inner | targets script |
+| inter-tile pin pairs on one track | all | 734 pin pairs, 0 off | targets script |
+| hold buffers | under 8% of cell area | tile 5.44%; top 5.48% | targets script |
+| SLVT | at most 32% of cells | tile 0.1%; top 10.2% | targets script |
+| static IR drop | 2% a rail, tile share 0.5%, top 1.5% | tile 0.153%; top 1.08% (VDD), 1.40% (VSS) | sign-off of each level |
+| slew | 320 ps at every pin | tile met; top 286.5 ps at worst (SS) | sign-off of each level |
 | scan chains | 32 + 4, none over 3,000 flops | longest 1,548; shift simulation passed on both final netlists | targets script; scan shift simulation |
 | crossing interval | 25 cycles | 25 | bench, workload run |
 | candidate latency | at most 26 cycles | 25 | bench, workload run |
-| cells | tile 25,000, top 18,214 | tile 22,495, top 18,214 at synthesis | synthesis |
+| cells | tile 25,000, top 18,214 | tile 22,495, top 18,214 at synthesis; top 25,421 placed | synthesis; top sign-off |
 | DRC, LVS, equivalence | clean | both levels pass (the top's DRC on its 258 windows) | sign-off |
-| power | | top 178.0 mW, tile 9.06 mW | sign-off workload run |
-| bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; mutants pass | sign-off |
-| hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF (tile output hold 0.7 ps kinder at worst) | view comparison |
-| CI time | about 20 minutes | 13 min 40 s on a clean clone of 25f65bc with an empty HOME, flat timing running beside it (5 passed, 0 failed) | `.ci/run` |
+| power | | top 178.1 mW, tile 9.06 mW | sign-off workload run |
+| bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; top mutants 96.7% / 95.0%, two survivors listed in the run record | sign-off |
+| hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF | view comparison |
+| CI time | about 20 minutes | 14 min 47 s on a clean clone of 0fd83ba with an empty HOME (5 passed, 0 failed) | `.ci/run` |
 
-Rows that name no commit come from the top's final data at 2643c6e
-(sign-off run r6 and the project's checks on it), from before the slew
-limit, or from the tile's sign-off at c18225e; IR drop, DRC, LVS, power and
-the hand-off views have not been judged again on the run at 384f402. Timing
-that touches the SRAMs rests on their typical-only model and is an
+Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
+
+### Hand-off views
+
+`make handoff` builds into `build/handoff/`, with `manifest.csv` giving each
+file's run, commit, size and SHA-256 (the release run's manifest is copied
+into the run record Release 1.0):
+
+- `jet_array`: GDS with the tile's GDS in all 16 places (the SRAMs stay
+  empty cells, since the kit has no layout of them), LEF abstract,
+  Liberty at SS, TT and FF, netlist with and without physical cells, SPEF
+  at each corner, SDC of `func` and `shift`, and the early derates that a
+  parent applies to the views.
+- `jet_tile`: the same set, with its own GDS.
+
+`make handoff-compare` compares each level's Liberty with flat timing at
+each corner; doc/integration.rst is the integrator's reference. Its figures
+still name the earlier final data at 2643c6e and have not yet been brought
+to the release run.
 
 ## RTL freeze
 
@@ -106,7 +121,7 @@ One item of `signoff` cannot serve this design as it stands: its parasitics
 check counts the 7,848 nets between abutting tiles, which meet at their
 shared edge with no wire of the top, as nets without parasitics, although
 its routing check finds no open on them (seen again with `signoff` 1.6d on
-all three routed tops of the split band and on the final top). That item stays open in
+all three routed tops of the split band, the final top and the release run at 155083e). That item stays open in
 `signoff/pending` as a row whose reason starts with 'tool:', and the targets
 script's check that every inter-tile pin pair lies on one track stands in.
 
