@@ -41,7 +41,7 @@ therefore not signed off.
 
 The top's ``signoff run --release`` started at 06:16 beside the lane's own
 sign-off, and had judged 172 of the 258 DRC windows when it was stopped
-so that the session's work could land; it has no verdict. Every check that it had
+before its end; it has no verdict. Every check that it had
 finished by then passed (25 checks, mutants among them) except
 parasitics, which the release bars fail, since an open item fails there.
 Its verdict can therefore be no better than SIGNOFF FAIL on that row.
