@@ -40,7 +40,7 @@ abutments and reports all 70 of them in every session. ``jet_array`` is
 therefore not signed off.
 
 The top's ``signoff run --release`` started at 06:16 beside the lane's own
-sign-off, and had judged 172 of the 258 DRC windows when it was stopped
+sign-off, and had judged 179 of the 258 DRC windows when it was stopped
 before its end; it has no verdict. Every check that it had
 finished by then passed (25 checks, mutants among them) except
 parasitics, which the release bars fail, since an open item fails there.

@@ -29,7 +29,7 @@ the project's own checks and `make handoff`, and ended with exit status 0.
   routing, slack, electrical, clocks, IR, power, goals and the record among
   them. The one open item is the parasitics check's 'tool:' row (see
   Tools). So the top is not signed off.
-- `signoff run --release` on `jet_array` was stopped unfinished (172 of 258
+- `signoff run --release` on `jet_array` was stopped unfinished (179 of 258
   DRC windows); with the 'tool:' row open it fails by rule. Release 1.0 is
   therefore not declared, and `runs/signoff.csv` still holds the record of
   the run at 2643c6e, which this run's figures match within 2%.
