@@ -8,12 +8,11 @@ east edge. It contains 16 hardened ``jet_tile`` instances in a 4 x 4 array and
 a control band on the west side with six ``fakeram_256x64`` SRAMs. Ports,
 formats and registers are defined in the Interface document.
 
-The figures below come from the final data of the third routed top of the
-split band after its fifth ECO round (the run record Closure pass), and for
-the tile from its sign-off in the same pass, unless a line names another
-run. The outline and pin tables were read from the top's final data of the
-third ECO round, which has the same floorplan. The top is not signed off:
-the README lists the open item.
+The figures below come from the release run, one ``make signoff`` from a
+clean clone of 155083e (the run record Release 1.0), unless a line names
+another run. The outline and pin tables were written by ``make
+integration-pins`` from that run's final databases. The top is not signed
+off: the README lists the open item.
 
 Outline and pins
 ----------------
@@ -22,7 +21,7 @@ The die is 295.488 x 427.68 um (126,374 um2) with its origin at the lower
 left corner. The control band takes the west 36.288 um, the 4 x 4 tiles of
 63.936 x 99.36 um abut east of it, and a margin of 3.456 um is left at the
 east edge. On this data the targets script reads 57.5% utilisation in the
-tile and 51.1% in the band.
+tile and 51.2% in the band.
 
 Every signal pin sits on a routing track of M4 (48 nm pitch) or M6 (64 nm
 pitch), both horizontal, on the west or east edge, 0.24 um deep and as wide
@@ -97,26 +96,24 @@ counts from the mean clock arrival at the block's registers.
 ==========================================  ============  ====================
 item                                        designed      final data
 ==========================================  ============  ====================
-mean insertion, every ``clk`` register      595 ps        595.3 ps
-range of insertion                          565 to 625    571.1 to 650.3 ps
-skew over 52,923 ``clk`` registers          100 ps        79.2 ps
+mean insertion, every ``clk`` register      595 ps        597.7 ps
+range of insertion                          565 to 625    569.2 to 636.6 ps
+skew over 52,923 ``clk`` registers          100 ps        67.4 ps
 ==========================================  ============  ====================
 
 The clock figures come from the targets script, flat over the top and all 16
-tiles at SS, on the final data after the fifth ECO round (the run record
-Closure pass, Routed clock trim and driver sizing). The tree clocks the
-band's registers, the edge registers and the tiles' registers to one target
-and the SRAM clock pins 60 ps before them. Two delay buffers were added
-ahead of the row-2 tile pins and two taken out ahead of two readout leaves
-on the routed top, since the routed wires had spread the arrivals to
-122.6 ps. The earliest registers are four south edge registers, and the
-latest the readout's packet registers.
+tiles at SS, on the release run's final data. The tree clocks the band's
+registers, the edge registers and the tiles' registers to one target and
+the SRAM clock pins 60 ps before them. Because the routed wires move the
+arrivals, the fourth ECO round trims the routed tree from the extracted
+arrivals. In the release run it put one delay buffer ahead of
+``clktree_root`` (the run record Release 1.0).
 
 ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``, so no phase
 relation to any other clock is needed. Its small tree sits in the band next
-to the register block and clocks 181 registers. Measured on the final
-database of the first full pass at SS, its insertion is 107.9 ps on average
-(103.1 to 112.6 ps), so its skew is 9.5 ps. The chip needs no insertion
+to the register block and clocks 181 registers. Timed at SS on the release
+run's hand-off netlist and SPEF with the ``func`` SDC, its insertion is
+111.5 ps on average (107.4 to 115.7 ps), so its skew is 8.3 ps. The chip needs no insertion
 match for ``reg_clk``. In scan shift both clocks run at 10 ns.
 
 Port budgets
@@ -149,10 +146,12 @@ input pin within the same 320 ps. ``rst_n`` and ``reg_rst_n`` are bounded by a
 maximum delay of 1.0 ns from their pins to the first synchroniser stage and
 have no hold requirement.
 
-The top's sign-off meets these budgets in both modes at SS, TT and FF. Its
-least setup slack, +11.9 ps at SS in ``func``, is from ``tower_crossing[4]``
-into tile (0, 0), and flat timing of the top with all 16 tiles gives at
-least +36.9 ps of setup from the ports into the tiles.
+The top's sign-off meets these budgets in both modes at SS, TT and FF. In the
+release run its least setup slack, +23.5 ps at SS in ``func``, is from
+``tower_valid`` into the configuration transfer
+(``u_config_transfer.config_value[18]``), and flat timing of the top with
+all 16 tiles gives at least +30.2 ps of setup from the ports into the
+tiles.
 
 Resets
 ------
@@ -241,26 +240,28 @@ that is farthest from a bump row.
 =========  ==============  ===========================  ==========================
 level      share of drop   final data                   run
 =========  ==============  ===========================  ==========================
-tile       0.5%, 3.15 mV   0.153%                       tile sign-off
-top        1.5%, 9.45 mV   1.01% (VDD), 1.40% (VSS)     top sign-off, final data
+tile       0.5%, 3.15 mV   0.145% (VDD), 0.153% (VSS)   tile sign-off, release run
+top        1.5%, 9.45 mV   1.08% (VDD), 1.40% (VSS)     top sign-off, release run
 =========  ==============  ===========================  ==========================
 
-The top's largest drop is on VSS at SRAM bank 0 (9.8 mV) and on VDD at the
-south edge of the band (7.1 mV). The workload run of the top's sign-off
-gives 178.0 mW for the block, of which 171.0 mW is the power of its macros:
-the 16 tiles at the 9.06 mW of the tile's own workload run (145.0 mW) and
-the SRAMs. The plan's first estimate was about 0.24 W.
+The top's largest drop is on VSS at SRAM bank 0 (9.8 mV) and on VDD in the
+die's south edge strip below tile column 1 (7.6 mV). The workload run of the
+top's sign-off gives 178.1 mW for the block at TT, of which 170.9 mW is the
+power of its macros: the 16 tiles at the 9.06 mW of the tile's own workload
+run (145.0 mW) and the six SRAMs (25.9 mW, the 17.0 mW of their typical
+Liberty view and the 1.5 mW a macro that the sign-off adds). The plan's
+first estimate was about 0.24 W.
 
 SRAM model
 ----------
 
 The kit has only a typical Liberty view of ``fakeram_256x64`` and no layout
-of it. Its timing is derated by 10% early and late at every corner, and each
-SRAM is taken at 1.5 mW for power and IR drop. These figures are therefore
-estimates:
+of it. Its timing is derated by 10% early and late at every corner, and
+power and IR drop take each SRAM at the typical power of that view with
+1.5 mW added. These figures are therefore estimates:
 
 - setup and hold of the paths into and out of the SRAMs;
-- the SRAMs' part of the 178.0 mW and their share of the IR drop;
+- the SRAMs' part of the 178.1 mW and their share of the IR drop;
 - the SRAM clock pins' lead of 60 ps, which was chosen from the typical hold
   requirement.
 
@@ -312,8 +313,8 @@ Notes on the views:
   Their port delays name a reference pin, the register whose clock arrival
   at the slow corner is nearest the mean, as the sign-off runs choose it.
   Read back on the final netlist and SPEF at SS, the ``func`` files give the
-  setup slack of each level's sign-off (+11.5 ps in the tile, -36.3 ps in
-  the top).
+  setup and hold slack of each level's sign-off in the release run (+17.3 ps
+  and +11.9 ps in the tile, +23.5 ps and +17.7 ps in the top).
 - The Liberty views give setup and hold at every data input as tables over
   the transitions at the data and clock pins, and each clock-to-output delay
   as a table over the clock transition and the load. A check is that of the
@@ -347,10 +348,10 @@ against an early derate of 0.95 for ``jet_array``, and the writer must stop
 on the output that this leaves kinder. The top is compared with its tiles on
 their views, so the tile's own gap is measured at the tile level.
 
-Both levels pass at every corner on the final data of the third routed top
-after its fifth ECO round. The largest amount by which a view was kinder than the
-layout, over all interfaces, was as follows, where a negative figure means
-that the view is the more pessimistic:
+Both levels pass at every corner on the release run's data. The largest
+amount by which a view was kinder than the layout, over all interfaces, was
+as follows, where a negative figure means that the view is the more
+pessimistic:
 
 =========  ======  ==================  ==================  ==================  ==================
 level      corner  input setup (ps)    input hold (ps)     output setup (ps)   output hold (ps)
@@ -358,15 +359,14 @@ level      corner  input setup (ps)    input hold (ps)     output setup (ps)   o
 tile       SS      -2.7                -1.7                -0.1                +0.7
 tile       TT      -2.8                -1.6                -0.2                -0.8
 tile       FF      -2.6                -1.9                -0.5                -1.1
-top        SS      -4.0                -1.5                -1.7                -8.9
-top        TT      -3.6                -1.4                -1.6                -6.3
-top        FF      -3.6                -1.3                -1.6                -4.7
+top        SS      -3.9                -1.6                -1.8                -9.1
+top        TT      -3.2                -1.4                -1.6                -6.5
+top        FF      -3.3                -1.3                -1.6                -4.9
 =========  ======  ==================  ==================  ==================  ==================
 
 The tile's output hold at SS stays 0.7 ps kinder than the layout at
 ``list_out[149]``, within the tolerance.
 
-With three threads, ``make handoff`` took 712 s on the second routed top, of
-which each of the top's three Liberty sessions took 200 to 237 s. ``make
-handoff-compare`` took 119 s for three corners, and ``make
-handoff-views-case`` about 2.5 minutes.
+In the release run, with three threads, each of the top's three Liberty
+sessions took 266 to 310 s, and each of the six comparison sessions 15 to
+28 s. ``make handoff-views-case`` took about 2.5 minutes on earlier data.
