@@ -4,13 +4,18 @@ Release 1.0
 The release run is one ``make signoff`` from a clean clone of 155083e, with
 ``build/`` a fresh empty link and the locked limits beside the clone. It
 started at 02:29 on 2026-12-27 and ended at 07:32 with exit status 0. It
-ran the tile and the top to GDS, the top's five ECO rounds with the clock trim, ``signoff run`` on both levels, flat timing
-with the targets script, the hand-off views with their comparison, and scan
-shift with four-state. ``signoff run --release`` then ran on each level's
+ran the tile and the top to GDS, the top's five ECO rounds with the clock
+trim, ``signoff run`` on both levels, flat timing with the targets script,
+the hand-off views with their comparison, and scan shift with four-state. ``signoff run --release`` then ran on each level's
 final data in the same checkout, with an output folder of its own. Thread
 counts are the committed ones: 4 a stage, 12 for detailed routing, 6 for
-the top's sign-off and 4 for the tile's; the release runs used 3 (tile) and
-5 (top). Later commits change only records and the README.
+the top's sign-off and 4 for the tile's. The tile's ``signoff run
+--release`` used 3 threads. The top's ``signoff run --release`` ran again
+from 07:53 to 09:14 in the same checkout with 6 threads. Beside it, two
+further clones of 155083e, with ``build/`` linked to the same folder, ran
+``signoff run --record`` on each level (6 threads for the top, 2 for the
+tile), and ``runs/signoff.csv`` is copied from them. Later commits change
+only records, the README and the integration notes.
 
 Verdicts
 --------
@@ -22,7 +27,12 @@ jet_tile     ``signoff run``             SIGNOFF PASS: 28 passed
 jet_tile     ``signoff run --release``   SIGNOFF PASS: 28 passed
 jet_array    ``signoff run``             SIGNOFF OPEN: 29 passed; open:
                                          parasitics
-jet_array    ``signoff run --release``   not finished (below)
+jet_array    ``signoff run --release``   SIGNOFF FAIL: 29 passed; failed:
+                                         parasitics
+jet_tile     ``signoff run --record``    SIGNOFF PASS: 27 passed; record
+                                         written
+jet_array    ``signoff run --record``    SIGNOFF OPEN: 28 passed; open:
+                                         parasitics; record written
 ===========  ==========================  ===================================
 
 The tile's two runs pass every check; the release run's lock check now
@@ -39,12 +49,28 @@ all 734 inter-tile pin pairs and flat timing, which reads the 7,848 nets as
 abutments and reports all 70 of them in every session. ``jet_array`` is
 therefore not signed off.
 
-The top's ``signoff run --release`` started at 06:16 beside the lane's own
-sign-off, and had judged 179 of the 258 DRC windows when it was stopped
-before its end; it has no verdict. Every check that it had
-finished by then passed (25 checks, mutants among them) except
-parasitics, which the release bars fail, since an open item fails there.
-Its verdict can therefore be no better than SIGNOFF FAIL on that row.
+A first ``signoff run --release`` of the top, started at 06:16 beside the
+lane's own sign-off, was stopped after 179 of the 258 DRC windows and gave
+no verdict. The second ran to its end in 81 minutes. It passes 29 checks,
+DRC on all 258 windows (4,872 s), LVS, the lock and the record (17 of 17)
+among them, and fails only parasitics, on the same 7,848 abutment nets at
+SS, TT and FF. The release bars admit no open item, so the pending
+'tool:' row counts there as a failure, and SIGNOFF FAIL is the top's
+release verdict.
+
+The record runs wrote 15 figures of the top and 13 of the tile. The tile's
+figures equal those recorded before. The top's changed in five figures,
+the slack among them:
+
+==================  ============  ============
+figure              before        release run
+==================  ============  ============
+setup slack         11.862 ps     23.495 ps
+hold slack          7.573 ps      6.806 ps
+cell area           3,466.77 um2  3,470.56 um2
+wire length         490,887 um    491,139 um
+power               178.034 mW    178.119 mW
+==================  ============  ============
 
 The top's sign-off figures, from its ``report.json``:
 
@@ -69,13 +95,46 @@ shift    FF           +853.0 ps   +6.8 ps
 - Power: 178.1 mW in the workload run, 170.9 mW of it in the macros.
 - Bench: crossing interval 25 cycles, candidate latency 25 cycles;
   coverage 100% of lines and branches; mutants 96.7% (all) and 95.0%
-  (control). Sign-off names two survivors, which the benches do not yet
-  kill: ``rtl/tile_local_sort.sv`` line 76 (``chosen`` stuck at 1 in
+  (control), the same in the second release run. Sign-off names two
+  survivors: ``rtl/tile_local_sort.sv`` line 76 (``chosen`` stuck at 1 in
   ``sort_slot[3].source[3]`` of tile (0, 0)) and ``rtl/tile_control.sv``
-  line 83 (``column == CONTEXT_COLUMN`` inverted in tile (1, 3)).
+  line 83 (``column == CONTEXT_COLUMN`` inverted in tile (1, 3)). Its
+  proofs of both reached their time limit. Both are explained below.
 
 Figures that touch the SRAMs rest on their typical-only model and are
 estimates, as sign-off's own note says.
+
+Surviving mutants
+-----------------
+
+Each survivor was applied by hand to a copy of the RTL. All 11 tests of the
+top's bench pass on both copies, so the survival is reproduced. A
+comparison bench outside the repository drove both copies and the
+unchanged RTL with random legal traffic for four seeds of 30,000 cycles
+(crossings 23 to 25 cycles apart and wider, configuration writes, resets of
+either domain, accepts and readout stalls), and printed every output on
+every cycle. No output differed. The reasons are the following:
+
+- Line 76 can reach only slot 3 of a column's sort, which is never filled.
+  A window passes only if its ET is greater than that of the window one
+  eta step below and at least that of the window one eta step above
+  (Interface, Windows), so two adjacent lanes never pass together. With 5 lanes at most three windows pass in a
+  cycle, with ranks 0 to 2. The mutant then sets EM bit 9 in an entry of
+  ET 0, which sorts and merges like an empty entry, and the row merge sends
+  every entry of ET 0 as zeros.
+- Line 83 loads the context registers on every cycle but the context
+  column. The configuration word changes only at a crossing start, it
+  reaches the tile with the stream, and crossings start at least 23 cycles
+  apart, so the cuts and the threshold hold the same word at every use. The
+  crossing number in tile (1, 3) does differ, but the top reads the tiles'
+  crossing number only from tile (0, 0).
+
+The same faults placed where they can act were caught by the bench: line
+83's in tile (0, 0) failed all 11 tests, and line 76's moved to slot 2
+failed the ``lanes`` test. No test was added, since a check of these two
+would assert nothing. The argument is by reasoning and simulation, and no
+proof of it was completed. The sort's slot 3 is logic that never acts; the
+RTL is frozen and keeps it.
 
 The top's flow
 --------------
@@ -172,15 +231,13 @@ What failed or went unchecked
 -----------------------------
 
 - The parasitics check of ``jet_array``, open as the 'tool:' row above.
-- ``signoff run --release`` on ``jet_array``: stopped unfinished, as
-  above. It is the next run on this data.
-- ``runs/signoff.csv`` is still the record of the earlier run at 2643c6e:
-  the record check passed against it, and ``--record`` needs a run of its
-  own, which has not been made on this data.
-- The two surviving mutants above.
+- ``signoff run --release`` on ``jet_array``: SIGNOFF FAIL on the same
+  parasitics row, so release 1.0 is not signed off at the top.
+- The two surviving mutants above, with no completed proof.
 - Flat timing and the view comparison use one set of RC rules for every
   corner, since the kit has one.
 
-The excerpts ``jet_tile_release_run.txt``, ``jet_array_release_run.txt``
-and ``jet_tile_release_bars.txt`` in ``runs/excerpts`` hold the verdict
-lines of the three finished sign-off runs.
+The excerpts ``jet_tile_release_run.txt``, ``jet_array_release_run.txt``,
+``jet_tile_release_bars.txt``, ``jet_array_release_bars.txt`` and
+``release_record_runs.txt`` in ``runs/excerpts`` hold the verdict lines of
+the sign-off runs.

@@ -29,10 +29,12 @@ the project's own checks and `make handoff`, and ended with exit status 0.
   routing, slack, electrical, clocks, IR, power, goals and the record among
   them. The one open item is the parasitics check's 'tool:' row (see
   Tools). So the top is not signed off.
-- `signoff run --release` on `jet_array` was stopped unfinished (179 of 258
-  DRC windows); with the 'tool:' row open it fails by rule. Release 1.0 is
-  therefore not declared, and `runs/signoff.csv` still holds the record of
-  the run at 2643c6e, which this run's figures match within 2%.
+- `signoff run --release` on `jet_array`, run to its end on the same data:
+  SIGNOFF FAIL, 29 passed, failed only parasitics, since the release bars
+  admit no open item. Release 1.0 is handed off from this data with the
+  top not signed off.
+- `runs/signoff.csv` is recorded from this data by `signoff run --record`
+  on each level.
 - The project's own checks on the same data all pass: flat timing in both
   modes at SS and FF with all 70 abutments, the targets script (12 of 12),
   the view comparison at SS, TT and FF, scan shift and four-state.
@@ -60,7 +62,7 @@ Every figure below comes from that run.
 | cells | tile 25,000, top 18,214 | tile 22,495, top 18,214 at synthesis; top 25,421 placed | synthesis; top sign-off |
 | DRC, LVS, equivalence | clean | both levels pass (the top's DRC on its 258 windows) | sign-off |
 | power | | top 178.1 mW, tile 9.06 mW | sign-off workload run |
-| bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; top mutants 96.7% / 95.0%, two survivors listed in the run record | sign-off |
+| bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; top mutants 96.7% / 95.0%; the two survivors changed no output in reasoning and simulation, unproved (run record Release 1.0) | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF | view comparison |
 | CI time | about 20 minutes | 14 min 47 s on a clean clone of 0fd83ba with an empty HOME (5 passed, 0 failed) | `.ci/run` |
 
@@ -81,9 +83,8 @@ into the run record Release 1.0):
 - `jet_tile`: the same set, with its own GDS.
 
 `make handoff-compare` compares each level's Liberty with flat timing at
-each corner; doc/integration.rst is the integrator's reference. Its figures
-still name the earlier final data at 2643c6e and have not yet been brought
-to the release run.
+each corner; doc/integration.rst is the integrator's reference, with the
+figures of the release run.
 
 ## RTL freeze
 
