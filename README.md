@@ -64,7 +64,7 @@ Every figure below comes from that run.
 | power | | top 178.1 mW, tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; top mutants 96.7% / 95.0%; the two survivors changed no output in reasoning and simulation, unproved (run record Release 1.0) | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF | view comparison |
-| CI time | about 20 minutes | 14 min 47 s on a clean clone of 0fd83ba with an empty HOME (5 passed, 0 failed) | `.ci/run` |
+| CI time | about 20 minutes | 14 min 27 s on a clean clone of 258af8a with an empty HOME (5 passed, 0 failed) | `.ci/run` |
 
 Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
