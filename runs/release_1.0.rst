@@ -107,7 +107,7 @@ estimates, as sign-off's own note says.
 Surviving mutants
 -----------------
 
-Each survivor was applied by hand to a copy of the RTL. All 11 tests of the
+Each survivor was applied to a copy of the RTL. All 11 tests of the
 top's bench pass on both copies, so the survival is reproduced. A
 comparison bench outside the repository drove both copies and the
 unchanged RTL with random legal traffic for four seeds of 30,000 cycles
