@@ -237,9 +237,27 @@ one packet per accept, in the order of the accepts:
 ========  ==============================================================
 word      ``ro_data``
 ========  ==============================================================
-header    ``[7:0]`` accepted crossing number, ``[8]`` stale, others 0
+header    crossing number, stale flag and parity, as below
 1 to 6    ``cand_data[64*(k-1) +: 64]`` of the crossing for word k, or 0 when stale
 ========  ==============================================================
+
+Header word
+
+=========  =============================================================
+bits       field
+=========  =============================================================
+[7:0]      accepted crossing number
+[8]        stale
+[14:9]     bit 8+k is the even parity of data word k, for k = 1 to 6
+[15]       parity of header bits ``[8:0]``
+[63:16]    0
+=========  =============================================================
+
+Header bit 8+k is the XOR of the 64 bits of data word k as it is sent, so
+that the word and its bit together hold an even number of ones. A stale
+packet has zero data words and therefore zero in bits ``[14:9]``, while bit
+15 still follows bits ``[8:0]``. The parity bits are sent from release 1.1
+on, and release 1.0 sends 0 in bits ``[15:9]``.
 
 An entry leaves the queue when it is read. The readout holds one packet
 beyond the queue. It reads the head entry in the first cycle that has no

@@ -106,6 +106,42 @@ model drives ``rd_out`` unknown in cycles without a read. The project's own
 simulations use a model of the macro that stores writes as written, where the
 kit model ORs them into the old word.
 
+Readout header
+~~~~~~~~~~~~~~
+
+From release 1.1 the header of each packet carries the even parity of each
+of its six data words and a parity bit over its own crossing number and
+stale flag, so that the receiver can detect a corrupted word and discard the
+packet. The bits are defined in Interface, Level-1 accept and readout.
+Release 1.0 sends 0 in bits ``[15:9]``.
+
+Sources of the header in ``top_readout``
+
+=========  ==============================================================
+bits       source
+=========  ==============================================================
+[7:0]      ``header_crossing``
+[8]        ``header_stale``
+[14:9]     0 when stale, else ``read_parity`` when the header is loaded
+           in the cycle after the read and ``data_parity`` otherwise
+[15]       XOR of ``header_stale`` and ``header_crossing``
+=========  ==============================================================
+
+``read_parity[k-1]`` is the XOR of data word k as it comes from the SRAMs
+(``read_data[64*(k-1) +: 64]``), and ``data_parity`` is a 6-bit register
+loaded with it at the edge that loads the packet register, behind the same
+clock gate. The SRAM data is valid only in the cycle after the read, and
+the header of that read is loaded into ``ro_data`` at the end of that cycle
+when the port is idle or ``ro_ready`` has let word 6 of the packet before
+go. After a stall in the cycle of word 5 or word 6 it is loaded later and
+takes the register, because ``read_data`` is then unknown in the kit model,
+or wrong after a capture write. No read starts while a header waits, so
+``data_parity`` always belongs to the waiting header. Bit 15 is formed from
+registers and stays off the SRAM path. The path from the SRAMs through the
+six XOR levels to ``ro_data`` rests on the typical-only SRAM model, and its
+timing is an estimate. No port, register of the register map or cycle of
+the readout changes.
+
 Latency
 -------
 
