@@ -199,3 +199,89 @@ the Interface and is described in the Specification, Crossings and lists.
        values that arrive with the crossing's first columns into a copy of
        its own and judges the whole crossing with it.
      - ``+test=config`` with writes around crossing starts
+
+Review of the readout parity change
+-----------------------------------
+
+The readout parity of release 1.1 was planned as a functional ECO of the
+released top and reviewed in the same way, with the requirements, the plan
+of the change and the released design. The cases below were fixed in the
+plan before the patch and the ECO stage were written. Parity cases are
+named by the line that ``+test=parity`` prints for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - An ECO configuration that includes the top's common settings runs the
+       frozen bench, which expects zeros in the header, on the ECO netlist,
+       and compares that netlist with the frozen RTL.
+     - serious
+     - The ECO has a design description of the patched copy and its own copy
+       of the top's common settings, which name it.
+     - ``jet_array_eco`` design, bench and rtl checks on the patched copy
+   * - 2
+     - A rebuilt tile GDS never equals the released checksum, because the
+       writer stamps the time into its headers.
+     - minor
+     - The tile's LEF, Liberty and netlist are compared by SHA-256, and its
+       GDS by a digest with the date fields cleared.
+     - ``make eco-tile-views``
+   * - 3
+     - The ECO configuration has a name of its own, so the top's pending
+       row for parasitics does not cover it. Chains that gain flip-flops
+       change length and may change polarity.
+     - minor
+     - A pending row of its own. The chain table of the hand-off is restated
+       from the ECO's netlist.
+     - ``signoff/pending``, ``make eco-scan-shift``
+   * - 4
+     - With ``ro_ready`` at 0 in the cycle of word 5 or word 6 of packet A
+       while entry B is read, B's header is loaded after the one cycle in
+       which ``read_data`` is valid, so its parity is unknown in the kit
+       model and wrong after a capture write.
+     - serious
+     - A 6-bit parity register is loaded with the packet register. The
+       header takes the XOR of ``read_data`` when it is loaded in the cycle
+       after the read and the register otherwise.
+     - ``stall_word5``, ``stall_word6`` and ``stall_word6_late``, each also
+       with a capture write (``_write``) and with a write to another crossing
+       (``_other``), and ``hold``
+   * - 5
+     - The header word itself had no check. A flipped crossing bit files the
+       packet under another crossing, and a flipped stale bit turns a stale
+       packet into a good one with every parity bit matching.
+     - serious
+     - Header bit 15 is the parity of bits ``[8:0]``, formed from registers.
+     - ``weight`` (headers at odd and even weight), ``stale``, and the
+       header check of every run
+   * - 6
+     - A ``[frozen]`` table that keeps placement fails on a start cell that
+       repair sizes up and moves, or on a buffer that repair removes.
+     - minor
+     - The ECO stage sets every start cell dont_touch and locks it during
+       legalisation, repairs with added buffers and same-footprint swaps
+       only, and the goals hold
+       moved and removed cells at 0.
+     - ``jet_array_eco`` frozen and goals checks
+   * - 7
+     - A second function check of the patched top beside the frozen one
+       does not fit CI's 15 cores within about 20 minutes.
+     - minor
+     - CI runs the ECO configuration's function checks in place of the
+       frozen top's and keeps the frozen top's lock check.
+     - ``make ci``
+   * - 8
+     - Checked by the checksum of its GDS alone, a rebuilt tile would fail
+       against release 1.0 even when unchanged, since that file carries the
+       time of writing.
+     - minor
+     - The release record lists the SHA-256 of every view. The rebuilt
+       tile's LEF, Liberty and netlist are compared with those values.
+     - ``make eco-tile-views``

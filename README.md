@@ -97,7 +97,7 @@ review finding or a failing test, named in its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants of both levels, the tile flow through placement with its checks, `signoff --early` on both levels, and the floorplan checks |
+| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants of the tile and of the readout parity ECO's top (on the patched copy that `make eco-source` makes), the lock check of release 1.0's top, the tile flow through placement with its checks, `signoff --early` on both levels, and the floorplan checks |
 | `make synth` | synthesis of both levels into `build/jet_tile` and `build/jet_array` |
 | `make tile-place`, `make array-place` | the back end of each level through detailed placement |
 | `make tile-final` | the tile through clock tree, repair, routing, fill, GDS and hand-off views |
@@ -114,9 +114,9 @@ review finding or a failing test, named in its commit.
 
 The flow needs OpenROAD with OpenSTA, OpenROAD-flow-scripts with its ASAP7
 platform (`FLOW_HOME`), Yosys with the slang front end, Verilator, Icarus
-Verilog, KLayout, Python 3 with pytest, and `signoff`, the sign-off command
-installed on the machine. Only a `signoff` verdict of SIGNOFF PASS counts as
-signed off.
+Verilog, KLayout, GNU patch, Python 3 with pytest, and `signoff`, the
+sign-off command installed on the machine. Only a `signoff` verdict of
+SIGNOFF PASS counts as signed off.
 
 One item of `signoff` cannot serve this design as it stands: its parasitics
 check counts the 7,848 nets between abutting tiles, which meet at their
