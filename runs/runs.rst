@@ -45,11 +45,12 @@ release run            jet_array  global route    +10.3     0          -3.4     
 release run            jet_array  detailed route  +13.7     0          -11.4      0         0       3,453.6
 release run            jet_tile   GDS             +17.3     0          +1.8       0         0       3,617.9
 release run            jet_array  GDS after ECO   +23.5     0          +6.8       0         0       3,470.6
+readout parity ECO     jet_array  GDS after ECO   +15.1     0          +5.8       0         0       3,538.8
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
 Placed top; First full sign-off of the tile; First full pass of the top;
-Closure pass. The closure pass's tile row gives sign-off's figures; its top
+Closure pass; Readout parity ECO. The closure pass's tile row gives sign-off's figures; its top
 rows give the flow's figures after repair (placement parasitics), and the
 36.288 um band's overflow is that of a three-round diagnostic route, since
 the stage's own route was stopped after 80 rounds. The
@@ -82,3 +83,7 @@ The release rows are the clean-clone ``make signoff`` at 155083e (run
 record Release 1.0): global route after its repair and the route as
 extracted before the ECO (the flow's figures), and the GDS rows from each
 level's ``signoff run``.
+
+The readout parity row is the third routed run of the ECO stage at 52d1354
+on release 1.0's top, with sign-off's figures; its DRC column is the deck's
+count on sign-off's 258 windows.

@@ -18,6 +18,34 @@ band on the west side with the SRAM column split into a south and a north
 stack, the row merge between them, and the 4 x 4 tiles of 63.936 x
 99.36 um (die 295.488 x 427.68 um, 126,374 um2), from the release run.
 
+**Release 1.1, the readout parity ECO, is not released yet.** The header
+of every readout packet gains the even parity of each data word in bits
+`[14:9]` and the parity of its own bits `[8:0]` in bit 15 (Interface,
+Level-1 accept and readout). The change is a functional ECO on release
+1.0's routed top: patches in `eco/` that make applies to a copy of the RTL,
+bench and model, the stage `make eco-final` on the routed database, and
+the sign-off configuration `jet_array_eco` (run record Readout parity ECO).
+Its routed top of 52d1354 gave these results, from that checkout's build
+of release 1.0, not from a clean-clone release run:
+
+- `signoff run` on `jet_array_eco`: SIGNOFF FAIL, 26 passed. Equivalence
+  with the patched RTL's synthesis, the frozen placement, pins and
+  outline, slack in both modes at SS, TT and FF (setup +15.1 ps at SS,
+  hold +5.8 ps at FF), DRC on 258 windows, LVS, bench, gatesim and goals
+  (427 cells added, 0 resized, moved or removed) pass. It fails on 2 pins
+  over the slew limit (350.7 ps at SS, on one new tree's root net), 8 clock
+  pins over the 60 ps limit at TT (94.2 ps, on the leaf that the six
+  parity flops joined), the tile's own run missing from the build folder,
+  and the record, which has no row for the ECO yet. Parasitics is open on
+  its 'tool:' row.
+- The project's own checks on that top pass: flat timing in both modes at
+  SS and FF with all 70 abutments, the targets script (12 of 12, band
+  51.6%, clock skew 71.5 ps), scan shift and four-state. The tile's LEF,
+  Liberty and netlist equal release 1.0's.
+- The stage at HEAD splits long new wires; the clock leaf is not yet fixed,
+  and neither change has been signed off. The hand-off views of 1.1 are not
+  written. Release 1.0 below stays the shipped release.
+
 **Release run at 155083e: `jet_tile` is signed off; `jet_array` is not.**
 One `make signoff` from a clean clone of 155083e (the run record Release
 1.0) ran both levels to GDS, every ECO stage, `signoff run` at each level,
@@ -105,7 +133,10 @@ review finding or a failing test, named in its commit.
 | `make flat-timing`, `make targets`, `make scan-shift`, `make fourstate` | the project's own checks on the final data |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels into `build/handoff` with their manifest, and the comparison of each level's Liberty with flat timing |
 | `make floorplan-check-case`, `make floorplan-check-strap-case`, `make targets-case`, `make targets-outline-case`, `make abutments-case`, `make handoff-compare-case`, `make handoff-views-case` | each check of the project on a bad input, which it must fail |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on `jet_tile` and `jet_array`, and the project's own checks, in five lanes side by side: the tile's sign-off beside the top's back end, and the top's sign-off beside flat timing with targets, the hand-off views with their comparison, and scan shift with four-state |
+| `make eco-source`, `make eco-synth` | the patched copy of RTL, bench, model and cases in `build/eco/src`, and its synthesis with the frozen settings |
+| `make eco-final` | the readout parity ECO on release 1.0's routed top, its route, fill, final database and GDS in `build/eco/jet_array` |
+| `make eco-flat-timing`, `make eco-targets`, `make eco-scan-shift`, `make eco-fourstate`, `make eco-tile-views`, `make eco-handoff`, `make eco-handoff-compare` | the project's own checks and the hand-off views on the ECO's top, and the tile's views against release 1.0 |
+| `make signoff` | release 1.0's two levels from a clean checkout to GDS, then the ECO, `signoff run` on `jet_tile`, `jet_array` and `jet_array_eco`, and the project's own checks and hand-off views on the ECO's top, in six lanes side by side |
 
 `build/` holds every generated file and is not committed. CI runs
 `.ci/run`, which installs what it needs and calls `make ci`.
@@ -137,5 +168,6 @@ script's check that every inter-tile pin pair lies on one track stands in.
 | `flow/` | synthesis settings, back-end stages, the project's own checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the specification's limits |
 | `doc/` | specification, interface, design review, tile budgets, integration notes |
+| `eco/` | the readout parity ECO: RTL, bench and model patches, its design description and synthesis settings, and release 1.0's tile checksums |
 | `tests/cases/` | test inputs written by the project, with their generators |
 | `runs/` | run table, run records, layout pictures and report excerpts |
