@@ -25,7 +25,7 @@ ECO_ROUTE_ATTEMPTS ?= 4
 eco_access_nets = $(ECO_ARRAY_DIR)/reports/5_2_parity_access.txt
 $(ECO_ARRAY_DIR)/5_2_parity.odb: $(ECO_ARRAY_DIR)/5_2_parity_grt.odb flow/eco/readout_parity_route.tcl flow/top/settings.tcl
 	mkdir -p $(ECO_ARRAY_DIR)/logs $(ECO_ARRAY_DIR)/reports
-	rm -f $(eco_access_nets)
+	rm -f $(eco_access_nets) $(ECO_ARRAY_DIR)/logs/5_2_parity_route_*
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 		log=$(ECO_ARRAY_DIR)/logs/5_2_parity_route_$$attempt.log; \
 		$(ECO_ENV) ROUTE_SOURCE=$< ROUTE_OUT=$@ ROUTE_ACCESS_NETS=$(eco_access_nets) \

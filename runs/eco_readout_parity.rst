@@ -120,14 +120,18 @@ Sign-off of the ECO's top
   ``packet[259]/CLK`` at 94.2 ps. The six parity flops were joined to one
   leaf of the ``packet_clk`` tree, which then drove 22 sinks.
 - levels: the tile's own sign-off report was not in this build folder.
-  The tile's GDS is release 1.0's, and ``make signoff`` signs it off in
-  its own lane first.
+  With release 1.0's tile run copied in (the same GDS), ``signoff run
+  --only levels,power,ir`` passed all three
+  (``runs/excerpts/jet_array_eco_levels_power.txt``).
 - record: ``runs/signoff.csv`` has no row for ``jet_array_eco`` yet.
 - parasitics: open on its 'tool:' row, the same 7,848 abutment nets as
   release 1.0's top.
 
-Its power figure (33.2 mW) leaves out the tiles, since the tile's own run
-was missing, and so do its IR figures (0.84% VDD, 1.18% VSS).
+Without the tile's own run, the full run's power figure (33.2 mW) left out
+the tiles, and so did its IR figures (0.84% VDD, 1.18% VSS). The second run,
+with each tile at the 9.062 mW of its own run, gives 178.2 mW at TT and an
+IR drop of 1.08% on VDD and 1.41% on VSS, against 178.1 mW, 1.08% and
+1.40% for release 1.0.
 
 The project's own checks on the same data all pass: flat timing in func
 and shift at SS and FF with all 70 abutments (setup +15.1 ps, hold +12.8 ps
@@ -141,7 +145,13 @@ Fixes that follow
 -----------------
 
 The stage at HEAD repairs every new net with a 25% slew margin and splits
-new wires longer than 80 um (``flow/eco/parity_common.tcl``). A leaf of
-their own for the parity flops, off the branch that feeds them, is the fix
-for the clock pins. Neither has been signed off, and the hand-off views
-were not written from this data.
+new wires longer than 80 um (``flow/eco/parity_common.tcl``). A fourth run
+with it, into a folder of its own, added 433 cells (13 buffers in place of
+7, the rest as before), resized, moved and removed none, and routed clean
+in one session of 1,323 s. The flow's own reports on its extraction show
+no slew or capacitance violation in either mode at SS, TT or FF, setup
++15.9 ps at SS and hold +6.2 ps at FF. That run has not been signed off.
+
+A leaf of their own for the parity flops, off the branch that feeds them,
+is the fix for the clock pins, and is not yet written. The hand-off views
+were not written from either run.

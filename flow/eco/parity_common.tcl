@@ -3,6 +3,15 @@
 # as the rest of the top while no endpoint of the release falls inside it.
 set parity_setup_margin 20
 
+# New nets only are repaired for slew, since a repair of the whole top takes
+# release nets within the margin and stops with RSZ-3006 at their dont_touch
+# loads. Routed, the root net of word 1 (150 um from its SRAM to the header
+# bits, unbuffered) came out at 30.6 fF and 350 ps of slew at SS where its
+# placement estimate had passed, so the margin is wide and long wires are
+# split.
+set parity_slew_margin 25
+set parity_wire_length 80
+
 # Each corner reads the SPEF in its own right, since one read serves only
 # the first corner.
 proc read_routed_parasitics {spef} {
@@ -169,9 +178,16 @@ proc estimate_changed_nets {nets spef} {
 # endpoint at a time. A repair of the whole top would take the release's own
 # endpoints within the margin too (6.8 ps at FF), and stopped with RSZ-3009
 # on a port net into a tile.
-proc repair_parity {} {
-  global eco_slew_margin eco_setup_margin eco_hold_margin parity_setup_margin
-  repair_design -slew_margin $eco_slew_margin
+proc repair_parity {nets} {
+  global eco_setup_margin eco_hold_margin parity_setup_margin parity_slew_margin parity_wire_length
+  set repaired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $nets [$net getName]] && [net_driver $net] ne "NULL"} {
+      rsz::repair_net_cmd [get_nets [$net getName]] [sta::distance_ui_sta $parity_wire_length] $parity_slew_margin 0
+      incr repaired
+    }
+  }
+  puts "eco parity: $repaired new nets repaired for slew, capacitance and wire length"
   repair_timing -setup -setup_margin $parity_setup_margin -skip_buffer_removal -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
   set endpoints {}

@@ -4,7 +4,6 @@ source flow/common/constraints.tcl
 source flow/eco/parity_common.tcl
 set_thread_count $route_threads
 
-
 set start_db $::env(ECO_START)
 set start_spef $::env(ECO_START_SPEF)
 set out_db $::env(ECO_OUT)
@@ -31,7 +30,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 puts "eco parity: $fillers filler cells removed, drawn again by the fill stage"
-
 
 lassign [take_state] start_cells start_nets
 
@@ -466,7 +464,6 @@ puts "eco parity: chain $chain from [llength $chain_flops] to [llength $chain_fl
 puts "eco parity: chain $chain inverts [expr {$chain_inversions % 2 ? "odd" : "even"}] times before and [expr {$chain_inversions_after % 2 ? "odd" : "even"}] times after"
 step_done "edits"
 
-
 finish_round function [list $start_cells $start_nets]
 estimate_changed_nets $start_nets $start_spef
 step_done "legalisation and global route"
@@ -505,7 +502,7 @@ puts "eco parity: $held start cells set dont_touch, [dict size $new_loads] left 
 
 lassign [take_state] cells nets
 global_route -start_incremental
-repair_parity
+repair_parity $start_nets
 step_done "repairs"
 finish_round repair [list $cells $nets]
 estimate_changed_nets $start_nets $start_spef

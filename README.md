@@ -35,15 +35,17 @@ of release 1.0, not from a clean-clone release run:
   (427 cells added, 0 resized, moved or removed) pass. It fails on 2 pins
   over the slew limit (350.7 ps at SS, on one new tree's root net), 8 clock
   pins over the 60 ps limit at TT (94.2 ps, on the leaf that the six
-  parity flops joined), the tile's own run missing from the build folder,
-  and the record, which has no row for the ECO yet. Parasitics is open on
-  its 'tool:' row.
+  parity flops joined), the tile's own run missing from the build folder
+  (levels, power and IR then passed in a second run with it: 178.2 mW,
+  IR drop 1.08% and 1.41%), and the record, which has no row for the ECO
+  yet. Parasitics is open on its 'tool:' row.
 - The project's own checks on that top pass: flat timing in both modes at
   SS and FF with all 70 abutments, the targets script (12 of 12, band
   51.6%, clock skew 71.5 ps), scan shift and four-state. The tile's LEF,
   Liberty and netlist equal release 1.0's.
-- The stage at HEAD splits long new wires; the clock leaf is not yet fixed,
-  and neither change has been signed off. The hand-off views of 1.1 are not
+- The stage at HEAD splits long new wires, and its run shows no slew miss
+  in the flow's reports; the clock leaf is not yet fixed, and neither has
+  been signed off. The hand-off views of 1.1 are not
   written. Release 1.0 below stays the shipped release.
 
 **Release run at 155083e: `jet_tile` is signed off; `jet_array` is not.**
@@ -92,7 +94,7 @@ Every figure below comes from that run.
 | power | | top 178.1 mW, tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; top mutants 96.7% / 95.0%; the two survivors changed no output in reasoning and simulation, unproved (run record Release 1.0) | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF | view comparison |
-| CI time | about 20 minutes | 14 min 27 s on a clean clone of 258af8a with an empty HOME (5 passed, 0 failed) | `.ci/run` |
+| CI time | about 20 minutes | 14 min 54 s on a clean clone of 8fc7c73 with an empty HOME (5 passed, 0 failed), with the ECO's function checks in place of the frozen top's and other runs beside it | `.ci/run` |
 
 Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
