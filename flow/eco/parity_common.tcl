@@ -182,7 +182,7 @@ proc repair_parity {nets} {
   global eco_setup_margin eco_hold_margin parity_setup_margin parity_slew_margin parity_wire_length
   set repaired 0
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![dict exists $nets [$net getName]] && [net_driver $net] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $nets [$net getName]] && [net_driver $net] ne "NULL"} {
       rsz::repair_net_cmd [get_nets [$net getName]] [sta::distance_ui_sta $parity_wire_length] $parity_slew_margin 0
       incr repaired
     }

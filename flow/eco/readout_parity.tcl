@@ -283,9 +283,14 @@ for {set word 0} {$word < 6} {incr word} {
 }
 puts "eco parity: 6 parity trees of 63 $xor, roots at [join [lmap point $word_centres {format {(%.1f, %.1f)} {*}[lmap value $point {expr {double($value) / $dbu}}]}] {, }] um"
 
-# The parity register is clocked with the packet register: its flops hang on
-# the packet clock's leaf that is nearest the header bits, beside that
-# leaf's flop nearest them.
+# The parity register is clocked with the packet register, from a leaf of
+# its own: a copy of the packet clock's leaf buffer nearest the header bits,
+# beside it and on its input, and the flops beside the leaf's flop nearest
+# the header bits. Hung on the leaf itself, the six flops took it to 22
+# sinks and 8 of its clock pins over sign-off's 60 ps of clock slew at TT.
+# The copy stands at the leaf buffer because a delay buffer (BUFx2) drives
+# both: placed at the flops, its input wire delayed the leaf enough to break
+# hold into the leaf's flops by 11.7 ps at SS.
 set header_flops [lmap bit {9 10 11 12 13 14 15} {register "u_readout.ro_data\[$bit\]"}]
 set header_centre [centroid [lmap flop $header_flops {centre $flop}]]
 set packet_clock [[$packet_gate findITerm GCLK] getNet]
@@ -309,7 +314,13 @@ foreach iterm [$leaf getITerms] {
   }
 }
 set parity_location [centre $sink]
-puts "eco parity: parity register on [$leaf getName] ([expr {[llength [$leaf getITerms]] - 1}] sinks), beside [$sink getName]"
+set leaf_buffer [[net_driver $leaf] getInst]
+set clock_buffer [add_cell [[$leaf_buffer getMaster] getName] u_readout.parity_clock_buffer [centre $leaf_buffer]]
+[$clock_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+set parity_clock [odb::dbNet_create $block u_readout.parity_clk]
+$parity_clock setSigType CLOCK
+[$clock_buffer findITerm Y] connect $parity_clock
+puts "eco parity: parity register on a copy of [$leaf_buffer getName] ([[$leaf_buffer getMaster] getName]), beside [$sink getName]"
 
 if {[dict keys [dict filter $registers key u_readout.data_parity*]] ne {}} {
   error "the start already has a data_parity register"
@@ -319,7 +330,7 @@ set parity_flops {}
 set parity_n {}
 for {set word 0} {$word < 6} {incr word} {
   set flop [add_cell [$flop_master getName] [format {u_readout.data_parity\[%d\]$_DFF_P_} $word] $parity_location]
-  [$flop findITerm CLK] connect $leaf
+  [$flop findITerm CLK] connect $parity_clock
   [$flop findITerm D] connect [lindex $read_parity $word]
   set net [odb::dbNet_create $block "u_readout.data_parity_n_$word"]
   [$flop findITerm QN] connect $net
@@ -411,8 +422,9 @@ proc chain_behind {iterm_or_bterm} {
   }
 }
 
-# A link whose next flop hangs on the parity register's own leaf is taken
-# where there is one, so that the last parity flop meets its hold there.
+# A link whose next flop hangs on the leaf that the parity register's leaf
+# copies is taken where there is one, so that the last parity flop meets its
+# hold there.
 set link ""
 set link_on_leaf 0
 foreach inst [$block getInsts] {

@@ -43,9 +43,11 @@ of release 1.0, not from a clean-clone release run:
   SS and FF with all 70 abutments, the targets script (12 of 12, band
   51.6%, clock skew 71.5 ps), scan shift and four-state. The tile's LEF,
   Liberty and netlist equal release 1.0's.
-- The stage at HEAD splits long new wires, and its run shows no slew miss
-  in the flow's reports; the clock leaf is not yet fixed, and neither has
-  been signed off. The hand-off views of 1.1 are not
+- The stage at HEAD splits long new wires and gives the parity flops a
+  clock leaf of their own. Its run passes frozen, equiv, slack, clocks
+  (57.4 ps at TT) and electrical in a partial sign-off (setup +14.2 ps at
+  SS, hold +6.3 ps at FF, 434 cells added); bench, DRC, LVS, IR and the
+  own checks have not been run on it. The hand-off views of 1.1 are not
   written. Release 1.0 below stays the shipped release.
 
 **Release run at 155083e: `jet_tile` is signed off; `jet_array` is not.**
