@@ -8,11 +8,23 @@ east edge. It contains 16 hardened ``jet_tile`` instances in a 4 x 4 array and
 a control band on the west side with six ``fakeram_256x64`` SRAMs. Ports,
 formats and registers are defined in the Interface document.
 
-The figures below come from the release run, one ``make signoff`` from a
-clean clone of 155083e (the run record Release 1.0), unless a line names
-another run. The outline and pin tables were written by ``make
-integration-pins`` from that run's final databases. The top is not signed
-off: the README lists the open item.
+These notes are those of release 1.1. Its top is release 1.0's routed top
+with the readout parity ECO (run record Readout parity ECO), which adds the
+parity bits of the readout header (see Readout header below). It changes no
+port, pin, outline or tile of release 1.0, and moves, resizes or removes
+none of its cells; only the fill is drawn again. Its tile is release
+1.0's, whose LEF, Liberty and netlist equal release 1.0's by their SHA-256
+values.
+
+Figures of the ECO's top come from the ECO's sixth run in a checkout of
+ad1e3bf, on that checkout's build of release 1.0, unless a line names
+another run; the release run of 1.1 has not yet been completed. Figures of
+the tile and of what the ECO does not change (outline, pins, supply grid,
+``reg_clk`` tree) come from the release run of 1.0, one ``make signoff``
+from a clean clone of 155083e (the run record Release 1.0). The outline
+and pin tables were written by ``make integration-pins`` from that run's
+final databases. The top is not signed off: the README lists the open
+item.
 
 Outline and pins
 ----------------
@@ -83,6 +95,32 @@ supply over the block. Signals reach the pins from outside the west and east
 edges on the pins' own layers. Supply enters only through bumps on the M9
 straps (see Supply), by V9 from the Pad layer.
 
+Readout header
+--------------
+
+The readout's packets, ports and handshake are those of release 1.0
+(Interface, Level-1 accept and readout). Release 1.1 fills bits 9 to 15 of
+the header word, which release 1.0 sends as 0:
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+[7:0]      accepted crossing number
+[8]        stale
+[14:9]     bit 8+k: even parity of data word k, for k = 1 to 6
+[15]       parity of header bits ``[8:0]``
+[63:16]    0
+=========  ==========================================================
+
+Bit 8+k is the XOR of the 64 bits of data word k as it is sent, so that the
+word and its bit together hold an even number of ones. A stale packet sends
+zero data words and 0 in bits ``[14:9]``, and bit 15 still covers its
+crossing number and stale bit. Release 1.0's zeros fail that check
+wherever a word or header bits ``[8:0]`` hold an odd number of ones, so a
+receiver that checks the parity must know which release it reads.
+The header leaves the same output register as before, so the readout's
+output budget and latency are unchanged.
+
 Clocks
 ------
 
@@ -96,18 +134,21 @@ counts from the mean clock arrival at the block's registers.
 ==========================================  ============  ====================
 item                                        designed      final data
 ==========================================  ============  ====================
-mean insertion, every ``clk`` register      595 ps        597.7 ps
-range of insertion                          565 to 625    569.2 to 636.6 ps
-skew over 52,923 ``clk`` registers          100 ps        67.4 ps
+mean insertion, every ``clk`` register      595 ps        597.8 ps
+range of insertion                          565 to 625    569.3 to 637.8 ps
+skew over 52,929 ``clk`` registers          100 ps        68.5 ps
 ==========================================  ============  ====================
 
 The clock figures come from the targets script, flat over the top and all 16
-tiles at SS, on the release run's final data. The tree clocks the band's
+tiles at SS, on the ECO's final data (release 1.0: mean 597.7 ps, 569.2 to
+636.6 ps, skew 67.4 ps over 52,923 registers). The six parity registers
+hang on a leaf buffer of their own, a copy of the nearest leaf buffer of
+the packet clock on the same input. The tree clocks the band's
 registers, the edge registers and the tiles' registers to one target and
 the SRAM clock pins 60 ps before them. Because the routed wires move the
 arrivals, the fourth ECO round trims the routed tree from the extracted
-arrivals. In the release run it put one delay buffer ahead of
-``clktree_root`` (the run record Release 1.0).
+arrivals. In release 1.0's release run it put one delay buffer ahead of
+``clktree_root`` (the run record Release 1.0); the ECO keeps that tree.
 
 ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``, so no phase
 relation to any other clock is needed. Its small tree sits in the band next
@@ -146,11 +187,12 @@ input pin within the same 320 ps. ``rst_n`` and ``reg_rst_n`` are bounded by a
 maximum delay of 1.0 ns from their pins to the first synchroniser stage and
 have no hold requirement.
 
-The top's sign-off meets these budgets in both modes at SS, TT and FF. In the
-release run its least setup slack, +23.5 ps at SS in ``func``, is from
-``tower_valid`` into the configuration transfer
-(``u_config_transfer.config_value[18]``), and flat timing of the top with
-all 16 tiles gives at least +30.2 ps of setup from the ports into the
+The top's sign-off meets these budgets in both modes at SS, TT and FF. On
+the ECO's data its least setup slack, +14.2 ps at SS in ``func``, is inside
+the readout, from ``word_index[1]`` to the ``ro_data[4]`` register, whose
+net the ECO loads with its header logic (release 1.0: +23.5 ps, from
+``tower_valid`` into the configuration transfer). Flat timing of the top
+with all 16 tiles gives at least +30.2 ps of setup from the ports into the
 tiles.
 
 Resets
@@ -208,11 +250,17 @@ chains                            clock        segments   flops     output
 ================================  ===========  =========  ========  =============
 k mod 8 in {0, 2, 5}, k < 32      ``clk``      4 x 386    1,544     not inverted
 k mod 8 in {1, 3, 4, 6, 7}, k<32  ``clk``      4 x 387    1,548     not inverted
-32, 33, 34                        ``clk``                 1,145     inverted
+32                                ``clk``                 1,151     inverted
+33, 34                            ``clk``                 1,145     inverted
 35                                ``reg_clk``             181       inverted
 ================================  ===========  =========  ========  =============
 
-The block has 53,104 scan flops in 36 chains. No chain mixes clocks, and no
+The table is that of the scan shift simulation on the ECO's final netlist.
+The ECO puts its six parity registers into chain 32, between
+``u_readout.packet[192]`` and ``u_readout.packet[194]``, which grows from
+1,145 flops in release 1.0 to 1,151. The added inversions are even in
+number, so the chain's output stays inverted, and the shift length stays
+1,548 cycles. The block has 53,110 scan flops in 36 chains. No chain mixes clocks, and no
 chain ends on the first stage of a synchroniser.
 
 Supply
@@ -240,14 +288,15 @@ that is farthest from a bump row.
 =========  ==============  ===========================  ==========================
 level      share of drop   final data                   run
 =========  ==============  ===========================  ==========================
-tile       0.5%, 3.15 mV   0.145% (VDD), 0.153% (VSS)   tile sign-off, release run
-top        1.5%, 9.45 mV   1.08% (VDD), 1.40% (VSS)     top sign-off, release run
+tile       0.5%, 3.15 mV   0.145% (VDD), 0.153% (VSS)   tile sign-off, release 1.0
+top        1.5%, 9.45 mV   1.08% (VDD), 1.41% (VSS)     ECO's sign-off, sixth run
 =========  ==============  ===========================  ==========================
 
 The top's largest drop is on VSS at SRAM bank 0 (9.8 mV) and on VDD in the
-die's south edge strip below tile column 1 (7.6 mV). The workload run of the
-top's sign-off gives 178.1 mW for the block at TT, of which 170.9 mW is the
-power of its macros: the 16 tiles at the 9.06 mW of the tile's own workload
+die's south edge strip below tile column 1 (7.6 mV); release 1.0's top
+read 1.08% and 1.40%. The workload run of the ECO's sign-off gives
+178.2 mW for the block at TT (release 1.0: 178.1 mW), of which 171.0 mW is
+the power of its macros: the 16 tiles at the 9.06 mW of the tile's own workload
 run (145.0 mW) and the six SRAMs (25.9 mW, the 17.0 mW of their typical
 Liberty view and the 1.5 mW a macro that the sign-off adds). The plan's
 first estimate was about 0.24 W.
@@ -261,7 +310,7 @@ power and IR drop take each SRAM at the typical power of that view with
 1.5 mW added. These figures are therefore estimates:
 
 - setup and hold of the paths into and out of the SRAMs;
-- the SRAMs' part of the 178.1 mW and their share of the IR drop;
+- the SRAMs' part of the 178.2 mW and their share of the IR drop;
 - the SRAM clock pins' lead of 60 ps, which was chosen from the typical hold
   requirement.
 
@@ -273,12 +322,17 @@ chip must fill with the memory's layout.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff``, one folder a
-level, from the committed scripts and constraints and the final databases of
-both levels. It brings the levels' final databases up to date first
-(``make tile-final`` and ``make array-final``), and the folders of the
-databases it reads can be set with ``HANDOFF_TILE_DIR`` and
-``HANDOFF_TOP_DIR``.
+``make eco-handoff`` writes the views of release 1.1 into
+``build/eco/handoff``: it checks the tile's views against release 1.0's
+SHA-256 values and runs ``make handoff`` on the tile's final database and
+the ECO's top (``build/eco/jet_array``). ``make handoff`` alone writes
+release 1.0's views into ``build/handoff``, one folder a level, from the
+committed scripts and constraints and the final databases of both levels.
+It brings the levels' final databases up to date first (``make
+tile-final`` and ``make array-final``), and the folders of the databases it
+reads can be set with ``HANDOFF_TILE_DIR`` and ``HANDOFF_TOP_DIR``.
+``make eco-handoff-compare`` runs the comparison below on the views of
+1.1.
 
 Each level's folder (``jet_array/``, ``jet_tile/``) holds these files, with
 ``LEVEL`` standing for the level's name:
@@ -312,9 +366,10 @@ Notes on the views:
 - The SDC files are written by the tool from the constraints of the mode.
   Their port delays name a reference pin, the register whose clock arrival
   at the slow corner is nearest the mean, as the sign-off runs choose it.
-  Read back on the final netlist and SPEF at SS, the ``func`` files give the
-  setup and hold slack of each level's sign-off in the release run (+17.3 ps
-  and +11.9 ps in the tile, +23.5 ps and +17.7 ps in the top).
+  Read back on the final netlist and SPEF at SS, the ``func`` files gave the
+  setup and hold slack of each level's sign-off in release 1.0's release
+  run (+17.3 ps and +11.9 ps in the tile, +23.5 ps and +17.7 ps in the
+  top). This read-back was not repeated on the ECO's top.
 - The Liberty views give setup and hold at every data input as tables over
   the transitions at the data and clock pins, and each clock-to-output delay
   as a table over the clock transition and the load. A check is that of the
@@ -348,10 +403,10 @@ against an early derate of 0.95 for ``jet_array``, and the writer must stop
 on the output that this leaves kinder. The top is compared with its tiles on
 their views, so the tile's own gap is measured at the tile level.
 
-Both levels pass at every corner on the release run's data. The largest
-amount by which a view was kinder than the layout, over all interfaces, was
-as follows, where a negative figure means that the view is the more
-pessimistic:
+Both levels pass at every corner on the views of 1.1, written from the
+ECO's sixth run. The largest amount by which a view was kinder than the
+layout, over all interfaces, was as follows, where a negative figure means
+that the view is the more pessimistic:
 
 =========  ======  ==================  ==================  ==================  ==================
 level      corner  input setup (ps)    input hold (ps)     output setup (ps)   output hold (ps)
@@ -360,13 +415,17 @@ tile       SS      -2.7                -1.7                -0.1                +
 tile       TT      -2.8                -1.6                -0.2                -0.8
 tile       FF      -2.6                -1.9                -0.5                -1.1
 top        SS      -3.9                -1.6                -1.8                -9.1
-top        TT      -3.2                -1.4                -1.6                -6.5
-top        FF      -3.3                -1.3                -1.6                -4.9
+top        TT      -3.2                -1.5                -1.6                -6.5
+top        FF      -3.3                -1.3                -1.7                -4.9
 =========  ======  ==================  ==================  ==================  ==================
+
+Release 1.0's views differed from these only in the top's input hold at TT
+(-1.4 ps) and output setup at FF (-1.6 ps).
 
 The tile's output hold at SS stays 0.7 ps kinder than the layout at
 ``list_out[149]``, within the tolerance.
 
-In the release run, with three threads, each of the top's three Liberty
-sessions took 266 to 310 s, and each of the six comparison sessions 15 to
-28 s. ``make handoff-views-case`` took about 2.5 minutes on earlier data.
+For the views of 1.1, with two threads and other runs beside them, each of
+the top's three Liberty sessions took 184 to 240 s, and each of the six
+comparison sessions 14 to 28 s (release 1.0's release run, with three
+threads: 266 to 310 s and 15 to 28 s). ``make handoff-views-case`` took about 2.5 minutes on earlier data.

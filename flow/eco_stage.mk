@@ -85,3 +85,16 @@ eco-stage: $(ECO_ARRAY_DIR)/5_2_parity.odb
 eco-report: $(ECO_REPORTS)
 eco-final: $(ECO_ARRAY_DIR)/6_final.odb $(ECO_ARRAY_DIR)/6_final.gds $(ECO_ARRAY_DIR)/6_final.v $(ECO_ARRAY_DIR)/6_final.spef \
 	$(ECO_REPORTS)
+
+# the ECO's routed top with the added cells in red, 2 pixels a micron
+$(ECO_ARRAY_DIR)/reports/start_names.txt: $(ECO_START_DB) flow/eco/cell_names.tcl
+	$(call eco_stage,start_names,flow/eco/cell_names.tcl,NAMES_DB=$< NAMES_OUT=$@)
+
+$(ECO_ARRAY_DIR)/jet_array_eco_routed.png: $(ECO_ARRAY_DIR)/6_final.odb $(ECO_ARRAY_DIR)/reports/start_names.txt \
+		flow/eco/picture.tcl
+	$(call eco_stage,picture,flow/eco/picture.tcl,PICTURE_DB=$< PICTURE_START_NAMES=$(ECO_ARRAY_DIR)/reports/start_names.txt \
+		PICTURE_OUT=$(ECO_ARRAY_DIR)/jet_array_eco_routed.svg PICTURE_PIXELS_PER_UM=2)
+	convert $(ECO_ARRAY_DIR)/jet_array_eco_routed.svg -colors 32 $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_ARRAY_DIR)/jet_array_eco_routed.png

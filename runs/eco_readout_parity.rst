@@ -74,6 +74,14 @@ hold repair stops with RSZ-3009 where the only load it would delay is a
 dont_touch pin. The stage checks after each round that no start cell moved,
 went or changed footprint.
 
+.. image:: jet_array_eco_routed.png
+
+The picture, drawn by ``make eco-picture`` from this run's final database,
+shows the top with the tiles and SRAMs as boxes, the top's cells in grey
+and the 434 cells that release 1.0's top lacks in red: the XOR trees along
+the SRAMs' pin edges in both stacks, and the parity flops, their leaf
+buffer and the header logic by the readout in the band's middle.
+
 Run
 ---
 
@@ -233,42 +241,90 @@ A second ``make eco-final`` of run 5 into another folder (``ECO_ARRAY_DIR``)
 gave the same final netlist and DEF byte for byte, and the same extraction
 but for the SPEF's date.
 
-Sign-off of this run, in part
------------------------------
+Sign-off of this run
+--------------------
 
-``signoff run -j 8 signoff/jet_array_eco.toml --only
-frozen,equiv,goals,clocks,electrical,slack``, with an output folder of its
-own, on this run's final top and the patched RTL's synthesis::
+``signoff run -j 8 signoff/jet_array_eco.toml --record`` on this run's
+final top, the patched RTL's synthesis and the tile's own sign-off run in
+the build folder, in the checkout of ad1e3bf, took 48 minutes beside the
+project's own checks and another build (``runs/excerpts/jet_array_eco_run6_record.txt``)::
 
-    PASS  frozen       5 of 5 items passed, 64 s
-    PASS  equiv        6 of 6 items passed, 72 s
-    FAIL  electrical   13 of 14 items passed, 77 s
-            fail pending/*: nothing fails under the pending row jet_array_eco:electrical: remove the row
-    PASS  slack        36 of 36 items passed, 77 s
-    FAIL  clocks       16 of 17 items passed, 566 s
-            fail pending/*: nothing fails under the pending row jet_array_eco:clocks: remove the row
-    ERROR goals        4 of 7 items passed, 0 s
-    SIGNOFF FAIL jet_array_eco (not signed off): 3 passed; failed: clocks, electrical, goals; not run: ...
+    PASS  frozen       5 of 5 items passed, 188 s
+    PASS  equiv        6 of 6 items passed, 507 s
+    PASS  lvs          7 of 7 items passed, 548 s
+    PASS  clocks       16 of 16 items passed, 1134 s
+    PASS  bench        16 of 16 items passed, 1145 s
+    PASS  ir           2 of 2 items passed, 1545 s
+    PASS  mutants      2 of 2 items passed, 2335 s
+    PASS  drc          3 of 3 items passed, 2894 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row jet_array_eco:record: remove the row
+            note: 15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL jet_array_eco (not signed off): 29 passed; failed: record; open: parasitics; not applicable: antenna, rebuilt, faults
 
-Every measured item of electrical and clocks passes: no pin over the slew
-or capacitance limit in either mode at SS, TT or FF (worst slew 289.1 ps at
-SS), clock-pin slew 57.41 ps at TT against 60, port skew 29.8 ps at most.
-The two failures are the pending rows that run 4's misses left, which now
-cover nothing. Equivalence proves the next state of all 3,622 registers and
-all 684 outputs equal to the synthesised netlist, frozen finds no change of
-ports, pins, pin order, outline or placement, and slack passes all 36 items.
-Sign-off counts 434 cells added and none resized, moved or removed, within
-the ECO's goals, and 981 nets rerouted. The three goals in error need the
-bench and the die area, from checks that this partial run left out.
+Every check but two passes. The record run wrote the ECO's 15 figures into
+``runs/signoff.csv``, so the pending row that stood for the missing record
+covered nothing and failed; it is removed, which leaves the parasitics
+'tool:' row as the only open item. Parasitics counts the same 7,848 nets
+between abutting tiles, of 38,019 loaded nets, as on release 1.0's top.
+The figures:
+
+=========================  ===========================================
+item                       result
+=========================  ===========================================
+slack, func                setup +14.2 / +160.7 / +237.9 ps and hold
+                           +21.5 / +16.2 / +6.3 ps at SS / TT / FF
+slack, shift               setup +695.9 / +795.1 / +853.0 ps and hold
+                           +21.5 / +16.2 / +6.3 ps at SS / TT / FF
+electrical                 0 pins over in either mode; worst slew
+                           289.1 ps at SS (``_19181_/B1``), worst load
+                           15.4 fF at FF against 23.0
+clocks                     3,644 clock pins on the built tree; clock-pin
+                           slew 57.41 ps at TT against 60; port skew
+                           29.8 ps at most against 50
+goals                      434 cells added (at most 600), 0 resized
+                           (at most 40), 0 moved, 0 removed
+rerouted                   981 nets, by sign-off's count
+equivalence, rtl           all 3,622 registers and the outputs, with
+                           scan_en and test_mode at 0
+bench, gatesim             12 runs of the patched bench, ``+test=parity``
+                           among them, on the RTL and on the synthesised
+                           and final netlists from four start states
+coverage, mutants          100% of lines and branches; 96.7% (29 of 30)
+                           and 95.0% (19 of 20), survivors 26 and 95 as
+                           in release 1.0
+DRC                        258 of the die's 1,290 windows, 0 violations,
+                           2,894 s
+LVS, routing               0 opens of 40,263 nets, 0 shorts, 0 router
+                           violations
+IR drop                    1.08% on VDD, 1.41% on VSS (9.84 mV at SRAM
+                           bank 0), against the top's 1.5%
+power                      178.2 mW at TT in the workload run, 171.0 mW
+                           of it in the macros
+area, cells                3,539.0 um2 of cells, 25,855 placed; wire
+                           495,329 um
+=========================  ===========================================
+
+The project's own checks on the same top all pass
+(``runs/excerpts/jet_array_eco_run6_checks.txt``): flat timing of the top
+with all 16 tiles in both modes at SS and FF, with all 70 abutments (setup
++14.2 ps at SS, hold +12.8 ps at SS and +0.8 ps at FF, as in release 1.0
+but for setup); the targets script, 12 of 12 (band 51.6%, mean insertion
+597.8 ps over 52,929 ``clk`` registers, skew 68.5 ps, hold buffers 5.38%
+of the top's cell area, SLVT 10.1% of its cells); scan shift through all
+36 chains of the final netlist from two seeds, chain 32 at 1,151 flops and
+inverted; the tile's views against release 1.0's SHA-256 values and its GDS
+digest; and the hand-off views of 1.1 with their comparison at SS, TT and
+FF. Four-state ran on the patched RTL, which this run does not change.
 
 Unchecked
 ---------
 
-- The rest of the ECO's sign-off configuration (bench, gatesim, rtl, DRC,
-  LVS, power, IR and the other checks) did not run on this run's top, nor
-  did the project's own checks (flat timing, targets, scan shift through
-  chain 32, four-state). They ran on run 4's top.
-- DRC here is the router's count only.
+- The release run of 1.1, one ``make signoff`` from a clean clone with an
+  empty build folder, and ``signoff run --release`` on each configuration
+  have not been completed; the figures above are this checkout's, built
+  on its own build of release 1.0.
+- DRC ran on 258 of 1,290 windows, as sign-off draws them.
 - The stage's two-corner session warns that the fast corner's ``XOR2x2``
   and ``XNOR2x2`` arcs (STA-1111) do not match the slow corner's, as in the
   release's own rounds, so its fast-corner figures through those cells are

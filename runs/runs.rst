@@ -46,6 +46,7 @@ release run            jet_array  detailed route  +13.7     0          -11.4    
 release run            jet_tile   GDS             +17.3     0          +1.8       0         0       3,617.9
 release run            jet_array  GDS after ECO   +23.5     0          +6.8       0         0       3,470.6
 readout parity ECO     jet_array  GDS after ECO   +15.1     0          +5.8       0         0       3,538.8
+readout parity ECO 6   jet_array  GDS after ECO   +14.2     0          +6.3       0         0       3,539.0
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
@@ -71,7 +72,9 @@ passing on sign-off's 258 windows).
 
 The pictures in this folder come from the flow's picture stages (the tile's
 placed and routed pictures and the top's placed one) and are reduced in
-colours with ImageMagick to keep them small.
+colours with ImageMagick to keep them small. ``jet_array_eco_routed.png``
+is drawn by ``make eco-picture`` (``flow/eco/picture.tcl``) from the ECO's
+sixth run, as an SVG converted by ImageMagick.
 
 The slew-limit rows are the clean-clone build at cccc4c7, with the clock
 trim and ECO rounds 4 and 5 at 384f402 (run record Closure pass, Release
@@ -84,6 +87,7 @@ record Release 1.0): global route after its repair and the route as
 extracted before the ECO (the flow's figures), and the GDS rows from each
 level's ``signoff run``.
 
-The readout parity row is the third routed run of the ECO stage at 52d1354
-on release 1.0's top, with sign-off's figures; its DRC column is the deck's
-count on sign-off's 258 windows.
+The readout parity rows are the fourth run of the ECO stage, at 52d1354,
+and its sixth, at ad1e3bf, each on release 1.0's top, with sign-off's
+figures; their DRC column is the deck's count on sign-off's 258 windows
+(run record Readout parity ECO).

@@ -25,30 +25,33 @@ Level-1 accept and readout). The change is a functional ECO on release
 1.0's routed top: patches in `eco/` that make applies to a copy of the RTL,
 bench and model, the stage `make eco-final` on the routed database, and
 the sign-off configuration `jet_array_eco` (run record Readout parity ECO).
-Its routed top of 52d1354 gave these results, from that checkout's build
-of release 1.0, not from a clean-clone release run:
+Its sixth run, the stage of ad1e3bf, gave these results in that checkout,
+on the checkout's own build of release 1.0; they are not yet those of a
+clean-clone release run:
 
-- `signoff run` on `jet_array_eco`: SIGNOFF FAIL, 26 passed. Equivalence
-  with the patched RTL's synthesis, the frozen placement, pins and
-  outline, slack in both modes at SS, TT and FF (setup +15.1 ps at SS,
-  hold +5.8 ps at FF), DRC on 258 windows, LVS, bench, gatesim and goals
-  (427 cells added, 0 resized, moved or removed) pass. It fails on 2 pins
-  over the slew limit (350.7 ps at SS, on one new tree's root net), 8 clock
-  pins over the 60 ps limit at TT (94.2 ps, on the leaf that the six
-  parity flops joined), the tile's own run missing from the build folder
-  (levels, power and IR then passed in a second run with it: 178.2 mW,
-  IR drop 1.08% and 1.41%), and the record, which has no row for the ECO
-  yet. Parasitics is open on its 'tool:' row.
+- `signoff run --record` on `jet_array_eco`: 29 checks pass, among them
+  equivalence with the patched RTL's synthesis, the frozen ports, pins,
+  pin order, outline and placement, slack in both modes at SS, TT and FF
+  (setup +14.2 ps at SS, hold +6.3 ps at FF), electrical (worst slew
+  289.1 ps), clocks (57.4 ps at TT), DRC on 258 windows, LVS, bench with
+  `+test=parity`, gatesim, mutants, IR drop (1.08% and 1.41%), power
+  (178.2 mW), levels and the goals: 434 cells added, none resized, moved
+  or removed. Parasitics is open on its 'tool:' row. The run wrote the
+  ECO's figures to `runs/signoff.csv`, and its record item failed only on
+  the pending row that had stood for the missing record, now removed. So
+  the verdict that this data gives with the committed rows is SIGNOFF OPEN
+  on the parasitics row alone; that run has not been made.
 - The project's own checks on that top pass: flat timing in both modes at
   SS and FF with all 70 abutments, the targets script (12 of 12, band
-  51.6%, clock skew 71.5 ps), scan shift and four-state. The tile's LEF,
-  Liberty and netlist equal release 1.0's.
-- The stage at HEAD splits long new wires and gives the parity flops a
-  clock leaf of their own. Its run passes frozen, equiv, slack, clocks
-  (57.4 ps at TT) and electrical in a partial sign-off (setup +14.2 ps at
-  SS, hold +6.3 ps at FF, 434 cells added); bench, DRC, LVS, IR and the
-  own checks have not been run on it. The hand-off views of 1.1 are not
-  written. Release 1.0 below stays the shipped release.
+  51.6%, skew 68.5 ps), scan shift through all 36 chains and four-state.
+  The tile's LEF, Liberty and netlist equal release 1.0's, and its GDS
+  does but for its dates. `make eco-handoff` wrote the views of 1.1 and
+  `make eco-handoff-compare` passes at SS, TT and FF.
+- The release run of 1.1, one `make signoff` from a clean clone with an
+  empty build folder, and `signoff run --release` on each configuration,
+  have not been completed. Release 1.0 below stays the shipped release.
+
+![jet_array after the readout parity ECO, added cells in red](runs/jet_array_eco_routed.png)
 
 **Release run at 155083e: `jet_tile` is signed off; `jet_array` is not.**
 One `make signoff` from a clean clone of 155083e (the run record Release
@@ -139,6 +142,7 @@ review finding or a failing test, named in its commit.
 | `make floorplan-check-case`, `make floorplan-check-strap-case`, `make targets-case`, `make targets-outline-case`, `make abutments-case`, `make handoff-compare-case`, `make handoff-views-case` | each check of the project on a bad input, which it must fail |
 | `make eco-source`, `make eco-synth` | the patched copy of RTL, bench, model and cases in `build/eco/src`, and its synthesis with the frozen settings |
 | `make eco-final` | the readout parity ECO on release 1.0's routed top, its route, fill, final database and GDS in `build/eco/jet_array` |
+| `make eco-picture` | the picture of the ECO's routed top with the added cells in red |
 | `make eco-flat-timing`, `make eco-targets`, `make eco-scan-shift`, `make eco-fourstate`, `make eco-tile-views`, `make eco-handoff`, `make eco-handoff-compare` | the project's own checks and the hand-off views on the ECO's top, and the tile's views against release 1.0 |
 | `make signoff` | release 1.0's two levels from a clean checkout to GDS, then the ECO, `signoff run` on `jet_tile`, `jet_array` and `jet_array_eco`, and the project's own checks and hand-off views on the ECO's top, in six lanes side by side |
 
@@ -157,7 +161,7 @@ One item of `signoff` cannot serve this design as it stands: its parasitics
 check counts the 7,848 nets between abutting tiles, which meet at their
 shared edge with no wire of the top, as nets without parasitics, although
 its routing check finds no open on them (seen again with `signoff` 1.6d on
-all three routed tops of the split band, the final top and the release run at 155083e). That item stays open in
+all three routed tops of the split band, the final top, the release run at 155083e and the ECO's sixth routed top). That item stays open in
 `signoff/pending` as a row whose reason starts with 'tool:', and the targets
 script's check that every inter-tile pin pair lies on one track stands in.
 
