@@ -305,6 +305,14 @@ area, cells                3,539.0 um2 of cells, 25,855 placed; wire
                            495,329 um
 =========================  ===========================================
 
+A plain ``signoff run -j 4`` of the same configuration at 610d24b, with the
+row removed and the figures recorded, on the same data and with an output
+folder of its own, took 91 minutes beside a build and gave SIGNOFF OPEN,
+30 passed, open only on parasitics; its record passes all 17 figures
+(``runs/excerpts/jet_array_eco_run6_plain.txt``)::
+
+    SIGNOFF OPEN jet_array_eco (not signed off): 30 passed; open: parasitics; not applicable: antenna, rebuilt, faults
+
 The project's own checks on the same top all pass
 (``runs/excerpts/jet_array_eco_run6_checks.txt``): flat timing of the top
 with all 16 tiles in both modes at SS and FF, with all 70 abutments (setup

@@ -38,9 +38,10 @@ clean-clone release run:
   (178.2 mW), levels and the goals: 434 cells added, none resized, moved
   or removed. Parasitics is open on its 'tool:' row. The run wrote the
   ECO's figures to `runs/signoff.csv`, and its record item failed only on
-  the pending row that had stood for the missing record, now removed. So
-  the verdict that this data gives with the committed rows is SIGNOFF OPEN
-  on the parasitics row alone; that run has not been made.
+  the pending row that had stood for the missing record, now removed.
+- A plain `signoff run` on the same data at 610d24b, with the committed
+  rows: SIGNOFF OPEN, 30 passed, open only on parasitics; the record
+  passes 17 of 17 figures.
 - The project's own checks on that top pass: flat timing in both modes at
   SS and FF with all 70 abutments, the targets script (12 of 12, band
   51.6%, skew 68.5 ps), scan shift through all 36 chains and four-state.
@@ -99,7 +100,7 @@ Every figure below comes from that run.
 | power | | top 178.1 mW, tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; top mutants 96.7% / 95.0%; the two survivors changed no output in reasoning and simulation, unproved (run record Release 1.0) | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF | view comparison |
-| CI time | about 20 minutes | 14 min 54 s on a clean clone of 8fc7c73 with an empty HOME (5 passed, 0 failed), with the ECO's function checks in place of the frozen top's and other runs beside it | `.ci/run` |
+| CI time | about 20 minutes | 16 min 20 s on a clean clone of 610d24b with an empty HOME (5 passed, 0 failed), with the ECO's function checks in place of the frozen top's and two sign-off runs and a build beside it | `.ci/run` |
 
 Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
