@@ -51,7 +51,7 @@ readout parity ECO 6   jet_array  GDS after ECO   +14.2     0          +6.3     
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
 Placed top; First full sign-off of the tile; First full pass of the top;
-Closure pass; Readout parity ECO. The closure pass's tile row gives sign-off's figures; its top
+Closure pass; Release 1.0; Readout parity ECO; Release 1.1. The closure pass's tile row gives sign-off's figures; its top
 rows give the flow's figures after repair (placement parasitics), and the
 36.288 um band's overflow is that of a three-round diagnostic route, since
 the stage's own route was stopped after 80 rounds. The

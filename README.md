@@ -18,39 +18,38 @@ band on the west side with the SRAM column split into a south and a north
 stack, the row merge between them, and the 4 x 4 tiles of 63.936 x
 99.36 um (die 295.488 x 427.68 um, 126,374 um2), from the release run.
 
-**Release 1.1, the readout parity ECO, is not released yet.** The header
-of every readout packet gains the even parity of each data word in bits
-`[14:9]` and the parity of its own bits `[8:0]` in bit 15 (Interface,
-Level-1 accept and readout). The change is a functional ECO on release
-1.0's routed top: patches in `eco/` that make applies to a copy of the RTL,
-bench and model, the stage `make eco-final` on the routed database, and
-the sign-off configuration `jet_array_eco` (run record Readout parity ECO).
-Its sixth run, the stage of ad1e3bf, gave these results in that checkout,
-on the checkout's own build of release 1.0; they are not yet those of a
-clean-clone release run:
+**Release 1.1, the readout parity ECO, is built and signed off as far as
+`signoff` allows, but its release run is not complete, so release 1.0 below
+stays the shipped release.** The header of every readout packet gains the
+even parity of each data word in bits `[14:9]` and the parity of its own
+bits `[8:0]` in bit 15 (Interface, Level-1 accept and readout). The change
+is a functional ECO on release 1.0's routed top: patches in `eco/` that
+make applies to a copy of the RTL, bench and model, the stage `make
+eco-final` on the routed database, and the sign-off configuration
+`jet_array_eco` (run records Readout parity ECO and Release 1.1).
 
-- `signoff run --record` on `jet_array_eco`: 29 checks pass, among them
-  equivalence with the patched RTL's synthesis, the frozen ports, pins,
-  pin order, outline and placement, slack in both modes at SS, TT and FF
-  (setup +14.2 ps at SS, hold +6.3 ps at FF), electrical (worst slew
-  289.1 ps), clocks (57.4 ps at TT), DRC on 258 windows, LVS, bench with
-  `+test=parity`, gatesim, mutants, IR drop (1.08% and 1.41%), power
-  (178.2 mW), levels and the goals: 434 cells added, none resized, moved
-  or removed. Parasitics is open on its 'tool:' row. The run wrote the
-  ECO's figures to `runs/signoff.csv`, and its record item failed only on
-  the pending row that had stood for the missing record, now removed.
-- A plain `signoff run` on the same data at 610d24b, with the committed
-  rows: SIGNOFF OPEN, 30 passed, open only on parasitics; the record
-  passes 17 of 17 figures.
-- The project's own checks on that top pass: flat timing in both modes at
-  SS and FF with all 70 abutments, the targets script (12 of 12, band
-  51.6%, skew 68.5 ps), scan shift through all 36 chains and four-state.
-  The tile's LEF, Liberty and netlist equal release 1.0's, and its GDS
-  does but for its dates. `make eco-handoff` wrote the views of 1.1 and
-  `make eco-handoff-compare` passes at SS, TT and FF.
-- The release run of 1.1, one `make signoff` from a clean clone with an
-  empty build folder, and `signoff run --release` on each configuration,
-  have not been completed. Release 1.0 below stays the shipped release.
+- `make signoff` in a clean clone of ad1e3bf, from an empty build folder,
+  rebuilt release 1.0's tile and top byte for byte (the GDS but for its
+  dates) and ran the ECO to GDS, equal byte for byte to the ECO's sixth run
+  in the working checkout. Its sign-off lanes then stopped on a full disk.
+- `make signoff` again in the same clone, moved to c2c468b (records, docs
+  and pending rows only; nothing rebuilt): `jet_tile` SIGNOFF PASS
+  (28 passed); `jet_array` stopped in DRC at 202 of 258 windows, after 25 checks had passed and with parasitics open; `jet_array_eco` SIGNOFF OPEN, 30
+  passed, open only on the parasitics 'tool:' row. Setup +14.2 ps at SS and
+  hold +6.3 ps at FF; 434 cells added, none resized, moved or removed;
+  electrical, clocks (57.4 ps at TT), DRC on 258 windows, LVS, IR drop
+  (1.08% and 1.41%), bench with `+test=parity`, gatesim, mutants and the
+  record (17 of 17) pass.
+- The project's own checks on the ECO's top pass in the same run: flat
+  timing in both modes at SS and FF with all 70 abutments, the targets
+  script (12 of 12, band 51.6%, skew 68.5 ps), scan shift through all 36
+  chains, four-state, the tile's views against release 1.0, and the 1.1
+  hand-off views of `make eco-handoff` with `make eco-handoff-compare` at
+  SS, TT and FF.
+- `signoff run --release`: `jet_tile` SIGNOFF PASS (28 passed);
+  `jet_array` and `jet_array_eco` not completed. Their release bars admit
+  no open item, so each can give no better than SIGNOFF FAIL on the
+  parasitics row.
 
 ![jet_array after the readout parity ECO, added cells in red](runs/jet_array_eco_routed.png)
 
