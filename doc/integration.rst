@@ -18,9 +18,9 @@ values.
 
 Figures of the ECO's top come from the ECO's sixth run in a checkout of
 ad1e3bf, on that checkout's build of release 1.0, unless a line names
-another run. The release clone's build of the ECO, from an empty build
-folder, equals it byte for byte, and its sign-off and own checks gave the
-same figures; the release run of 1.1 is not yet complete (run record
+another run. In the release clone's build, from an empty build folder, the
+ECO's final netlist, DEF and database equal it byte for byte, and its
+sign-off and own checks gave the same figures; the release run of 1.1 is not yet complete (run record
 Release 1.1). Figures of
 the tile and of what the ECO does not change (outline, pins, supply grid,
 ``reg_clk`` tree) come from the release run of 1.0, one ``make signoff``

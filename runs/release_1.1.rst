@@ -16,7 +16,7 @@ link and the locked limits beside the clone, started at 21:52 on
 frozen top's detailed routing, 8 in every ECO session, 3 for the sign-off
 of the tile and of release 1.0's top, 6 for the ECO's, and 2 for each lane
 of own checks. Other runs shared the machine: sign-off runs of the ECO's
-top in the working checkout and the CI trial.
+top in the working checkout, the CI trial and the release runs below.
 
 =======================  ========  ===============================================
 step                     ended     result
@@ -25,9 +25,11 @@ tile to GDS and views    22:13     final netlist, DEF and database equal release
                                    1.0's release data byte for byte; LEF and
                                    Liberty equal release 1.0's SHA-256 values
 top to GDS               00:43     route and the five ECO rounds in 2,021, 1,932,
-                                   1,463, 69, 1,017 and 1,009 s; every round's
-                                   database, the final netlist, DEF and database
-                                   equal release 1.0's release data byte for byte
+                                   1,463, 69, 1,017 and 1,009 s; the routed
+                                   database, those of rounds 1, 2 and 4, and the
+                                   final netlist, DEF and database equal release
+                                   1.0's release data byte for byte (the others
+                                   were not compared)
 patched copy, synthesis  21:53     18,614 cells
 ECO stage                01:27     the route stopped once on DRT-1231 (1,128 s)
                                    and routed clean in its second session
@@ -36,8 +38,10 @@ ECO stage                01:27     the route stopped once on DRT-1231 (1,128 s)
                                    working checkout byte for byte
 =======================  ========  ===============================================
 
-The GDS and SPEF files differ from the earlier ones only by the dates that
-they carry, as the tile's digest check shows for the tile.
+The GDS and SPEF files carry the time of writing, so their SHA-256 values
+differ from the earlier ones. The tile's GDS equals release 1.0's with its
+dates zeroed (the tile views check); the top's GDS and the SPEF files were
+not compared past their checksums.
 
 Of the sign-off lanes, the tile's ``signoff run`` ended in SIGNOFF PASS
 with 28 checks passed. The scan lane passed (scan shift of both final
@@ -76,8 +80,9 @@ jet_array        stopped in DRC (202 of 258 windows done); 25 checks
 jet_array_eco    SIGNOFF OPEN: 30 passed; open: parasitics
 ===============  =========================================================
 
-The ECO's run equals the plain run of the ECO's sixth run in the working
-checkout figure for figure, and its record passes all 17 figures:
+The ECO's run gives the same slack, cell, clock, IR, power and mutant
+figures as the plain run of the ECO's sixth run in the working checkout,
+and its record passes all 17 recorded figures:
 
 =======  ======  ===========  ==========
 mode     corner  setup        hold
@@ -110,8 +115,8 @@ Release runs
 - ``signoff run --release`` on ``jet_array``, in the same second clone:
   stopped after 17 checks to free memory for the ECO's runs (parasitics
   failed as in release 1.0's release run, and the 16 others passed). Its
-  data are release 1.0's release data byte for byte (the GDS but for its
-  dates), whose ``--release`` verdict was SIGNOFF FAIL on the parasitics row
+  final netlist, DEF and database are release 1.0's release data byte for
+  byte, whose ``--release`` verdict was SIGNOFF FAIL on the parasitics row
   alone.
 - ``signoff run --release`` on ``jet_array_eco``: not completed. The first
   try stopped when the disk filled; two further tries, beside the second

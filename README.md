@@ -29,9 +29,10 @@ eco-final` on the routed database, and the sign-off configuration
 `jet_array_eco` (run records Readout parity ECO and Release 1.1).
 
 - `make signoff` in a clean clone of ad1e3bf, from an empty build folder,
-  rebuilt release 1.0's tile and top byte for byte (the GDS but for its
-  dates) and ran the ECO to GDS, equal byte for byte to the ECO's sixth run
-  in the working checkout. Its sign-off lanes then stopped on a full disk.
+  rebuilt release 1.0's tile and top and ran the ECO to GDS; the final
+  netlists, DEF files and databases equal release 1.0's release data and
+  the ECO's sixth run in the working checkout byte for byte, and the tile's
+  GDS equals release 1.0's with its dates zeroed. Its sign-off lanes then stopped on a full disk.
 - `make signoff` again in the same clone, moved to c2c468b (records, docs
   and pending rows only; nothing rebuilt): `jet_tile` SIGNOFF PASS
   (28 passed); `jet_array` stopped in DRC at 202 of 258 windows, after 25 checks had passed and with parasitics open; `jet_array_eco` SIGNOFF OPEN, 30
