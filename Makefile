@@ -128,8 +128,8 @@ signoff-lane-timing: tile-final eco-final
 	status=0; $(signoff_check) eco-flat-timing || status=1; $(signoff_check) eco-targets || status=1; exit $$status
 
 signoff-lane-views: tile-final eco-final
-	status=0; $(signoff_check) eco-tile-views || status=1; $(signoff_check) eco-handoff || status=1; \
-	$(signoff_check) eco-handoff-compare || status=1; exit $$status
+	status=0; $(signoff_check) eco-tile-views || status=1; $(signoff_check) handoff || status=1; \
+	$(signoff_check) handoff-compare || status=1; exit $$status
 
 signoff-lane-scan: tile-final eco-final
 	status=0; $(signoff_check) eco-scan-shift || status=1; $(signoff_check) eco-fourstate || status=1; exit $$status

@@ -10,7 +10,8 @@ ECO_SCAN_DIR ?= build/eco/scan_shift
 ECO_FOURSTATE_DIR ?= build/eco/fourstate
 ECO_HANDOFF_DIR ?= build/eco/handoff
 
-.PHONY: eco-tile-views eco-flat-timing eco-targets eco-scan-shift eco-fourstate eco-handoff eco-handoff-compare
+.PHONY: eco-tile-views eco-flat-timing eco-targets eco-scan-shift eco-fourstate eco-handoff eco-handoff-compare \
+	handoff handoff-compare
 
 # tile views against release 1.0
 # The tile is rebuilt by the frozen flow and must come out as released. Its
@@ -87,8 +88,12 @@ eco-handoff: eco-tile-views
 		sed -i 's|make array-final: $(ECO_TOP_FINAL)/|$(ECO_TOP_RUN): $(ECO_TOP_FINAL)/|' $$record || exit 1; \
 		rm -f $(ECO_HANDOFF_DIR)/manifest.csv; \
 	done
-	$(MAKE) -j1 $(eco_handoff_variables) handoff
+	$(MAKE) -j1 $(eco_handoff_variables) handoff-write
 	cut -d, -f1,3,6 $(ECO_HANDOFF_DIR)/manifest.csv
 
 eco-handoff-compare: eco-handoff
-	$(MAKE) -j1 $(eco_handoff_variables) handoff-compare
+	$(MAKE) -j1 $(eco_handoff_variables) handoff-write-compare
+
+# The ECO's top is the one shipped, so the hand-off targets give its views.
+handoff: eco-handoff
+handoff-compare: eco-handoff-compare

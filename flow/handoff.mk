@@ -111,8 +111,13 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.tcl
 	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_VIEWS) > $@.part
 	mv $@.part $@
 
-.PHONY: handoff handoff-compare handoff-compare-case handoff-views-case
-handoff: $(HANDOFF_DIR)/manifest.csv
+.PHONY: handoff-write handoff-write-compare handoff-1.0 handoff-compare-1.0 handoff-compare-case handoff-views-case
+# The writer and its comparison take the folders above. With their defaults
+# they give release 1.0's views; make handoff and make handoff-compare give
+# release 1.1's (flow/eco_checks.mk).
+handoff-write: $(HANDOFF_DIR)/manifest.csv
+handoff-1.0: handoff-write
+handoff-compare-1.0: handoff-write-compare
 
 # pin tables of the integration notes, on one thread
 .PHONY: integration-pins
@@ -142,7 +147,7 @@ handoff_tile_sdc = constraints/jet_tile.sdc constraints/jet_tile_drive.sdc
 
 
 # Every session runs, and the target fails if one of them does.
-handoff-compare: $(HANDOFF_VIEWS) flow/handoff/compare_views.tcl $(handoff_tile_sdc) constraints/jet_array.sdc
+handoff-write-compare: $(HANDOFF_VIEWS) flow/handoff/compare_views.tcl $(handoff_tile_sdc) constraints/jet_array.sdc
 	mkdir -p $(handoff_compare_dir)
 	status=0; \
 	for corner in $(handoff_corners); do \

@@ -107,8 +107,10 @@ estimate.
 
 ### Hand-off views
 
-`make handoff` builds into `build/handoff/`, with `manifest.csv` giving each
-file's run, commit, size and SHA-256 (the release run's manifest is copied
+`make handoff` builds the views of release 1.1 into `build/eco/handoff/`,
+from the tile's final database and the ECO's top, with `manifest.csv` giving
+each file's run, commit, size and SHA-256; `make handoff-1.0` builds
+release 1.0's into `build/handoff/` (the release run's manifest is copied
 into the run record Release 1.0):
 
 - `jet_array`: GDS with the tile's GDS in all 16 places (the SRAMs stay
@@ -118,8 +120,8 @@ into the run record Release 1.0):
   parent applies to the views.
 - `jet_tile`: the same set, with its own GDS.
 
-`make handoff-compare` compares each level's Liberty with flat timing at
-each corner; doc/integration.rst is the integrator's reference, with the
+`make handoff-compare` (`make handoff-compare-1.0` for release 1.0)
+compares each level's Liberty with flat timing at each corner; doc/integration.rst is the integrator's reference, with the
 figures of the release run.
 
 ## RTL freeze
@@ -139,13 +141,13 @@ review finding or a failing test, named in its commit.
 | `make tile-final` | the tile through clock tree, repair, routing, fill, GDS and hand-off views |
 | `make array-final` | the top from its netlist through floorplan, placement, clock tree, repair, routing, five ECO rounds on the extracted top (the fourth after a trim of the routed clock tree), fill and GDS on the tile's views |
 | `make flat-timing`, `make targets`, `make scan-shift`, `make fourstate` | the project's own checks on the final data |
-| `make handoff`, `make handoff-compare` | the hand-off views of both levels into `build/handoff` with their manifest, and the comparison of each level's Liberty with flat timing |
+| `make handoff`, `make handoff-compare` | the hand-off views of release 1.1, both levels on the ECO's top, into `build/eco/handoff` with their manifest, and the comparison of each level's Liberty with flat timing (`make handoff-1.0` and `make handoff-compare-1.0`: release 1.0's, into `build/handoff`) |
 | `make floorplan-check-case`, `make floorplan-check-strap-case`, `make targets-case`, `make targets-outline-case`, `make abutments-case`, `make handoff-compare-case`, `make handoff-views-case` | each check of the project on a bad input, which it must fail |
 | `make eco-source`, `make eco-synth` | the patched copy of RTL, bench, model and cases in `build/eco/src`, and its synthesis with the frozen settings |
 | `make eco-final` | the readout parity ECO on release 1.0's routed top, its route, fill, final database and GDS in `build/eco/jet_array` |
 | `make eco-picture` | the picture of the ECO's routed top with the added cells in red |
-| `make eco-flat-timing`, `make eco-targets`, `make eco-scan-shift`, `make eco-fourstate`, `make eco-tile-views`, `make eco-handoff`, `make eco-handoff-compare` | the project's own checks and the hand-off views on the ECO's top, and the tile's views against release 1.0 |
-| `make signoff` | release 1.0's two levels from a clean checkout to GDS, then the ECO, `signoff run` on `jet_tile`, `jet_array` and `jet_array_eco`, and the project's own checks and hand-off views on the ECO's top, in six lanes side by side |
+| `make eco-flat-timing`, `make eco-targets`, `make eco-scan-shift`, `make eco-fourstate`, `make eco-tile-views` | the project's own checks on the ECO's top, and the tile's views against release 1.0 (`make eco-handoff` and `make eco-handoff-compare` are older names of `make handoff` and `make handoff-compare`) |
+| `make signoff` | release 1.0's two levels from a clean checkout to GDS, then the ECO, `signoff run` on `jet_tile`, `jet_array` and `jet_array_eco`, and the project's own checks and `make handoff` on the ECO's top, in six lanes side by side |
 
 `build/` holds every generated file and is not committed. CI runs
 `.ci/run`, which installs what it needs and calls `make ci`.
