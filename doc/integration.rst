@@ -372,7 +372,20 @@ Notes on the views:
   Read back on the final netlist and SPEF at SS, the ``func`` files gave the
   setup and hold slack of each level's sign-off in release 1.0's release
   run (+17.3 ps and +11.9 ps in the tile, +23.5 ps and +17.7 ps in the
-  top). This read-back was not repeated on the ECO's top.
+  top). ``make handoff-readback`` repeats the read-back on the views of
+  1.1 in both modes at SS and FF (``flow/handoff/readback.tcl``, one sta
+  session each). On the ECO's sixth run it gave, in ``func``, +17.3 ps and
+  +11.9 ps at SS and +247.3 ps and +1.8 ps at FF in the tile, and
+  +14.2 ps and +21.5 ps at SS and +233.2 ps and +8.6 ps at FF in the top;
+  in ``shift``, +695.9 ps and +25.9 ps at SS and +853.0 ps and +8.6 ps at
+  FF in the top. The tile's figures and the top's at SS equal their
+  sign-off's. At FF the top's hold reads 2.3 ps kinder than its sign-off
+  (+6.3 ps) and its ``func`` setup 4.7 ps worse (+237.9 ps): sign-off
+  chooses the reference pin of the port delays again at each corner, and at
+  FF it chose ``u_readout.last_word[62]$_DFF_P_/CLK`` for the worst hold
+  path (from ``tower_halo_south[57]``), whereas the files keep the slow
+  corner's pin. An integrator timing the top at FF from these files should
+  allow those 2.3 ps of hold at its inputs.
 - The Liberty views give setup and hold at every data input as tables over
   the transitions at the data and clock pins, and each clock-to-output delay
   as a table over the clock transition and the load. A check is that of the

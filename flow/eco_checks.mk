@@ -11,7 +11,7 @@ ECO_FOURSTATE_DIR ?= build/eco/fourstate
 ECO_HANDOFF_DIR ?= build/eco/handoff
 
 .PHONY: eco-tile-views eco-flat-timing eco-targets eco-scan-shift eco-fourstate eco-handoff eco-handoff-compare \
-	handoff handoff-compare
+	handoff handoff-compare handoff-readback
 
 # tile views against release 1.0
 # The tile is rebuilt by the frozen flow and must come out as released. Its
@@ -97,3 +97,5 @@ eco-handoff-compare: eco-handoff
 # The ECO's top is the one shipped, so the hand-off targets give its views.
 handoff: eco-handoff
 handoff-compare: eco-handoff-compare
+handoff-readback: eco-handoff
+	$(MAKE) -j1 $(eco_handoff_variables) handoff-write-readback

@@ -156,6 +156,22 @@ handoff-write-compare: $(HANDOFF_VIEWS) flow/handoff/compare_views.tcl $(handoff
 	done; \
 	exit $$status
 
+# read-back of the SDC files: each level's netlist, SPEF and mode SDC in sta
+# at SS and FF, one session each; a report, whose figures are set beside the
+# sign-off's by hand. The target fails if a session does.
+handoff_readback_dir = $(HANDOFF_DIR)/readback
+.PHONY: handoff-write-readback
+handoff-write-readback: $(HANDOFF_VIEWS) flow/handoff/readback.tcl
+	mkdir -p $(handoff_readback_dir)
+	status=0; \
+	for level in jet_tile jet_array; do for mode in $(handoff_modes); do for corner in ss ff; do \
+		log=$(handoff_readback_dir)/$${level}_$${mode}_$$corner.log; \
+		READBACK_DIR=$(HANDOFF_DIR) READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+		timeout $(HANDOFF_TIMEOUT) $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/readback.tcl > $$log 2>&1 || status=1; \
+		grep "^sdc read-back" $$log || { status=1; echo "sdc read-back $$level $$mode $$corner: no result, see $$log"; }; \
+	done; done; done; \
+	exit $$status
+
 # The case halves the setup of one halo input in a copy of the tile's slow
 # view, and the comparison must fail on that pin.
 handoff_case_dir = $(handoff_compare_dir)/case

@@ -121,7 +121,9 @@ into the run record Release 1.0):
 - `jet_tile`: the same set, with its own GDS.
 
 `make handoff-compare` (`make handoff-compare-1.0` for release 1.0)
-compares each level's Liberty with flat timing at each corner; doc/integration.rst is the integrator's reference, with the
+compares each level's Liberty with flat timing at each corner, and `make
+handoff-readback` reads each level's netlist, SPEF and SDC files back in sta
+at SS and FF; doc/integration.rst is the integrator's reference, with the
 figures of the release run.
 
 ## RTL freeze
