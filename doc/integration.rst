@@ -16,12 +16,11 @@ none of its cells; only the fill is drawn again. Its tile is release
 1.0's, whose LEF, Liberty and netlist equal release 1.0's by their SHA-256
 values.
 
-Figures of the ECO's top come from the ECO's sixth run in a checkout of
-ad1e3bf, on that checkout's build of release 1.0, unless a line names
-another run. In the release clone's build, from an empty build folder, the
-ECO's final netlist, DEF and database equal it byte for byte, and its
-sign-off and own checks gave the same figures; the release run of 1.1 is not yet complete (run record
-Release 1.1). Figures of
+Figures of the ECO's top come from the release run of 1.1, one ``make
+signoff`` from a clean clone of 03e59bb (the run record Release 1.1),
+unless a line names another run. Its final netlist and DEF equal those of
+the ECO's sixth run in a checkout of ad1e3bf byte for byte, and its
+sign-off and own checks gave the same figures as that run. Figures of
 the tile and of what the ECO does not change (outline, pins, supply grid,
 ``reg_clk`` tree) come from the release run of 1.0, one ``make signoff``
 from a clean clone of 155083e (the run record Release 1.0). The outline

@@ -47,6 +47,7 @@ release run            jet_tile   GDS             +17.3     0          +1.8     
 release run            jet_array  GDS after ECO   +23.5     0          +6.8       0         0       3,470.6
 readout parity ECO     jet_array  GDS after ECO   +15.1     0          +5.8       0         0       3,538.8
 readout parity ECO 6   jet_array  GDS after ECO   +14.2     0          +6.3       0         0       3,539.0
+release 1.1 run        jet_array  GDS after ECO   +14.2     0          +6.3       0         0       3,539.0
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;

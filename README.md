@@ -18,43 +18,52 @@ band on the west side with the SRAM column split into a south and a north
 stack, the row merge between them, and the 4 x 4 tiles of 63.936 x
 99.36 um (die 295.488 x 427.68 um, 126,374 um2), from the release run.
 
-**Release 1.1, the readout parity ECO, is built and signed off as far as
-`signoff` allows, but its release run is not complete, so release 1.0 below
-stays the shipped release.** The header of every readout packet gains the
-even parity of each data word in bits `[14:9]` and the parity of its own
-bits `[8:0]` in bit 15 (Interface, Level-1 accept and readout). The change
-is a functional ECO on release 1.0's routed top: patches in `eco/` that
-make applies to a copy of the RTL, bench and model, the stage `make
-eco-final` on the routed database, and the sign-off configuration
-`jet_array_eco` (run records Readout parity ECO and Release 1.1).
+**Release 1.1, the readout parity ECO, at 03e59bb: `jet_tile` is signed
+off; `jet_array` and the shipped ECO top `jet_array_eco` are not.** The
+header of every readout packet gains the even parity of each data word in
+bits `[14:9]` and the parity of its own bits `[8:0]` in bit 15 (Interface,
+Level-1 accept and readout); release 1.0 sends zeros there. The change is a
+functional ECO on release 1.0's routed top: patches in `eco/` that make
+applies to a copy of the RTL, bench and model, the stage `make eco-final`
+on the routed database, and the sign-off configuration `jet_array_eco`
+(run records Readout parity ECO and Release 1.1). The tile and its 16
+placements do not change.
 
-- `make signoff` in a clean clone of ad1e3bf, from an empty build folder,
-  rebuilt release 1.0's tile and top and ran the ECO to GDS; the final
-  netlists, DEF files and databases equal release 1.0's release data and
-  the ECO's sixth run in the working checkout byte for byte, and the tile's
-  GDS equals release 1.0's with its dates zeroed. Its sign-off lanes then stopped on a full disk.
-- `make signoff` again in the same clone, moved to c2c468b (records, docs
-  and pending rows only; nothing rebuilt): `jet_tile` SIGNOFF PASS
-  (28 passed); `jet_array` stopped in DRC at 202 of 258 windows, after 25 checks had passed and with parasitics open; `jet_array_eco` SIGNOFF OPEN, 30
-  passed, open only on the parasitics 'tool:' row. Setup +14.2 ps at SS and
-  hold +6.3 ps at FF; 434 cells added, none resized, moved or removed;
-  electrical, clocks (57.4 ps at TT), DRC on 258 windows, LVS, IR drop
-  (1.08% and 1.41%), bench with `+test=parity`, gatesim, mutants and the
-  record (17 of 17) pass.
-- The project's own checks on the ECO's top pass in the same run: flat
-  timing in both modes at SS and FF with all 70 abutments, the targets
-  script (12 of 12, band 51.6%, skew 68.5 ps), scan shift through all 36
-  chains, four-state, the tile's views against release 1.0, and the 1.1
-  hand-off views of `make eco-handoff` with `make eco-handoff-compare` at
-  SS, TT and FF.
-- `signoff run --release`: `jet_tile` SIGNOFF PASS (28 passed);
-  `jet_array` and `jet_array_eco` not completed. Their release bars admit
-  no open item, so each can give no better than SIGNOFF FAIL on the
-  parasitics row.
+- The release run: one `make signoff` from a clean clone of 03e59bb with
+  an empty build folder, 4 h 28 min, exit status 0. It rebuilt release
+  1.0's tile and top, ran the ECO to GDS, signed off all three
+  configurations, and ran the project's own checks and `make handoff` on
+  the ECO's top. Its final netlists and DEF files equal an earlier
+  clean-clone build's byte for byte.
+- `jet_tile`: SIGNOFF PASS (28 passed), and SIGNOFF PASS under `signoff
+  run --release`.
+- `jet_array_eco`: SIGNOFF OPEN, 30 passed, open only on the parasitics
+  'tool:' row (see Tools). Setup +14.2 ps at SS and hold +6.3 ps at FF;
+  434 cells added, none resized, moved or removed; band utilisation
+  51.6%; electrical, clocks (57.4 ps at TT), DRC on 258 windows, LVS, IR
+  drop (1.08% and 1.41%), bench with `+test=parity`, gatesim, mutants and
+  the record (17 of 17) pass. `signoff run --release`: SIGNOFF FAIL, 30
+  passed, failed only parasitics, since the release bars admit no open
+  item.
+- `jet_array` (release 1.0's top, rebuilt in the same run): SIGNOFF OPEN,
+  29 passed, open only on parasitics; under `--release` SIGNOFF FAIL on
+  the same row.
+- The project's own checks on the ECO's top pass: flat timing in both
+  modes at SS and FF with all 70 abutments, the targets script (12 of 12),
+  scan shift through all 36 chains, four-state, the tile's views against
+  release 1.0, and the 1.1 views of `make handoff` with `make
+  handoff-compare` at SS, TT and FF.
+- Open since 1.0: the parasitics 'tool:' row on both tops, the two
+  unproved surviving mutants, and the lock check of `jet_array_eco`, which
+  has only its files item since the locked limits name no ECO
+  configuration. Setup at SS is 9.3 ps below release 1.0's (+14.2 against
+  +23.5 ps), on the readout path `u_readout.word_index[1]` to
+  `u_readout.ro_data[4]`.
 
 ![jet_array after the readout parity ECO, added cells in red](runs/jet_array_eco_routed.png)
 
-**Release run at 155083e: `jet_tile` is signed off; `jet_array` is not.**
+**Release 1.0, release run at 155083e: `jet_tile` is signed off;
+`jet_array` is not.**
 One `make signoff` from a clean clone of 155083e (the run record Release
 1.0) ran both levels to GDS, every ECO stage, `signoff run` at each level,
 the project's own checks and `make handoff`, and ended with exit status 0.
@@ -75,7 +84,8 @@ the project's own checks and `make handoff`, and ended with exit status 0.
   modes at SS and FF with all 70 abutments, the targets script (12 of 12),
   the view comparison at SS, TT and FF, scan shift and four-state.
 
-Every figure below comes from that run.
+Every figure below comes from release 1.0's run; the ECO's figures are in
+the run record Release 1.1.
 
 | target | specification | measured | source |
 |---|---|---|---|
