@@ -31,7 +31,7 @@ placements do not change.
 
 - The release run: one `make signoff` from a clean clone of 03e59bb with
   an empty build folder, 4 h 28 min, exit status 0. It rebuilt release
-  1.0's tile and top, ran the ECO to GDS, signed off all three
+  1.0's tile and top, ran the ECO to GDS, ran `signoff run` on all three
   configurations, and ran the project's own checks and `make handoff` on
   the ECO's top. Its final netlists and DEF files equal an earlier
   clean-clone build's byte for byte.
@@ -44,7 +44,8 @@ placements do not change.
   drop (1.08% and 1.41%), bench with `+test=parity`, gatesim, mutants and
   the record (17 of 17) pass. `signoff run --release`: SIGNOFF FAIL, 30
   passed, failed only parasitics, since the release bars admit no open
-  item.
+  item. The `--release` runs ran at 03e59bb on the earlier build's folder,
+  whose final netlists and DEF files equal the release run's.
 - `jet_array` (release 1.0's top, rebuilt in the same run): SIGNOFF OPEN,
   29 passed, open only on parasitics; under `--release` SIGNOFF FAIL on
   the same row.
@@ -53,8 +54,8 @@ placements do not change.
   scan shift through all 36 chains, four-state, the tile's views against
   release 1.0, and the 1.1 views of `make handoff` with `make
   handoff-compare` at SS, TT and FF.
-- Open since 1.0: the parasitics 'tool:' row on both tops, the two
-  unproved surviving mutants, and the lock check of `jet_array_eco`, which
+- Open: the parasitics 'tool:' row on both tops and the two unproved
+  surviving mutants, as in release 1.0, and the lock check of `jet_array_eco`, which
   has only its files item since the locked limits name no ECO
   configuration. Setup at SS is 9.3 ps below release 1.0's (+14.2 against
   +23.5 ps), on the readout path `u_readout.word_index[1]` to
