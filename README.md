@@ -111,7 +111,7 @@ the run record Release 1.1.
 | power | | top 178.1 mW, tile 9.06 mW | sign-off workload run |
 | bench, coverage, mutants | pass, 90%, 85% / 70% | both levels pass; coverage 100%; top mutants 96.7% / 95.0%; the two survivors changed no output in reasoning and simulation, unproved (run record Release 1.0) | sign-off |
 | hand-off views | no kinder than flat timing, 5 ps | both levels pass at SS, TT and FF | view comparison |
-| CI time | about 20 minutes | 16 min 20 s on a clean clone of 610d24b with an empty HOME (5 passed, 0 failed), with the ECO's function checks in place of the frozen top's and two sign-off runs and a build beside it | `.ci/run` |
+| CI time | about 20 minutes | 13 min 24 s on a clean clone of 52dff64 with an empty HOME (5 passed, 0 failed), with the ECO's function checks in place of the frozen top's and nothing else running; 17 min 14 s on 585a13f beside the release run | `.ci/run` |
 
 Timing that touches the SRAMs rests on their typical-only model and is an
 estimate.
