@@ -16,9 +16,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/check_targets.mk
 include flow/handoff.mk
-include flow/eco_source.mk
-include flow/eco_stage.mk
-include flow/eco_checks.mk
+include flow/formal.mk
 
 # synthesis
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
@@ -57,36 +55,30 @@ build/jet_array/1_synth.v build/jet_array/1_synth.sdc &: $(call synth_inputs,jet
 	$(call synthesise,jet_array,$(CURDIR)/build/jet_array/orfs/results/asap7/jet_array/base/1_2_yosys.v)
 
 # continuous integration
-# The steps run side by side, each on a fixed thread count. The function
-# check of the ECO's top, the longest step, takes 8, the tile's takes 3 and
-# the back end its NUM_CORES of 4, which fills the 15 cores of the CI
-# machine. The ECO's check stands in place of release 1.0's, whose RTL and
-# bench no longer change, and release 1.0's top keeps its lock check.
+# The steps run side by side, each on a fixed thread count. The top's
+# function check, the longest step, takes 8, the tile's takes 3 and the back
+# end its NUM_CORES of 4, which fills the 15 cores of the CI machine.
 CI_JOBS = 6
 CI_TILE_THREADS = 3
 CI_ARRAY_THREADS = 8
 CI_EARLY_THREADS = 2
 
-.PHONY: ci ci-steps model-test function-check function-check-tile function-check-array lock-array early-tile early-array
+.PHONY: ci ci-steps model-test function-check function-check-tile function-check-array early-tile early-array
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: model-test function-check lock-array early-tile early-array floorplan-check
+ci-steps: model-test function-check formal early-tile early-array floorplan-check
 
-model-test: eco-source
+model-test:
 	python3 -m pytest -q -p no:cacheprovider model
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC_DIR)/model
 
 function-check: function-check-tile function-check-array
 
 function-check-tile:
 	signoff run -j $(CI_TILE_THREADS) signoff/jet_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_tile.function
 
-function-check-array: eco-source
-	signoff run -j $(CI_ARRAY_THREADS) signoff/jet_array_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_array_eco.function
-
-lock-array:
-	signoff run -j 1 signoff/jet_array.toml --only lock --out build/ci/jet_array.lock
+function-check-array:
+	signoff run -j $(CI_ARRAY_THREADS) signoff/jet_array.toml --only lock,design,bench,coverage,mutants --out build/ci/jet_array.function
 
 early-tile: build/jet_tile/placed.odb
 	signoff run -j $(CI_EARLY_THREADS) signoff/jet_tile.toml --early $< --out build/ci/jet_tile.early
@@ -95,23 +87,20 @@ early-array: build/jet_array/1_synth.v
 	signoff run -j $(CI_EARLY_THREADS) signoff/jet_array_early.toml --early $< --out build/ci/jet_array.early
 
 # sign-off
-# Release 1.0's two levels are built as before, then the ECO on the top's
-# routed database. Six lanes run side by side, and each goes on whatever
-# the others give. The target fails if any lane does. Thread counts keep
-# to the 15 cores: the tile's sign-off (3) beside the top's routing (12),
-# the top's sign-off (3) beside the ECO's routing (12), and then the ECO's
-# sign-off (6) and the own checks on the ECO's top (2 each lane) beside
-# what is left of the top's. Targets read the clock file of flat timing,
-# and the comparison reads the views, so each pair shares a lane.
-SIGNOFF_LANES = tile array eco timing views scan
+# Both levels are built to GDS, then five lanes run side by side, and each
+# goes on whatever the others give. The target fails if any lane does.
+# Thread counts keep to the 15 cores: the tile's sign-off (3) beside the
+# top's routing (12), then the top's sign-off (6) beside the own checks (2
+# each lane). Targets read the clock file of flat timing, and the
+# comparison reads the views, so each pair shares a lane.
+SIGNOFF_LANES = tile array timing views scan
 SIGNOFF_TILE_CORES = 3
-SIGNOFF_ARRAY_CORES = 3
-SIGNOFF_ECO_CORES = 6
+SIGNOFF_ARRAY_CORES = 6
 SIGNOFF_CHECK_CORES = 2
 signoff_check = $(MAKE) -j1 CHECK_THREADS=$(SIGNOFF_CHECK_CORES) HANDOFF_THREADS=$(SIGNOFF_CHECK_CORES) \
   NUM_CORES=$(SIGNOFF_CHECK_CORES)
 
-.PHONY: signoff signoff-tile signoff-array signoff-eco $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+.PHONY: signoff signoff-tile signoff-array $(addprefix signoff-lane-,$(SIGNOFF_LANES))
 signoff:
 	$(MAKE) -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff-lane-,$(SIGNOFF_LANES))
 
@@ -121,24 +110,17 @@ signoff-lane-tile: tile-final
 signoff-lane-array: tile-final array-final
 	signoff run -j $(SIGNOFF_ARRAY_CORES) signoff/jet_array.toml
 
-signoff-lane-eco: tile-final eco-synth eco-final
-	signoff run -j $(SIGNOFF_ECO_CORES) signoff/jet_array_eco.toml
+signoff-lane-timing: tile-final array-final
+	status=0; $(signoff_check) flat-timing || status=1; $(signoff_check) targets || status=1; exit $$status
 
-signoff-lane-timing: tile-final eco-final
-	status=0; $(signoff_check) eco-flat-timing || status=1; $(signoff_check) eco-targets || status=1; exit $$status
+signoff-lane-views: tile-final array-final
+	status=0; $(signoff_check) handoff || status=1; $(signoff_check) handoff-compare || status=1; exit $$status
 
-signoff-lane-views: tile-final eco-final
-	status=0; $(signoff_check) eco-tile-views || status=1; $(signoff_check) handoff || status=1; \
-	$(signoff_check) handoff-compare || status=1; exit $$status
-
-signoff-lane-scan: tile-final eco-final
-	status=0; $(signoff_check) eco-scan-shift || status=1; $(signoff_check) eco-fourstate || status=1; exit $$status
+signoff-lane-scan: tile-final array-final
+	status=0; $(signoff_check) scan-shift || status=1; $(signoff_check) fourstate || status=1; exit $$status
 
 signoff-tile: tile-final
 	$(signoff_run) signoff/jet_tile.toml
 
 signoff-array: tile-final array-final
 	$(signoff_run) signoff/jet_array.toml
-
-signoff-eco: tile-final eco-synth eco-final
-	$(signoff_run) signoff/jet_array_eco.toml

@@ -76,7 +76,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=parity"
     ]
   },
   "spec": "doc/spec.rst",

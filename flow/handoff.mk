@@ -111,13 +111,12 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) flow/handoff/manifest.tcl
 	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_VIEWS) > $@.part
 	mv $@.part $@
 
-.PHONY: handoff-write handoff-write-compare handoff-1.0 handoff-compare-1.0 handoff-compare-case handoff-views-case
-# The writer and its comparison take the folders above. With their defaults
-# they give release 1.0's views; make handoff and make handoff-compare give
-# release 1.1's (flow/eco_checks.mk).
+.PHONY: handoff handoff-compare handoff-readback handoff-write handoff-write-compare handoff-compare-case handoff-views-case
 handoff-write: $(HANDOFF_DIR)/manifest.csv
-handoff-1.0: handoff-write
-handoff-compare-1.0: handoff-write-compare
+handoff: handoff-write
+	cut -d, -f1,3,6 $(HANDOFF_DIR)/manifest.csv
+handoff-compare: handoff-write-compare
+handoff-readback: handoff-write-readback
 
 # pin tables of the integration notes, on one thread
 .PHONY: integration-pins

@@ -36,6 +36,9 @@ ACCEPT_TO_READ = 2
 READ_TO_HEADER = 2
 WORD_BITS = 64
 WORD_MASK = (1 << WORD_BITS) - 1
+HEADER_FIELDS = 0x1FF
+PARITY_BIT = 9
+HEADER_PARITY_BIT = 15
 COUNTER_MASK = 0xFFFF
 
 COUNTER_ADDRESSES = {
@@ -574,12 +577,24 @@ class JetArrayModel:
             data = 0
         else:
             data = self.capture[entry.crossing]
-        header = entry.crossing | (int(entry.stale) << 8)
-        words = [header] + [(data >> (WORD_BITS * index)) & WORD_MASK for index in range(PACKET_WORDS - 1)]
-        return Packet(entry.crossing, entry.stale, tuple(words))
+        words = [(data >> (WORD_BITS * index)) & WORD_MASK for index in range(PACKET_WORDS - 1)]
+        return Packet(entry.crossing, entry.stale, (header_word(entry.crossing, entry.stale, words),) + tuple(words))
 
     def counter_registers(self):
         return {COUNTER_ADDRESSES[name]: value for name, value in self.counters.items()}
+
+
+# readout header, with the even parity of each data word as sent and of the header fields
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def header_word(crossing, stale, words):
+    header = (crossing & 0xFF) | (int(stale) << 8)
+    for index, word in enumerate(words):
+        header |= parity(word) << (PARITY_BIT + index)
+    return header | (parity(header & HEADER_FIELDS) << HEADER_PARITY_BIT)
 
 
 # single tile as tile (r, 3), east list tied empty and valid
