@@ -65,9 +65,10 @@ window sums        3x3 EM, hadronic and total, 5x5 total, and the ring as
                    the 5x5 total less the 3x3 total, at exact widths
 cuts               two 15 x 8 products a window for the EM fraction and ring
                    isolation cuts, the ET threshold, and the local maximum
-local sort         inserts the ``LANES`` windows of each cycle into the kept
-                   list of four and moves it to the held list at the end of
-                   the crossing
+local sort         ranks the passing windows of each column into
+                   ``(LANES+1)/2`` slots, inserts them into the kept list of
+                   four and moves it to the held list at the end of the
+                   crossing
 list merge         hop register on ``list_in``, then the best four of the held
                    list and the east list in two registers
 =================  ==========================================================
@@ -98,6 +99,17 @@ from the east whose ET is not zero. A tile therefore needs no strap for its
 position, and the top forms global phi as ``18*column + local phi``. Empty
 entries stay all zeros through every merge, so empty candidates leave as 48
 zero bits.
+
+A window passes only if its ET is greater than that of the window one eta
+step below it and at least that of the window one eta step above it, so two
+adjacent lanes of a column never pass together. A column therefore has at
+most ``(LANES+1)/2`` passing windows (3 at five lanes), and the column sort of
+the local sort keeps that many slots (``SORTED``). Each cycle the insertion
+merges the four kept entries with these slots, which gives the same list as a
+merge with four slots whose last ones are empty, because no passing window
+has ET 0 and an empty entry therefore never ranks above a kept one. The first
+column of a crossing loads the slots into the kept list and leaves the other
+kept entries empty.
 
 The capture buffer holds 8 x 48 = 384 = 6 x 64 bits a crossing. Writes have
 priority over reads, and a read waits for the next cycle without a write. The

@@ -5,6 +5,9 @@ package jet_pkg;
   localparam int SLOTS = 4;
   localparam int KEPT = 4;
 
+  // adjacent lanes never pass together, so a column holds at most this many windows
+  localparam int SORTED = (LANES + 1) / 2;
+
   // tower and stream words
   localparam int ENERGY_BITS = 10;
   localparam int TOWER_BITS = 2 * ENERGY_BITS;

@@ -22,17 +22,17 @@ module tile_local_sort
   localparam int PAYLOAD_BITS = ENTRY_BITS - COUNT_BITS;
   localparam int RANK_BITS = $clog2(LANES);
 
-  logic [LANES-1:0][ENTRY_BITS-1:0]   column_entry;
-  logic [LANES-1:0][RANK_BITS-1:0]    rank;
-  logic [KEPT-1:0][PAYLOAD_BITS-1:0]  sorted_payload;
-  logic                               sorted_any;
-  logic [KEPT-1:0][ENTRY_BITS-1:0]    sorted_list;
-  logic [KEPT-1:0][PAYLOAD_BITS-1:0]  kept_payload;
-  logic [KEPT-1:0][ENTRY_BITS-1:0]    kept_list;
-  logic [KEPT-1:0][ENTRY_BITS-1:0]    kept_merged;
-  logic [KEPT-1:0][ENTRY_BITS-1:0]    kept_next;
-  logic                               kept_clk;
-  logic                               held_clk;
+  logic [LANES-1:0][ENTRY_BITS-1:0]    column_entry;
+  logic [LANES-1:0][RANK_BITS-1:0]     rank;
+  logic [SORTED-1:0][PAYLOAD_BITS-1:0] sorted_payload;
+  logic                                sorted_any;
+  logic [SORTED-1:0][ENTRY_BITS-1:0]   sorted_list;
+  logic [KEPT-1:0][PAYLOAD_BITS-1:0]   kept_payload;
+  logic [KEPT-1:0][ENTRY_BITS-1:0]     kept_list;
+  logic [KEPT-1:0][ENTRY_BITS-1:0]     kept_merged;
+  logic [KEPT-1:0][ENTRY_BITS-1:0]     kept_next;
+  logic                                kept_clk;
+  logic                                held_clk;
 
   // windows of one column
   for (genvar lane = 0; lane < LANES; lane++) begin : entry
@@ -64,7 +64,7 @@ module tile_local_sort
   end
 
   // lane sort
-  for (genvar slot = 0; slot < KEPT; slot++) begin : sort_slot
+  for (genvar slot = 0; slot < SORTED; slot++) begin : sort_slot
     logic [LANES:0][PAYLOAD_BITS-1:0] gathered;
 
     assign gathered[0] = '0;
@@ -86,19 +86,30 @@ module tile_local_sort
   end
 
   // insertion into the kept list
-  for (genvar slot = 0; slot < KEPT; slot++) begin : kept_entry
+  for (genvar slot = 0; slot < SORTED; slot++) begin : sorted_entry
     assign sorted_list[slot] = {sorted_payload[slot], COUNT_BITS'(0)};
+  end
+
+  for (genvar slot = 0; slot < KEPT; slot++) begin : kept_entry
     assign kept_list[slot] = {kept_payload[slot], COUNT_BITS'(0)};
   end
 
-  tile_top_four insertion (
+  tile_top_four #(
+    .SECOND_ENTRIES(SORTED)
+  ) insertion (
     .first_list(kept_list),
     .second_list(sorted_list),
     .merged(kept_merged)
   );
 
   // the first column of a crossing replaces the kept list, so no reset is needed
-  assign kept_next = sort_first ? sorted_list : kept_merged;
+  for (genvar slot = 0; slot < KEPT; slot++) begin : kept_choice
+    if (slot < SORTED) begin : sorted_slot
+      assign kept_next[slot] = sort_first ? sorted_list[slot] : kept_merged[slot];
+    end else begin : empty_slot
+      assign kept_next[slot] = sort_first ? '0 : kept_merged[slot];
+    end
+  end
 
   clock_gate kept_gate (
     .clk(clk),

@@ -13,7 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
-buffer_ports -inputs -outputs
+# Synthesis already drives every output through an inverter or a buffer
+# behind its register, so a port buffer would only add a second stage.
+# Only the inputs are buffered.
+buffer_ports -inputs
 
 # Every input goes straight to a register, and the port case leaves it the
 # least time of any path, so those registers are fixed beside their pins.

@@ -20,10 +20,9 @@ set slow_corner SS
 set site_name asap7sc7p5t
 set tile_utilisation 0.58
 # Cell area growth from synthesis to the routed tile, scan swap included:
-# 21.1% in the first full pass (3,069.5 to 3,718.5 um2), 18.0% at global
-# route once the earliest input budget was halved (3,620.5 um2), which left
-# the outline sized from 21.1% at 56%.
-set tile_growth 0.185
+# 16.6% at global route in the 36-step trial with the three-slot column sort
+# and no output port buffers (3,040.1 to 3,544.3 um2).
+set tile_growth 0.166
 set tile_aspect 1.5
 set outline_grid_x 1.728
 set outline_grid_y 8.64
