@@ -146,12 +146,23 @@ $(TILE_DIR)/views/jet_tile.v: $(TILE_DIR)/6_final.v
 $(TILE_DIR)/views/jet_tile.spef: $(TILE_DIR)/6_final.spef
 	mkdir -p $(@D) && cp $< $@
 
+# The case moves the first VDD point 1.088 um east in a copy of the table,
+# and the comparison must fail on exactly that point.
+power_sources_case = $(TILE_DIR)/cases/power_sources_moved_point
+power-sources-case: flow/check/power_sources.py tests/cases/power_sources_moved_point.tcl signoff/jet_tile.flow.toml
+	mkdir -p $(TILE_DIR)/cases
+	CASE_SOURCE=signoff/jet_tile.flow.toml CASE_TABLE=$(power_sources_case).toml CASE_EXPECTED=$(power_sources_case).expected \
+		CASE_NET=VDD CASE_POINT=0 CASE_SHIFT=1.088 tclsh tests/cases/power_sources_moved_point.tcl
+	python3 flow/check/power_sources.py signoff/jet_tile.flow.toml $(power_sources_case).toml > $(power_sources_case).log 2>&1; \
+	status=$$?; cat $(power_sources_case).log; \
+	test $$status -eq 1 && grep '^[-+]  \[' $(power_sources_case).log | diff - $(power_sources_case).expected
+
 # a palette of 32 colours keeps the picture under 100 kB
 $(TILE_DIR)/jet_tile_routed.png: $(TILE_DIR)/6_final.odb flow/tile/routed_picture.tcl
 	$(call tile_stage,routed_picture,flow/tile/routed_picture.tcl)
 	convert $@ -colors 32 $@
 
-.PHONY: tile-cts tile-route tile-final tile-final-report tile-views
+.PHONY: tile-cts tile-route tile-final tile-final-report tile-views power-sources-case
 
 tile-cts: $(TILE_DIR)/4_1_cts.odb
 

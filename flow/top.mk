@@ -163,19 +163,32 @@ $(ARRAY_DIR)/jet_array_routed.png: $(ARRAY_DIR)/6_final.odb flow/top/routed_pict
 	convert $(ARRAY_DIR)/jet_array_routed_full.png -filter box -resize 500x -colors 32 $@
 	rm $(ARRAY_DIR)/jet_array_routed_full.png
 
-# bump feed points for sign-off's drop; the [power] table of
-# signoff/jet_array.flow.toml is this file's content
-$(ARRAY_DIR)/power_sources.toml: $(ARRAY_DIR)/2_3_pdn.odb flow/top/power_sources.tcl
+# bump feed points for sign-off's drop
+$(ARRAY_DIR)/power_sources.toml: $(ARRAY_DIR)/2_3_pdn.odb flow/top/power_sources.tcl flow/top/settings.tcl
 	$(call array_stage,power_sources,flow/top/power_sources.tcl)
 
+# the top's M7 straps over the tiles' M6 supply pins, which feed the tile's
+# drop
+$(ARRAY_DIR)/tile_power_sources.toml: $(ARRAY_DIR)/2_3_pdn.odb flow/top/tile_power_sources.tcl flow/top/settings.tcl
+	$(call array_stage,tile_power_sources,flow/top/tile_power_sources.tcl)
+
+# The [power] sources of both configurations are copies of these files, and
+# the top's flow fails while a copy differs.
+array-power-sources: $(ARRAY_DIR)/power_sources.toml $(ARRAY_DIR)/tile_power_sources.toml flow/check/power_sources.py \
+		signoff/jet_array.flow.toml signoff/jet_tile.flow.toml
+	status=0; \
+	python3 flow/check/power_sources.py signoff/jet_array.flow.toml $(ARRAY_DIR)/power_sources.toml || status=1; \
+	python3 flow/check/power_sources.py signoff/jet_tile.flow.toml $(ARRAY_DIR)/tile_power_sources.toml || status=1; \
+	exit $$status
+
 .PHONY: array-cts array-repair array-grt array-route array-eco array-final array-power-sources
-array-power-sources: $(ARRAY_DIR)/power_sources.toml
 array-cts: $(ARRAY_DIR)/4_1_cts.odb
 array-repair: $(ARRAY_DIR)/4_2_repair.odb
 array-grt: $(ARRAY_DIR)/5_1_grt.odb
 array-route: $(ARRAY_DIR)/5_2_route.odb
 array-eco: $(ARRAY_DIR)/5_2_eco5.odb
-array-final: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef
+array-final: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef \
+	array-power-sources
 
 .PHONY: array-floorplan array-place array-place-report array-route-trial array-picture array-floorplan-check \
 	array-floorplan-check-case

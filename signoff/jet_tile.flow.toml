@@ -48,468 +48,422 @@ sdc = ["constraints/jet_tile_drive.sdc", "constraints/jet_tile.sdc"]
 
 [power]
 # crossings of the top's M7 straps with the M6 supply pins, written by
-# flow/tile/power_sources.tcl
+# flow/top/tile_power_sources.tcl from the top's grid, and compared by make array-final
 sources.VSS = [
-  ["M6", 0.136, 1.350],
-  ["M6", 6.912, 1.350],
-  ["M6", 13.824, 1.350],
-  ["M6", 20.736, 1.350],
-  ["M6", 27.648, 1.350],
-  ["M6", 34.560, 1.350],
-  ["M6", 41.472, 1.350],
-  ["M6", 48.384, 1.350],
-  ["M6", 55.296, 1.350],
-  ["M6", 62.208, 1.350],
-  ["M6", 0.136, 5.670],
-  ["M6", 6.912, 5.670],
-  ["M6", 13.824, 5.670],
-  ["M6", 20.736, 5.670],
-  ["M6", 27.648, 5.670],
-  ["M6", 34.560, 5.670],
-  ["M6", 41.472, 5.670],
-  ["M6", 48.384, 5.670],
-  ["M6", 55.296, 5.670],
-  ["M6", 62.208, 5.670],
-  ["M6", 0.136, 9.990],
-  ["M6", 6.912, 9.990],
-  ["M6", 13.824, 9.990],
-  ["M6", 20.736, 9.990],
-  ["M6", 27.648, 9.990],
-  ["M6", 34.560, 9.990],
-  ["M6", 41.472, 9.990],
-  ["M6", 48.384, 9.990],
-  ["M6", 55.296, 9.990],
-  ["M6", 62.208, 9.990],
-  ["M6", 0.136, 14.310],
-  ["M6", 6.912, 14.310],
-  ["M6", 13.824, 14.310],
-  ["M6", 20.736, 14.310],
-  ["M6", 27.648, 14.310],
-  ["M6", 34.560, 14.310],
-  ["M6", 41.472, 14.310],
-  ["M6", 48.384, 14.310],
-  ["M6", 55.296, 14.310],
-  ["M6", 62.208, 14.310],
-  ["M6", 0.136, 18.630],
-  ["M6", 6.912, 18.630],
-  ["M6", 13.824, 18.630],
-  ["M6", 20.736, 18.630],
-  ["M6", 27.648, 18.630],
-  ["M6", 34.560, 18.630],
-  ["M6", 41.472, 18.630],
-  ["M6", 48.384, 18.630],
-  ["M6", 55.296, 18.630],
-  ["M6", 62.208, 18.630],
-  ["M6", 0.136, 22.950],
-  ["M6", 6.912, 22.950],
-  ["M6", 13.824, 22.950],
-  ["M6", 20.736, 22.950],
-  ["M6", 27.648, 22.950],
-  ["M6", 34.560, 22.950],
-  ["M6", 41.472, 22.950],
-  ["M6", 48.384, 22.950],
-  ["M6", 55.296, 22.950],
-  ["M6", 62.208, 22.950],
-  ["M6", 0.136, 27.270],
-  ["M6", 6.912, 27.270],
-  ["M6", 13.824, 27.270],
-  ["M6", 20.736, 27.270],
-  ["M6", 27.648, 27.270],
-  ["M6", 34.560, 27.270],
-  ["M6", 41.472, 27.270],
-  ["M6", 48.384, 27.270],
-  ["M6", 55.296, 27.270],
-  ["M6", 62.208, 27.270],
-  ["M6", 0.136, 31.590],
-  ["M6", 6.912, 31.590],
-  ["M6", 13.824, 31.590],
-  ["M6", 20.736, 31.590],
-  ["M6", 27.648, 31.590],
-  ["M6", 34.560, 31.590],
-  ["M6", 41.472, 31.590],
-  ["M6", 48.384, 31.590],
-  ["M6", 55.296, 31.590],
-  ["M6", 62.208, 31.590],
-  ["M6", 0.136, 35.910],
-  ["M6", 6.912, 35.910],
-  ["M6", 13.824, 35.910],
-  ["M6", 20.736, 35.910],
-  ["M6", 27.648, 35.910],
-  ["M6", 34.560, 35.910],
-  ["M6", 41.472, 35.910],
-  ["M6", 48.384, 35.910],
-  ["M6", 55.296, 35.910],
-  ["M6", 62.208, 35.910],
-  ["M6", 0.136, 40.230],
-  ["M6", 6.912, 40.230],
-  ["M6", 13.824, 40.230],
-  ["M6", 20.736, 40.230],
-  ["M6", 27.648, 40.230],
-  ["M6", 34.560, 40.230],
-  ["M6", 41.472, 40.230],
-  ["M6", 48.384, 40.230],
-  ["M6", 55.296, 40.230],
-  ["M6", 62.208, 40.230],
-  ["M6", 0.136, 44.550],
-  ["M6", 6.912, 44.550],
-  ["M6", 13.824, 44.550],
-  ["M6", 20.736, 44.550],
-  ["M6", 27.648, 44.550],
-  ["M6", 34.560, 44.550],
-  ["M6", 41.472, 44.550],
-  ["M6", 48.384, 44.550],
-  ["M6", 55.296, 44.550],
-  ["M6", 62.208, 44.550],
-  ["M6", 0.136, 48.870],
-  ["M6", 6.912, 48.870],
-  ["M6", 13.824, 48.870],
-  ["M6", 20.736, 48.870],
-  ["M6", 27.648, 48.870],
-  ["M6", 34.560, 48.870],
-  ["M6", 41.472, 48.870],
-  ["M6", 48.384, 48.870],
-  ["M6", 55.296, 48.870],
-  ["M6", 62.208, 48.870],
-  ["M6", 0.136, 53.190],
-  ["M6", 6.912, 53.190],
-  ["M6", 13.824, 53.190],
-  ["M6", 20.736, 53.190],
-  ["M6", 27.648, 53.190],
-  ["M6", 34.560, 53.190],
-  ["M6", 41.472, 53.190],
-  ["M6", 48.384, 53.190],
-  ["M6", 55.296, 53.190],
-  ["M6", 62.208, 53.190],
-  ["M6", 0.136, 57.510],
-  ["M6", 6.912, 57.510],
-  ["M6", 13.824, 57.510],
-  ["M6", 20.736, 57.510],
-  ["M6", 27.648, 57.510],
-  ["M6", 34.560, 57.510],
-  ["M6", 41.472, 57.510],
-  ["M6", 48.384, 57.510],
-  ["M6", 55.296, 57.510],
-  ["M6", 62.208, 57.510],
-  ["M6", 0.136, 61.830],
-  ["M6", 6.912, 61.830],
-  ["M6", 13.824, 61.830],
-  ["M6", 20.736, 61.830],
-  ["M6", 27.648, 61.830],
-  ["M6", 34.560, 61.830],
-  ["M6", 41.472, 61.830],
-  ["M6", 48.384, 61.830],
-  ["M6", 55.296, 61.830],
-  ["M6", 62.208, 61.830],
-  ["M6", 0.136, 66.150],
-  ["M6", 6.912, 66.150],
-  ["M6", 13.824, 66.150],
-  ["M6", 20.736, 66.150],
-  ["M6", 27.648, 66.150],
-  ["M6", 34.560, 66.150],
-  ["M6", 41.472, 66.150],
-  ["M6", 48.384, 66.150],
-  ["M6", 55.296, 66.150],
-  ["M6", 62.208, 66.150],
-  ["M6", 0.136, 70.470],
-  ["M6", 6.912, 70.470],
-  ["M6", 13.824, 70.470],
-  ["M6", 20.736, 70.470],
-  ["M6", 27.648, 70.470],
-  ["M6", 34.560, 70.470],
-  ["M6", 41.472, 70.470],
-  ["M6", 48.384, 70.470],
-  ["M6", 55.296, 70.470],
-  ["M6", 62.208, 70.470],
-  ["M6", 0.136, 74.790],
-  ["M6", 6.912, 74.790],
-  ["M6", 13.824, 74.790],
-  ["M6", 20.736, 74.790],
-  ["M6", 27.648, 74.790],
-  ["M6", 34.560, 74.790],
-  ["M6", 41.472, 74.790],
-  ["M6", 48.384, 74.790],
-  ["M6", 55.296, 74.790],
-  ["M6", 62.208, 74.790],
-  ["M6", 0.136, 79.110],
-  ["M6", 6.912, 79.110],
-  ["M6", 13.824, 79.110],
-  ["M6", 20.736, 79.110],
-  ["M6", 27.648, 79.110],
-  ["M6", 34.560, 79.110],
-  ["M6", 41.472, 79.110],
-  ["M6", 48.384, 79.110],
-  ["M6", 55.296, 79.110],
-  ["M6", 62.208, 79.110],
-  ["M6", 0.136, 83.430],
-  ["M6", 6.912, 83.430],
-  ["M6", 13.824, 83.430],
-  ["M6", 20.736, 83.430],
-  ["M6", 27.648, 83.430],
-  ["M6", 34.560, 83.430],
-  ["M6", 41.472, 83.430],
-  ["M6", 48.384, 83.430],
-  ["M6", 55.296, 83.430],
-  ["M6", 62.208, 83.430],
-  ["M6", 0.136, 87.750],
-  ["M6", 6.912, 87.750],
-  ["M6", 13.824, 87.750],
-  ["M6", 20.736, 87.750],
-  ["M6", 27.648, 87.750],
-  ["M6", 34.560, 87.750],
-  ["M6", 41.472, 87.750],
-  ["M6", 48.384, 87.750],
-  ["M6", 55.296, 87.750],
-  ["M6", 62.208, 87.750],
-  ["M6", 0.136, 92.070],
-  ["M6", 6.912, 92.070],
-  ["M6", 13.824, 92.070],
-  ["M6", 20.736, 92.070],
-  ["M6", 27.648, 92.070],
-  ["M6", 34.560, 92.070],
-  ["M6", 41.472, 92.070],
-  ["M6", 48.384, 92.070],
-  ["M6", 55.296, 92.070],
-  ["M6", 62.208, 92.070],
-  ["M6", 0.136, 96.390],
-  ["M6", 6.912, 96.390],
-  ["M6", 13.824, 96.390],
-  ["M6", 20.736, 96.390],
-  ["M6", 27.648, 96.390],
-  ["M6", 34.560, 96.390],
-  ["M6", 41.472, 96.390],
-  ["M6", 48.384, 96.390],
-  ["M6", 55.296, 96.390],
-  ["M6", 62.208, 96.390]
+  ["M6", 1.728, 1.350],
+  ["M6", 8.640, 1.350],
+  ["M6", 15.552, 1.350],
+  ["M6", 22.464, 1.350],
+  ["M6", 29.376, 1.350],
+  ["M6", 36.288, 1.350],
+  ["M6", 43.200, 1.350],
+  ["M6", 50.112, 1.350],
+  ["M6", 57.024, 1.350],
+  ["M6", 1.728, 5.670],
+  ["M6", 8.640, 5.670],
+  ["M6", 15.552, 5.670],
+  ["M6", 22.464, 5.670],
+  ["M6", 29.376, 5.670],
+  ["M6", 36.288, 5.670],
+  ["M6", 43.200, 5.670],
+  ["M6", 50.112, 5.670],
+  ["M6", 57.024, 5.670],
+  ["M6", 1.728, 9.990],
+  ["M6", 8.640, 9.990],
+  ["M6", 15.552, 9.990],
+  ["M6", 22.464, 9.990],
+  ["M6", 29.376, 9.990],
+  ["M6", 36.288, 9.990],
+  ["M6", 43.200, 9.990],
+  ["M6", 50.112, 9.990],
+  ["M6", 57.024, 9.990],
+  ["M6", 1.728, 14.310],
+  ["M6", 8.640, 14.310],
+  ["M6", 15.552, 14.310],
+  ["M6", 22.464, 14.310],
+  ["M6", 29.376, 14.310],
+  ["M6", 36.288, 14.310],
+  ["M6", 43.200, 14.310],
+  ["M6", 50.112, 14.310],
+  ["M6", 57.024, 14.310],
+  ["M6", 1.728, 18.630],
+  ["M6", 8.640, 18.630],
+  ["M6", 15.552, 18.630],
+  ["M6", 22.464, 18.630],
+  ["M6", 29.376, 18.630],
+  ["M6", 36.288, 18.630],
+  ["M6", 43.200, 18.630],
+  ["M6", 50.112, 18.630],
+  ["M6", 57.024, 18.630],
+  ["M6", 1.728, 22.950],
+  ["M6", 8.640, 22.950],
+  ["M6", 15.552, 22.950],
+  ["M6", 22.464, 22.950],
+  ["M6", 29.376, 22.950],
+  ["M6", 36.288, 22.950],
+  ["M6", 43.200, 22.950],
+  ["M6", 50.112, 22.950],
+  ["M6", 57.024, 22.950],
+  ["M6", 1.728, 27.270],
+  ["M6", 8.640, 27.270],
+  ["M6", 15.552, 27.270],
+  ["M6", 22.464, 27.270],
+  ["M6", 29.376, 27.270],
+  ["M6", 36.288, 27.270],
+  ["M6", 43.200, 27.270],
+  ["M6", 50.112, 27.270],
+  ["M6", 57.024, 27.270],
+  ["M6", 1.728, 31.590],
+  ["M6", 8.640, 31.590],
+  ["M6", 15.552, 31.590],
+  ["M6", 22.464, 31.590],
+  ["M6", 29.376, 31.590],
+  ["M6", 36.288, 31.590],
+  ["M6", 43.200, 31.590],
+  ["M6", 50.112, 31.590],
+  ["M6", 57.024, 31.590],
+  ["M6", 1.728, 35.910],
+  ["M6", 8.640, 35.910],
+  ["M6", 15.552, 35.910],
+  ["M6", 22.464, 35.910],
+  ["M6", 29.376, 35.910],
+  ["M6", 36.288, 35.910],
+  ["M6", 43.200, 35.910],
+  ["M6", 50.112, 35.910],
+  ["M6", 57.024, 35.910],
+  ["M6", 1.728, 40.230],
+  ["M6", 8.640, 40.230],
+  ["M6", 15.552, 40.230],
+  ["M6", 22.464, 40.230],
+  ["M6", 29.376, 40.230],
+  ["M6", 36.288, 40.230],
+  ["M6", 43.200, 40.230],
+  ["M6", 50.112, 40.230],
+  ["M6", 57.024, 40.230],
+  ["M6", 1.728, 44.550],
+  ["M6", 8.640, 44.550],
+  ["M6", 15.552, 44.550],
+  ["M6", 22.464, 44.550],
+  ["M6", 29.376, 44.550],
+  ["M6", 36.288, 44.550],
+  ["M6", 43.200, 44.550],
+  ["M6", 50.112, 44.550],
+  ["M6", 57.024, 44.550],
+  ["M6", 1.728, 48.870],
+  ["M6", 8.640, 48.870],
+  ["M6", 15.552, 48.870],
+  ["M6", 22.464, 48.870],
+  ["M6", 29.376, 48.870],
+  ["M6", 36.288, 48.870],
+  ["M6", 43.200, 48.870],
+  ["M6", 50.112, 48.870],
+  ["M6", 57.024, 48.870],
+  ["M6", 1.728, 53.190],
+  ["M6", 8.640, 53.190],
+  ["M6", 15.552, 53.190],
+  ["M6", 22.464, 53.190],
+  ["M6", 29.376, 53.190],
+  ["M6", 36.288, 53.190],
+  ["M6", 43.200, 53.190],
+  ["M6", 50.112, 53.190],
+  ["M6", 57.024, 53.190],
+  ["M6", 1.728, 57.510],
+  ["M6", 8.640, 57.510],
+  ["M6", 15.552, 57.510],
+  ["M6", 22.464, 57.510],
+  ["M6", 29.376, 57.510],
+  ["M6", 36.288, 57.510],
+  ["M6", 43.200, 57.510],
+  ["M6", 50.112, 57.510],
+  ["M6", 57.024, 57.510],
+  ["M6", 1.728, 61.830],
+  ["M6", 8.640, 61.830],
+  ["M6", 15.552, 61.830],
+  ["M6", 22.464, 61.830],
+  ["M6", 29.376, 61.830],
+  ["M6", 36.288, 61.830],
+  ["M6", 43.200, 61.830],
+  ["M6", 50.112, 61.830],
+  ["M6", 57.024, 61.830],
+  ["M6", 1.728, 66.150],
+  ["M6", 8.640, 66.150],
+  ["M6", 15.552, 66.150],
+  ["M6", 22.464, 66.150],
+  ["M6", 29.376, 66.150],
+  ["M6", 36.288, 66.150],
+  ["M6", 43.200, 66.150],
+  ["M6", 50.112, 66.150],
+  ["M6", 57.024, 66.150],
+  ["M6", 1.728, 70.470],
+  ["M6", 8.640, 70.470],
+  ["M6", 15.552, 70.470],
+  ["M6", 22.464, 70.470],
+  ["M6", 29.376, 70.470],
+  ["M6", 36.288, 70.470],
+  ["M6", 43.200, 70.470],
+  ["M6", 50.112, 70.470],
+  ["M6", 57.024, 70.470],
+  ["M6", 1.728, 74.790],
+  ["M6", 8.640, 74.790],
+  ["M6", 15.552, 74.790],
+  ["M6", 22.464, 74.790],
+  ["M6", 29.376, 74.790],
+  ["M6", 36.288, 74.790],
+  ["M6", 43.200, 74.790],
+  ["M6", 50.112, 74.790],
+  ["M6", 57.024, 74.790],
+  ["M6", 1.728, 79.110],
+  ["M6", 8.640, 79.110],
+  ["M6", 15.552, 79.110],
+  ["M6", 22.464, 79.110],
+  ["M6", 29.376, 79.110],
+  ["M6", 36.288, 79.110],
+  ["M6", 43.200, 79.110],
+  ["M6", 50.112, 79.110],
+  ["M6", 57.024, 79.110],
+  ["M6", 1.728, 83.430],
+  ["M6", 8.640, 83.430],
+  ["M6", 15.552, 83.430],
+  ["M6", 22.464, 83.430],
+  ["M6", 29.376, 83.430],
+  ["M6", 36.288, 83.430],
+  ["M6", 43.200, 83.430],
+  ["M6", 50.112, 83.430],
+  ["M6", 57.024, 83.430],
+  ["M6", 1.728, 87.750],
+  ["M6", 8.640, 87.750],
+  ["M6", 15.552, 87.750],
+  ["M6", 22.464, 87.750],
+  ["M6", 29.376, 87.750],
+  ["M6", 36.288, 87.750],
+  ["M6", 43.200, 87.750],
+  ["M6", 50.112, 87.750],
+  ["M6", 57.024, 87.750],
+  ["M6", 1.728, 92.070],
+  ["M6", 8.640, 92.070],
+  ["M6", 15.552, 92.070],
+  ["M6", 22.464, 92.070],
+  ["M6", 29.376, 92.070],
+  ["M6", 36.288, 92.070],
+  ["M6", 43.200, 92.070],
+  ["M6", 50.112, 92.070],
+  ["M6", 57.024, 92.070],
+  ["M6", 1.728, 96.390],
+  ["M6", 8.640, 96.390],
+  ["M6", 15.552, 96.390],
+  ["M6", 22.464, 96.390],
+  ["M6", 29.376, 96.390],
+  ["M6", 36.288, 96.390],
+  ["M6", 43.200, 96.390],
+  ["M6", 50.112, 96.390],
+  ["M6", 57.024, 96.390]
 ]
 sources.VDD = [
-  ["M6", 1.088, 1.734],
-  ["M6", 8.000, 1.734],
-  ["M6", 14.912, 1.734],
-  ["M6", 21.824, 1.734],
-  ["M6", 28.736, 1.734],
-  ["M6", 35.648, 1.734],
-  ["M6", 42.560, 1.734],
-  ["M6", 49.472, 1.734],
-  ["M6", 56.384, 1.734],
-  ["M6", 63.296, 1.734],
-  ["M6", 1.088, 6.054],
-  ["M6", 8.000, 6.054],
-  ["M6", 14.912, 6.054],
-  ["M6", 21.824, 6.054],
-  ["M6", 28.736, 6.054],
-  ["M6", 35.648, 6.054],
-  ["M6", 42.560, 6.054],
-  ["M6", 49.472, 6.054],
-  ["M6", 56.384, 6.054],
-  ["M6", 63.296, 6.054],
-  ["M6", 1.088, 10.374],
-  ["M6", 8.000, 10.374],
-  ["M6", 14.912, 10.374],
-  ["M6", 21.824, 10.374],
-  ["M6", 28.736, 10.374],
-  ["M6", 35.648, 10.374],
-  ["M6", 42.560, 10.374],
-  ["M6", 49.472, 10.374],
-  ["M6", 56.384, 10.374],
-  ["M6", 63.296, 10.374],
-  ["M6", 1.088, 14.694],
-  ["M6", 8.000, 14.694],
-  ["M6", 14.912, 14.694],
-  ["M6", 21.824, 14.694],
-  ["M6", 28.736, 14.694],
-  ["M6", 35.648, 14.694],
-  ["M6", 42.560, 14.694],
-  ["M6", 49.472, 14.694],
-  ["M6", 56.384, 14.694],
-  ["M6", 63.296, 14.694],
-  ["M6", 1.088, 19.014],
-  ["M6", 8.000, 19.014],
-  ["M6", 14.912, 19.014],
-  ["M6", 21.824, 19.014],
-  ["M6", 28.736, 19.014],
-  ["M6", 35.648, 19.014],
-  ["M6", 42.560, 19.014],
-  ["M6", 49.472, 19.014],
-  ["M6", 56.384, 19.014],
-  ["M6", 63.296, 19.014],
-  ["M6", 1.088, 23.334],
-  ["M6", 8.000, 23.334],
-  ["M6", 14.912, 23.334],
-  ["M6", 21.824, 23.334],
-  ["M6", 28.736, 23.334],
-  ["M6", 35.648, 23.334],
-  ["M6", 42.560, 23.334],
-  ["M6", 49.472, 23.334],
-  ["M6", 56.384, 23.334],
-  ["M6", 63.296, 23.334],
-  ["M6", 1.088, 27.654],
-  ["M6", 8.000, 27.654],
-  ["M6", 14.912, 27.654],
-  ["M6", 21.824, 27.654],
-  ["M6", 28.736, 27.654],
-  ["M6", 35.648, 27.654],
-  ["M6", 42.560, 27.654],
-  ["M6", 49.472, 27.654],
-  ["M6", 56.384, 27.654],
-  ["M6", 63.296, 27.654],
-  ["M6", 1.088, 31.974],
-  ["M6", 8.000, 31.974],
-  ["M6", 14.912, 31.974],
-  ["M6", 21.824, 31.974],
-  ["M6", 28.736, 31.974],
-  ["M6", 35.648, 31.974],
-  ["M6", 42.560, 31.974],
-  ["M6", 49.472, 31.974],
-  ["M6", 56.384, 31.974],
-  ["M6", 63.296, 31.974],
-  ["M6", 1.088, 36.294],
-  ["M6", 8.000, 36.294],
-  ["M6", 14.912, 36.294],
-  ["M6", 21.824, 36.294],
-  ["M6", 28.736, 36.294],
-  ["M6", 35.648, 36.294],
-  ["M6", 42.560, 36.294],
-  ["M6", 49.472, 36.294],
-  ["M6", 56.384, 36.294],
-  ["M6", 63.296, 36.294],
-  ["M6", 1.088, 40.614],
-  ["M6", 8.000, 40.614],
-  ["M6", 14.912, 40.614],
-  ["M6", 21.824, 40.614],
-  ["M6", 28.736, 40.614],
-  ["M6", 35.648, 40.614],
-  ["M6", 42.560, 40.614],
-  ["M6", 49.472, 40.614],
-  ["M6", 56.384, 40.614],
-  ["M6", 63.296, 40.614],
-  ["M6", 1.088, 44.934],
-  ["M6", 8.000, 44.934],
-  ["M6", 14.912, 44.934],
-  ["M6", 21.824, 44.934],
-  ["M6", 28.736, 44.934],
-  ["M6", 35.648, 44.934],
-  ["M6", 42.560, 44.934],
-  ["M6", 49.472, 44.934],
-  ["M6", 56.384, 44.934],
-  ["M6", 63.296, 44.934],
-  ["M6", 1.088, 49.254],
-  ["M6", 8.000, 49.254],
-  ["M6", 14.912, 49.254],
-  ["M6", 21.824, 49.254],
-  ["M6", 28.736, 49.254],
-  ["M6", 35.648, 49.254],
-  ["M6", 42.560, 49.254],
-  ["M6", 49.472, 49.254],
-  ["M6", 56.384, 49.254],
-  ["M6", 63.296, 49.254],
-  ["M6", 1.088, 53.574],
-  ["M6", 8.000, 53.574],
-  ["M6", 14.912, 53.574],
-  ["M6", 21.824, 53.574],
-  ["M6", 28.736, 53.574],
-  ["M6", 35.648, 53.574],
-  ["M6", 42.560, 53.574],
-  ["M6", 49.472, 53.574],
-  ["M6", 56.384, 53.574],
-  ["M6", 63.296, 53.574],
-  ["M6", 1.088, 57.894],
-  ["M6", 8.000, 57.894],
-  ["M6", 14.912, 57.894],
-  ["M6", 21.824, 57.894],
-  ["M6", 28.736, 57.894],
-  ["M6", 35.648, 57.894],
-  ["M6", 42.560, 57.894],
-  ["M6", 49.472, 57.894],
-  ["M6", 56.384, 57.894],
-  ["M6", 63.296, 57.894],
-  ["M6", 1.088, 62.214],
-  ["M6", 8.000, 62.214],
-  ["M6", 14.912, 62.214],
-  ["M6", 21.824, 62.214],
-  ["M6", 28.736, 62.214],
-  ["M6", 35.648, 62.214],
-  ["M6", 42.560, 62.214],
-  ["M6", 49.472, 62.214],
-  ["M6", 56.384, 62.214],
-  ["M6", 63.296, 62.214],
-  ["M6", 1.088, 66.534],
-  ["M6", 8.000, 66.534],
-  ["M6", 14.912, 66.534],
-  ["M6", 21.824, 66.534],
-  ["M6", 28.736, 66.534],
-  ["M6", 35.648, 66.534],
-  ["M6", 42.560, 66.534],
-  ["M6", 49.472, 66.534],
-  ["M6", 56.384, 66.534],
-  ["M6", 63.296, 66.534],
-  ["M6", 1.088, 70.854],
-  ["M6", 8.000, 70.854],
-  ["M6", 14.912, 70.854],
-  ["M6", 21.824, 70.854],
-  ["M6", 28.736, 70.854],
-  ["M6", 35.648, 70.854],
-  ["M6", 42.560, 70.854],
-  ["M6", 49.472, 70.854],
-  ["M6", 56.384, 70.854],
-  ["M6", 63.296, 70.854],
-  ["M6", 1.088, 75.174],
-  ["M6", 8.000, 75.174],
-  ["M6", 14.912, 75.174],
-  ["M6", 21.824, 75.174],
-  ["M6", 28.736, 75.174],
-  ["M6", 35.648, 75.174],
-  ["M6", 42.560, 75.174],
-  ["M6", 49.472, 75.174],
-  ["M6", 56.384, 75.174],
-  ["M6", 63.296, 75.174],
-  ["M6", 1.088, 79.494],
-  ["M6", 8.000, 79.494],
-  ["M6", 14.912, 79.494],
-  ["M6", 21.824, 79.494],
-  ["M6", 28.736, 79.494],
-  ["M6", 35.648, 79.494],
-  ["M6", 42.560, 79.494],
-  ["M6", 49.472, 79.494],
-  ["M6", 56.384, 79.494],
-  ["M6", 63.296, 79.494],
-  ["M6", 1.088, 83.814],
-  ["M6", 8.000, 83.814],
-  ["M6", 14.912, 83.814],
-  ["M6", 21.824, 83.814],
-  ["M6", 28.736, 83.814],
-  ["M6", 35.648, 83.814],
-  ["M6", 42.560, 83.814],
-  ["M6", 49.472, 83.814],
-  ["M6", 56.384, 83.814],
-  ["M6", 63.296, 83.814],
-  ["M6", 1.088, 88.134],
-  ["M6", 8.000, 88.134],
-  ["M6", 14.912, 88.134],
-  ["M6", 21.824, 88.134],
-  ["M6", 28.736, 88.134],
-  ["M6", 35.648, 88.134],
-  ["M6", 42.560, 88.134],
-  ["M6", 49.472, 88.134],
-  ["M6", 56.384, 88.134],
-  ["M6", 63.296, 88.134],
-  ["M6", 1.088, 92.454],
-  ["M6", 8.000, 92.454],
-  ["M6", 14.912, 92.454],
-  ["M6", 21.824, 92.454],
-  ["M6", 28.736, 92.454],
-  ["M6", 35.648, 92.454],
-  ["M6", 42.560, 92.454],
-  ["M6", 49.472, 92.454],
-  ["M6", 56.384, 92.454],
-  ["M6", 63.296, 92.454],
-  ["M6", 1.088, 96.774],
-  ["M6", 8.000, 96.774],
-  ["M6", 14.912, 96.774],
-  ["M6", 21.824, 96.774],
-  ["M6", 28.736, 96.774],
-  ["M6", 35.648, 96.774],
-  ["M6", 42.560, 96.774],
-  ["M6", 49.472, 96.774],
-  ["M6", 56.384, 96.774],
-  ["M6", 63.296, 96.774]
+  ["M6", 2.816, 1.734],
+  ["M6", 9.728, 1.734],
+  ["M6", 16.640, 1.734],
+  ["M6", 23.552, 1.734],
+  ["M6", 30.464, 1.734],
+  ["M6", 37.376, 1.734],
+  ["M6", 44.288, 1.734],
+  ["M6", 51.200, 1.734],
+  ["M6", 58.112, 1.734],
+  ["M6", 2.816, 6.054],
+  ["M6", 9.728, 6.054],
+  ["M6", 16.640, 6.054],
+  ["M6", 23.552, 6.054],
+  ["M6", 30.464, 6.054],
+  ["M6", 37.376, 6.054],
+  ["M6", 44.288, 6.054],
+  ["M6", 51.200, 6.054],
+  ["M6", 58.112, 6.054],
+  ["M6", 2.816, 10.374],
+  ["M6", 9.728, 10.374],
+  ["M6", 16.640, 10.374],
+  ["M6", 23.552, 10.374],
+  ["M6", 30.464, 10.374],
+  ["M6", 37.376, 10.374],
+  ["M6", 44.288, 10.374],
+  ["M6", 51.200, 10.374],
+  ["M6", 58.112, 10.374],
+  ["M6", 2.816, 14.694],
+  ["M6", 9.728, 14.694],
+  ["M6", 16.640, 14.694],
+  ["M6", 23.552, 14.694],
+  ["M6", 30.464, 14.694],
+  ["M6", 37.376, 14.694],
+  ["M6", 44.288, 14.694],
+  ["M6", 51.200, 14.694],
+  ["M6", 58.112, 14.694],
+  ["M6", 2.816, 19.014],
+  ["M6", 9.728, 19.014],
+  ["M6", 16.640, 19.014],
+  ["M6", 23.552, 19.014],
+  ["M6", 30.464, 19.014],
+  ["M6", 37.376, 19.014],
+  ["M6", 44.288, 19.014],
+  ["M6", 51.200, 19.014],
+  ["M6", 58.112, 19.014],
+  ["M6", 2.816, 23.334],
+  ["M6", 9.728, 23.334],
+  ["M6", 16.640, 23.334],
+  ["M6", 23.552, 23.334],
+  ["M6", 30.464, 23.334],
+  ["M6", 37.376, 23.334],
+  ["M6", 44.288, 23.334],
+  ["M6", 51.200, 23.334],
+  ["M6", 58.112, 23.334],
+  ["M6", 2.816, 27.654],
+  ["M6", 9.728, 27.654],
+  ["M6", 16.640, 27.654],
+  ["M6", 23.552, 27.654],
+  ["M6", 30.464, 27.654],
+  ["M6", 37.376, 27.654],
+  ["M6", 44.288, 27.654],
+  ["M6", 51.200, 27.654],
+  ["M6", 58.112, 27.654],
+  ["M6", 2.816, 31.974],
+  ["M6", 9.728, 31.974],
+  ["M6", 16.640, 31.974],
+  ["M6", 23.552, 31.974],
+  ["M6", 30.464, 31.974],
+  ["M6", 37.376, 31.974],
+  ["M6", 44.288, 31.974],
+  ["M6", 51.200, 31.974],
+  ["M6", 58.112, 31.974],
+  ["M6", 2.816, 36.294],
+  ["M6", 9.728, 36.294],
+  ["M6", 16.640, 36.294],
+  ["M6", 23.552, 36.294],
+  ["M6", 30.464, 36.294],
+  ["M6", 37.376, 36.294],
+  ["M6", 44.288, 36.294],
+  ["M6", 51.200, 36.294],
+  ["M6", 58.112, 36.294],
+  ["M6", 2.816, 40.614],
+  ["M6", 9.728, 40.614],
+  ["M6", 16.640, 40.614],
+  ["M6", 23.552, 40.614],
+  ["M6", 30.464, 40.614],
+  ["M6", 37.376, 40.614],
+  ["M6", 44.288, 40.614],
+  ["M6", 51.200, 40.614],
+  ["M6", 58.112, 40.614],
+  ["M6", 2.816, 44.934],
+  ["M6", 9.728, 44.934],
+  ["M6", 16.640, 44.934],
+  ["M6", 23.552, 44.934],
+  ["M6", 30.464, 44.934],
+  ["M6", 37.376, 44.934],
+  ["M6", 44.288, 44.934],
+  ["M6", 51.200, 44.934],
+  ["M6", 58.112, 44.934],
+  ["M6", 2.816, 49.254],
+  ["M6", 9.728, 49.254],
+  ["M6", 16.640, 49.254],
+  ["M6", 23.552, 49.254],
+  ["M6", 30.464, 49.254],
+  ["M6", 37.376, 49.254],
+  ["M6", 44.288, 49.254],
+  ["M6", 51.200, 49.254],
+  ["M6", 58.112, 49.254],
+  ["M6", 2.816, 53.574],
+  ["M6", 9.728, 53.574],
+  ["M6", 16.640, 53.574],
+  ["M6", 23.552, 53.574],
+  ["M6", 30.464, 53.574],
+  ["M6", 37.376, 53.574],
+  ["M6", 44.288, 53.574],
+  ["M6", 51.200, 53.574],
+  ["M6", 58.112, 53.574],
+  ["M6", 2.816, 57.894],
+  ["M6", 9.728, 57.894],
+  ["M6", 16.640, 57.894],
+  ["M6", 23.552, 57.894],
+  ["M6", 30.464, 57.894],
+  ["M6", 37.376, 57.894],
+  ["M6", 44.288, 57.894],
+  ["M6", 51.200, 57.894],
+  ["M6", 58.112, 57.894],
+  ["M6", 2.816, 62.214],
+  ["M6", 9.728, 62.214],
+  ["M6", 16.640, 62.214],
+  ["M6", 23.552, 62.214],
+  ["M6", 30.464, 62.214],
+  ["M6", 37.376, 62.214],
+  ["M6", 44.288, 62.214],
+  ["M6", 51.200, 62.214],
+  ["M6", 58.112, 62.214],
+  ["M6", 2.816, 66.534],
+  ["M6", 9.728, 66.534],
+  ["M6", 16.640, 66.534],
+  ["M6", 23.552, 66.534],
+  ["M6", 30.464, 66.534],
+  ["M6", 37.376, 66.534],
+  ["M6", 44.288, 66.534],
+  ["M6", 51.200, 66.534],
+  ["M6", 58.112, 66.534],
+  ["M6", 2.816, 70.854],
+  ["M6", 9.728, 70.854],
+  ["M6", 16.640, 70.854],
+  ["M6", 23.552, 70.854],
+  ["M6", 30.464, 70.854],
+  ["M6", 37.376, 70.854],
+  ["M6", 44.288, 70.854],
+  ["M6", 51.200, 70.854],
+  ["M6", 58.112, 70.854],
+  ["M6", 2.816, 75.174],
+  ["M6", 9.728, 75.174],
+  ["M6", 16.640, 75.174],
+  ["M6", 23.552, 75.174],
+  ["M6", 30.464, 75.174],
+  ["M6", 37.376, 75.174],
+  ["M6", 44.288, 75.174],
+  ["M6", 51.200, 75.174],
+  ["M6", 58.112, 75.174],
+  ["M6", 2.816, 79.494],
+  ["M6", 9.728, 79.494],
+  ["M6", 16.640, 79.494],
+  ["M6", 23.552, 79.494],
+  ["M6", 30.464, 79.494],
+  ["M6", 37.376, 79.494],
+  ["M6", 44.288, 79.494],
+  ["M6", 51.200, 79.494],
+  ["M6", 58.112, 79.494],
+  ["M6", 2.816, 83.814],
+  ["M6", 9.728, 83.814],
+  ["M6", 16.640, 83.814],
+  ["M6", 23.552, 83.814],
+  ["M6", 30.464, 83.814],
+  ["M6", 37.376, 83.814],
+  ["M6", 44.288, 83.814],
+  ["M6", 51.200, 83.814],
+  ["M6", 58.112, 83.814],
+  ["M6", 2.816, 88.134],
+  ["M6", 9.728, 88.134],
+  ["M6", 16.640, 88.134],
+  ["M6", 23.552, 88.134],
+  ["M6", 30.464, 88.134],
+  ["M6", 37.376, 88.134],
+  ["M6", 44.288, 88.134],
+  ["M6", 51.200, 88.134],
+  ["M6", 58.112, 88.134],
+  ["M6", 2.816, 92.454],
+  ["M6", 9.728, 92.454],
+  ["M6", 16.640, 92.454],
+  ["M6", 23.552, 92.454],
+  ["M6", 30.464, 92.454],
+  ["M6", 37.376, 92.454],
+  ["M6", 44.288, 92.454],
+  ["M6", 51.200, 92.454],
+  ["M6", 58.112, 92.454],
+  ["M6", 2.816, 96.774],
+  ["M6", 9.728, 96.774],
+  ["M6", 16.640, 96.774],
+  ["M6", 23.552, 96.774],
+  ["M6", 30.464, 96.774],
+  ["M6", 37.376, 96.774],
+  ["M6", 44.288, 96.774],
+  ["M6", 51.200, 96.774],
+  ["M6", 58.112, 96.774]
 ]

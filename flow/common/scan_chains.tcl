@@ -48,6 +48,9 @@ proc pin_centre {bterm} {
 # equal bands from south to north, and each band is walked from west to east
 # in columns, up one column and down the next. Segment k runs from port
 # scan_in[k] to scan_out[k], and each end passes a buffer beside its pin.
+# A shift between two clock-gated trees has no common clock path below the
+# root and short data, so it takes hold buffers. Each band therefore walks
+# the flops of one clock net after another, westmost net first.
 proc stitch_scan_chains {block segments column_width buffer_master} {
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
@@ -69,14 +72,26 @@ proc stitch_scan_chains {block segments column_width buffer_master} {
   set lengths {}
   for {set segment 0} {$segment < $segments} {incr segment} {
     set band [lrange $flops [expr {$segment * $count / $segments}] [expr {($segment + 1) * $count / $segments - 1}]]
-    set walk {}
+    set groups [dict create]
     foreach entry $band {
       lassign $entry inst x y
-      set index [expr {$x / $column}]
-      lappend walk [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $entry
     }
-    set walk [lsort -integer -index 1 $walk]
-    set walk [lsort -integer -index 0 $walk]
+    set order {}
+    dict for {clock members} $groups {
+      lappend order [list [tcl::mathfunc::min {*}[lmap entry $members {lindex $entry 1}]] $clock]
+    }
+    set walk {}
+    foreach group [lsort -integer -index 0 [lsort -index 1 $order]] {
+      set part {}
+      foreach entry [dict get $groups [lindex $group 1]] {
+        lassign $entry inst x y
+        set index [expr {$x / $column}]
+        lappend part [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+      }
+      set part [lsort -integer -index 1 $part]
+      lappend walk {*}[lsort -integer -index 0 $part]
+    }
 
     set scan_in [$block findBTerm "scan_in\[$segment\]"]
     lassign [pin_centre $scan_in] x y

@@ -20,9 +20,10 @@ set slow_corner SS
 set site_name asap7sc7p5t
 set tile_utilisation 0.58
 # Cell area growth from synthesis to the routed tile, scan swap included:
-# 16.6% at global route in the 36-step trial with the three-slot column sort
-# and no output port buffers (3,040.1 to 3,544.3 um2).
-set tile_growth 0.166
+# 15.4% at global route in the 36-step trial with the three-slot column
+# sort, no output port buffers and each scan band walked by clock net
+# (3,040.1 to 3,507.8 um2).
+set tile_growth 0.154
 set tile_aspect 1.5
 set outline_grid_x 1.728
 set outline_grid_y 8.64
