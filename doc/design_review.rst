@@ -285,3 +285,64 @@ named by the line that ``+test=parity`` prints for them.
      - The release record lists the SHA-256 of every view. The rebuilt
        tile's LEF, Liberty and netlist are compared with those values.
      - ``make eco-tile-views``
+
+Review of the area recovery
+---------------------------
+
+Release 2.0 removes the tile's fourth column-sort slot, narrows the tile to
+36 steps and rebuilds both levels from RTL with the readout parity in it.
+The plan of the change was reviewed with the requirements, the original
+plan and released design 1.1. The reviewer confirmed that two adjacent lanes
+never pass, independent of ties, ET 0 and halo lanes, and that the merge of
+four kept entries with three sorted ones equals the merge of four with four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - Slot 3 alone recovers no die area. A routed saving of about 50 um2
+       puts the tile at 56.7% at 37 steps and 58.2% at 36, both outside the
+       57 to 58% window.
+     - serious
+     - The tile goes to 36 steps and recovers the rest at its causes, with a
+       go or no-go at the first placement and global route. Slot 3 gave
+       20.0 um2, the output port buffers 53.6 um2 and the scan order by
+       clock net 36.5 um2.
+     - Area recovery trial (run record); targets script on the routed tile
+   * - 2
+     - The supply feed points that sign-off reads for IR drop are committed
+       copies of generated tables, so a new outline leaves them stale.
+     - minor
+     - The tile's table is written from the top's M7 straps over all 16
+       placements, which must agree, and ``make array-final`` fails while
+       either configuration's ``[power]`` sources differ from the generated
+       tables.
+     - ``make array-power-sources``, ``make power-sources-case``, IR drop
+       at both levels
+   * - 3
+     - Locking release 1.1's bench with the parity test makes the lock check
+       fail at release 1.1's own commit, whose bench is unpatched.
+     - minor
+     - Stated in the release record and the README. At 03e59bb the lock
+       check of each configuration fails on ``tb/jet_array_tb.sv`` alone.
+     - ``signoff run --only lock`` at 03e59bb
+   * - 4
+     - The claim that the rebuilt readout recovers setup margin rested on a
+       path that carries no parity tree.
+     - minor
+     - Claim dropped. The rebuilt top's own worst path is reported.
+     - sign-off of the rebuilt top
+   * - 5
+     - Removing 37 flops a tile and synthesising the parity flops with the
+       readout changes chain order and lengths, so shift-mode behaviour at
+       the ports is not that of release 1.1.
+     - minor
+     - Exactness is claimed in ``func`` only, and the chain table of the
+       integration notes is restated from the new netlists.
+     - scan shift simulation through every chain of the new netlists

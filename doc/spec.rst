@@ -437,14 +437,33 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile is sized for 58% after the scan swap, the clock tree and repair.
-The synthesis of the current RTL at five lanes gives 3,069.5 um2 of cells
-with 3,093 flops. The first full pass grew that by 21.1% to 3,718.5 um2
-routed, scan swap included; with the earliest input budget of -40 ps the
-growth was 18.0% at global route. The floorplan stage takes 18.5%, which
-gives 3,637.4 um2, and derives the outline from it: 63.936 x 99.36 um
-(37 x 1.728 um by 368 rows), 6,352.7 um2. Its height keeps the row grid,
-and its width is the 1.728 um step that brings cells and taps nearest 58%
-without passing it.
+The synthesis of the current RTL at five lanes gives 3,040.1 um2 of cells
+with 3,056 flops. The growth to the routed tile is measured by class
+(Area recovery trial record). Synthesis drives every tile output through an
+inverter or a buffer behind its register, so only the inputs get port
+buffers, and the scan stitch walks each band one clock net after another,
+so that no shift runs between two clock-gated trees except at a change of
+net. With both, the growth from synthesis to global route is 15.4%. The
+floorplan stage takes 15.4%, which gives 3,508.2 um2, and derives the
+outline from it.
+
+The height stays at 368 rows (99.36 um), set by the west and east pin
+columns, and the width moves in steps of the 1.728 um grid, which binds it.
+Cells and taps (1,100 taps, 32.1 um2) come to about 3,540 um2, so the
+window of 57 to 58% holds exactly one width:
+
+=========  =========  ==========  ================================
+steps      width      area        cells and taps in 57 to 58%
+=========  =========  ==========  ================================
+35         60.480 um  6,009.3 um2 3,425.3 to 3,485.4 um2
+36         62.208 um  6,181.0 um2 3,523.2 to 3,585.0 um2
+37         63.936 um  6,352.7 um2 3,621.0 to 3,684.6 um2
+=========  =========  ==========  ================================
+
+The outline is 62.208 x 99.36 um (36 x 1.728 um by 368 rows), 6,181.0 um2.
+Its width is also nine pitches of the top's 6.912 um M7 straps, so every
+placement of the tile sees the same strap phase and the same supply feed
+points.
 
 Inside the tile the lanes are stacked south to north, lane 0 south. Column
 sums and the halo pins sit at the west end, the halo pins near the west
@@ -487,9 +506,10 @@ swap and the port buffers that is 2,990.7 um2, which grew by 12.2% to
 3,357.1 um2 in the first full pass and by 19.4% after repair once the band
 and the tiles shared one clock target. The floorplan stage sizes the band
 from the latter growth, the taps and the SRAMs for 52%, and takes the
-1.728 um step nearest to it: 36.288 um, for an expected 51.2%. With the
-array's 4 x 63.936 um and the east margin of 3.456 um, the die is
-295.488 x 427.68 um, 126,375 um2.
+1.728 um step nearest to it: 36.288 um. With the readout parity in the
+RTL the top synthesises to 18,614 cells (2,581.9 um2), and the band is
+expected at 51.7%. With the array's 4 x 62.208 um and the east margin of
+3.456 um, the die is 288.576 x 427.68 um, 123,418 um2.
 
 Band
 ~~~~

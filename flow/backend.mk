@@ -157,12 +157,22 @@ power-sources-case: flow/check/power_sources.py tests/cases/power_sources_moved_
 	status=$$?; cat $(power_sources_case).log; \
 	test $$status -eq 1 && grep '^[-+]  \[' $(power_sources_case).log | diff - $(power_sources_case).expected
 
+# cell area by class at each stage against the synthesis netlist, with the
+# hold buffers of the routed tile by endpoint class
+tile_growth_stages = 2_2_scan 3_1_gpl 3_2_place 4_1_cts 4_2_repair 5_1_grt 6_final
+$(TILE_DIR)/reports/growth.txt: $(TILE_NETLIST) $(addprefix $(TILE_DIR)/,$(addsuffix .odb,$(tile_growth_stages))) flow/check/growth.tcl
+	mkdir -p $(@D)
+	GROWTH_NETLIST=$(TILE_NETLIST) GROWTH_DBS="$(addprefix $(TILE_DIR)/,$(addsuffix .odb,$(tile_growth_stages)))" \
+		$(OPENROAD) -exit -no_init -threads 2 flow/check/growth.tcl > $@.part 2>&1 || { tail -n 20 $@.part; exit 1; }
+	grep -q "^growth: .* 0 unclassified cells" $@.part || { tail -n 20 $@.part; exit 1; }
+	mv $@.part $@
+
 # a palette of 32 colours keeps the picture under 100 kB
 $(TILE_DIR)/jet_tile_routed.png: $(TILE_DIR)/6_final.odb flow/tile/routed_picture.tcl
 	$(call tile_stage,routed_picture,flow/tile/routed_picture.tcl)
 	convert $@ -colors 32 $@
 
-.PHONY: tile-cts tile-route tile-final tile-final-report tile-views power-sources-case
+.PHONY: tile-cts tile-route tile-final tile-final-report tile-views tile-growth power-sources-case
 
 tile-cts: $(TILE_DIR)/4_1_cts.odb
 
@@ -171,5 +181,7 @@ tile-route: $(TILE_DIR)/5_2_route.odb
 tile-final: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_DIR)/6_final.v $(TILE_VIEWS)
 
 tile-final-report: $(TILE_FINAL_REPORTS)
+
+tile-growth: $(TILE_DIR)/reports/growth.txt
 
 tile-views: $(TILE_VIEWS)
