@@ -1,0 +1,64 @@
+Release 2.0 build
+=================
+
+This is the first build of release 2.0 from RTL: the readout parity in the
+RTL, the three-slot column sort, and the tile at 36 steps with the flow
+changes of the area recovery trial. It ran in the working checkout on this
+machine, with the committed thread counts, from the commits named below.
+It is a development build, not the release run.
+
+The tile
+--------
+
+The tile ran from synthesis to its hand-off views at 323d051 (flow and RTL
+as at 6968e30), and ``signoff run --record signoff/jet_tile.toml`` judged
+and recorded it: SIGNOFF PASS, 27 passed, with DRC, LVS, equivalence,
+gate-level simulation, IR drop, mutants and the bench among them. The
+records of ``runs/signoff.csv`` for ``jet_tile`` are this run's. The scan
+shift simulation (``make scan-shift-tile``) shifts through all 8 chains of
+382 flops and passes.
+
+Cell area by class, from ``make tile-growth`` on this build and on a clean
+build of release 1.1's tile:
+
+============================  ===========  ===========
+class (um2)                   release 1.1  release 2.0
+============================  ===========  ===========
+synthesis netlist             3,069.5      3,040.1
+synthesis buffers removed     -111.0       -99.6
+scan swap                     +225.5       +222.8
+clock tree                    +59.5        +59.7
+port buffers                  +99.4        +53.2
+placement repair buffers      +72.6        +75.2
+hold buffers, input registers +148.2       +148.2
+hold buffers, scan inputs     +48.6        +2.6
+ties, scan port buffers,      +5.7         +5.7
+resizing and the rest
+routed cells                  3,617.9      3,507.8
+============================  ===========  ===========
+
+==========================  ====================  ====================
+figure                      release 1.1           release 2.0
+==========================  ====================  ====================
+cells at synthesis          22,495                22,331
+flops                       3,093                 3,056
+cells placed, routed        25,687                24,560
+outline                     63.936 x 99.36 um     62.208 x 99.36 um
+tile area                   6,352.7 um2           6,181.0 um2
+cells and taps              57.46%                57.27%
+hold buffers                5.44%                 4.30%
+setup, SS (global route)    +21.5 ps              +10.1 ps
+hold, FF (global route)     +4.9 ps               +5.0 ps
+setup, SS (sign-off)        +17.3 ps              +12.3 ps
+hold, FF (sign-off)         +1.8 ps               +3.7 ps
+power (sign-off)            9.06 mW               8.83 mW
+IR drop (sign-off)          0.153%                0.130%
+==========================  ====================  ====================
+
+The worst hold at FF (+3.7 ps) is still a scan shift, now between two
+leaves of the main tree (``window_sums.ring_second[41]`` to
+``ring_first[41]``, clock 19.2 ps later at the capture). The worst setup at
+SS (+12.3 ps) runs from ``list_merge.hop_list[63]`` to
+``list_merge.merged_list[46]``. Each of the 726 input registers still
+carries two hold cells against the -40 ps input budget, which this release
+leaves as it is.
