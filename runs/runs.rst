@@ -48,11 +48,19 @@ release run            jet_array  GDS after ECO   +23.5     0          +6.8     
 readout parity ECO     jet_array  GDS after ECO   +15.1     0          +5.8       0         0       3,538.8
 readout parity ECO 6   jet_array  GDS after ECO   +14.2     0          +6.3       0         0       3,539.0
 release 1.1 run        jet_array  GDS after ECO   +14.2     0          +6.3       0         0       3,539.0
+trial A, 36 steps      jet_tile   global route    +15.0     0          +3.6       0         n/a     3,597.9
+trial B, 36 steps      jet_tile   global route    +12.3     0          +4.4       0         n/a     3,544.3
+trial C, 36 steps      jet_tile   global route    +2.4      0          +2.7       0         n/a     3,559.5
+trial D, 36 steps      jet_tile   global route    +10.1     0          +5.0       0         n/a     3,507.8
+2.0 build              jet_tile   GDS             +12.3     0          +3.7       0         0       3,507.8
+2.0 build              jet_array  global route    +11.3     0          +1.4       0         n/a     3,548.3
+2.0 build              jet_array  detailed route  -28.4     -57.6      -15.9      0         0       3,548.3
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
 Placed top; First full sign-off of the tile; First full pass of the top;
-Closure pass; Release 1.0; Readout parity ECO; Release 1.1. The closure pass's tile row gives sign-off's figures; its top
+Closure pass; Release 1.0; Readout parity ECO; Release 1.1; Area recovery
+trial; Release 2.0 build. The closure pass's tile row gives sign-off's figures; its top
 rows give the flow's figures after repair (placement parasitics), and the
 36.288 um band's overflow is that of a three-round diagnostic route, since
 the stage's own route was stopped after 80 rounds. The
