@@ -53,6 +53,18 @@ cycle:
 Scan chains keep their number and length limit, but their order and lengths
 change, so shift-mode behaviour at the ports is not that of release 1.1.
 
+Status of the first build (run record Release 2.0 build):
+
+- `jet_tile`: SIGNOFF PASS, 27 passed, under `signoff run --record`. Setup
+  +12.3 ps at SS, hold +3.7 ps at FF, 3,507.8 um2 of cells, 57.3% with
+  taps, hold buffers 4.30% of cell area, 8.83 mW.
+- `jet_array`: routed with no overflow and no router violation; before its
+  ECO rounds the extracted top read -28.4 ps of setup at SS, on the stream
+  control input of tile (0, 0), and -15.9 ps of hold at FF. Its ECO rounds,
+  sign-off and the project's own checks have not run to their end.
+- CI: `.ci/run` on a clean clone of 6968e30 with an empty HOME passed (5
+  passed, 0 failed) in 17 min 28 s, beside the top's route.
+
 ## Hand-off views
 
 `make handoff` builds the views of both levels into `build/handoff/`, from
