@@ -62,3 +62,33 @@ SS (+12.3 ps) runs from ``list_merge.hop_list[63]`` to
 ``list_merge.merged_list[46]``. Each of the 726 input registers still
 carries two hold cells against the -40 ps input budget, which this release
 leaves as it is.
+
+The top
+-------
+
+The top was synthesised with the parity in the RTL (18,614 cells,
+2,581.9 um2) and placed on the new tile's views at 323d051: die 288.576 x
+427.68 um (123,418 um2), band 36.288 um with an expected 51.7%. The
+floorplan, pins, band crossing, clock tree and feed points follow the tile
+by query, and the rerun exposed no constant of the old pitch. The 16
+placements give one table of tile feed points, which the committed copies
+now equal.
+
+======================  ==============  =============  ===============
+stage                   setup, SS       hold, FF       cells (um2)
+======================  ==============  =============  ===============
+repair                                                 3,520.5
+global route            +11.3 ps        +1.4 ps        3,548.3
+detailed route          -28.4 ps        -15.9 ps       3,548.3
+first ECO round         -21.9 ps        +3.7 ps
+======================  ==============  =============  ===============
+
+Global route had no overflow and detailed routing ended with no violation.
+The six endpoints short after the first ECO round are the stream control
+inputs ``tower_crossing_in`` of the column-0 tiles, whose fan-out trunk the
+flow draws and keeps out of repair. Read on the round's database and SPEF,
+the worst one runs from the port through three ``BUFx12f`` to tile (0, 0),
+whose clock pin sees the clock at 360.9 ps, against 397.6 ps at tile
+(3, 0): the routed tree spreads the tile pins by 36.7 ps, and the same
+path into tile (3, 0) keeps +57.7 ps. The flow's clock trim, ahead of the
+fourth ECO round, is the stage that takes out that spread.
