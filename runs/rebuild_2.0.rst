@@ -92,3 +92,27 @@ whose clock pin sees the clock at 360.9 ps, against 397.6 ps at tile
 (3, 0): the routed tree spreads the tile pins by 36.7 ps, and the same
 path into tile (3, 0) keeps +57.7 ps. The flow's clock trim, ahead of the
 fourth ECO round, is the stage that takes out that spread.
+
+After the second and third ECO rounds the top read -23.1 ps of setup at SS
+and -5.3 ps of hold at FF. The clock trim then read the routed tree at the
+slow corner: 274 groups from 542.6 to 685.2 ps, a spread of 142.6 ps, with
+the mean over every register at 596.8 ps. Its plan adds one delay buffer
+ahead of the root and of eight band leaves, which leaves 119.2 ps, over
+the 100 ps target. The tile clock pins, read on the third round's database
+and SPEF (late arrival at SS), split by half of the array:
+
+=========  ==================
+row        tile clock pins
+=========  ==================
+0          411.2 to 413.8 ps
+1          415.0 to 424.2 ps
+2          451.0 to 457.7 ps
+3          448.9 to 453.9 ps
+=========  ==================
+
+Rows 2 and 3 see the clock about 40 ps after rows 0 and 1, so the
+imbalance lies in the band's trunk between its south and north channel
+taps, not at the new pitch's column taps, which agree within 7 ps in every
+row. The build was stopped after the clock trim, before the fourth ECO
+round. The trunk is the next fix; the top has not reached GDS, sign-off or
+the project's own checks.
