@@ -112,7 +112,7 @@ row        tile clock pins
 
 Rows 2 and 3 see the clock about 40 ps after rows 0 and 1, so the
 imbalance lies in the band's trunk between its south and north channel
-taps, not at the new pitch's column taps, which agree within 7 ps in every
+taps, not at the new pitch's column taps, which agree within 10 ps in every
 row. The build was stopped after the clock trim, before the fourth ECO
 round. The trunk is the next fix; the top has not reached GDS, sign-off or
 the project's own checks.

@@ -55,6 +55,7 @@ trial D, 36 steps      jet_tile   global route    +10.1     0          +5.0     
 2.0 build              jet_tile   GDS             +12.3     0          +3.7       0         0       3,507.8
 2.0 build              jet_array  global route    +11.3     0          +1.4       0         n/a     3,548.3
 2.0 build              jet_array  detailed route  -28.4     -57.6      -15.9      0         0       3,548.3
+2.0 build, ECO 3       jet_array  detailed route  -23.1     -52.5      -5.3       0         n/a     n/a
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;

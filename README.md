@@ -58,10 +58,12 @@ Status of the first build (run record Release 2.0 build):
 - `jet_tile`: SIGNOFF PASS, 27 passed, under `signoff run --record`. Setup
   +12.3 ps at SS, hold +3.7 ps at FF, 3,507.8 um2 of cells, 57.3% with
   taps, hold buffers 4.30% of cell area, 8.83 mW.
-- `jet_array`: routed with no overflow and no router violation; before its
-  ECO rounds the extracted top read -28.4 ps of setup at SS, on the stream
-  control input of tile (0, 0), and -15.9 ps of hold at FF. Its ECO rounds,
-  sign-off and the project's own checks have not run to their end.
+- `jet_array`: not finished. Routed with no overflow and no router
+  violation, it read -28.4 ps of setup at SS after route and -23.1 ps after
+  three ECO rounds, on the stream control inputs of column-0 tiles. The
+  routed clock tree spreads 142.6 ps, with tile rows 2 and 3 about 40 ps
+  after rows 0 and 1, beyond what the flow's trim takes out. The build was
+  stopped there, before GDS, sign-off and the project's own checks.
 - CI: `.ci/run` on a clean clone of 6968e30 with an empty HOME passed (5
   passed, 0 failed) in 17 min 28 s, beside the top's route.
 
