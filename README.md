@@ -64,8 +64,9 @@ Status of the first build (run record Release 2.0 build):
   routed clock tree spreads 142.6 ps, with tile rows 2 and 3 about 40 ps
   after rows 0 and 1, beyond what the flow's trim takes out. The build was
   stopped there, before GDS, sign-off and the project's own checks.
-- CI: `.ci/run` on a clean clone of 6968e30 with an empty HOME passed (5
-  passed, 0 failed) in 17 min 28 s, beside the top's route.
+- CI: `.ci/run` on a clean clone with an empty HOME passed (5 passed, 0
+  failed) in 14 min 57 s at c5f19b2 with nothing else running, and in
+  17 min 28 s at 6968e30 beside the top's route.
 
 ## Hand-off views
 
