@@ -324,17 +324,14 @@ chip must fill with the memory's layout.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 into
-``build/eco/handoff``, one folder a level, from the committed scripts and
-constraints and the final databases of the tile and of the ECO's top
-(``build/eco/jet_array``). It checks the tile's views against release 1.0's
-SHA-256 values first (``make eco-tile-views``), and brings both final
-databases up to date (``make tile-final`` and ``make eco-final``). ``make
-eco-handoff`` is the same target under its older name. ``make handoff-1.0``
-writes release 1.0's views into ``build/handoff`` from release 1.0's top;
-the folders of the databases it reads can be set with ``HANDOFF_TILE_DIR``
-and ``HANDOFF_TOP_DIR``. ``make handoff-compare`` runs the comparison below
-on the views of 1.1, and ``make handoff-compare-1.0`` on those of 1.0.
+``make handoff`` writes the views into ``build/handoff``, one folder a
+level, from the committed scripts and constraints and the final databases
+of the tile and the top, which it brings up to date first (``make
+tile-final`` and ``make array-final``). The folders of the databases it
+reads can be set with ``HANDOFF_TILE_DIR`` and ``HANDOFF_TOP_DIR``. ``make
+handoff-compare`` runs the comparison below on the views. Release 1.1's
+views came from its ECO's top and are rebuilt by ``make handoff`` at its
+commit, 03e59bb.
 
 Each level's folder (``jet_array/``, ``jet_tile/``) holds these files, with
 ``LEVEL`` standing for the level's name:
