@@ -68,7 +68,7 @@ CI_EARLY_THREADS = 2
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: model-test function-check formal sort-test sort-test-case power-sources-case early-tile early-array floorplan-check
+ci-steps: model-test function-check formal formal-case sort-test sort-test-case power-sources-case early-tile early-array floorplan-check
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
