@@ -18,6 +18,7 @@ include flow/check_targets.mk
 include flow/handoff.mk
 include flow/formal.mk
 include flow/sort_test.mk
+include flow/config_reset_test.mk
 
 # synthesis
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
@@ -68,7 +69,7 @@ CI_EARLY_THREADS = 2
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: model-test function-check formal formal-case sort-test sort-test-case power-sources-case early-tile early-array floorplan-check
+ci-steps: model-test function-check formal formal-case sort-test sort-test-case power-sources-case early-tile early-array floorplan-check config-reset-test config-reset-test-case
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model

@@ -205,12 +205,12 @@ asynchronously, since each passes a two-flop synchroniser inside the block.
 The reset's own clock must run while it is asserted, because the reset then
 acts synchronously.
 
-=============  ================  =================================
+=============  ================  ==========================================
 reset          minimum length    made of
-=============  ================  =================================
-``rst_n``      4 ``clk``         2 synchroniser cycles, 2 acting
-``reg_rst_n``  4 ``reg_clk``     2 synchroniser cycles, 2 acting
-=============  ================  =================================
+=============  ================  ==========================================
+``rst_n``      4 ``clk``         4 acting cycles, 2 cycles after the input
+``reg_rst_n``  4 ``reg_clk``     4 acting cycles, 2 cycles after the input
+=============  ================  ==========================================
 
 Either reset may be applied alone, and the other domain carries on. A reset
 takes effect two cycles after it is asserted and ends two cycles after it is

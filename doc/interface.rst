@@ -77,7 +77,8 @@ port                   dir    width               function
 ``scan_en``            in     1                   scan shift enable
 ``test_mode``          in     1                   test mode, holds both resets inactive
 ``scan_in``            in     36                  scan chain inputs
-``scan_out``           out    36                  scan chain outputs, ``[31:0]`` east
+``scan_out``           out    36                  scan chain outputs, ``[31:0]`` east, no data
+                                                  outside shift (0 in the RTL)
 =====================  =====  ==================  =============================================
 
 In functional operation ``scan_en`` and ``test_mode`` are 0.
@@ -91,7 +92,9 @@ stream of tile (r, k). The halo slot of tile column c is
 -1. ``tower_halo_north[40*c +: 40]`` holds eta ``4*LANES`` at ``[19:0]`` and
 ``4*LANES+1`` at ``[39:20]``. All slots of one cycle carry the same column
 index t and are qualified by the shared ``tower_valid`` and
-``tower_crossing``.
+``tower_crossing``. A tile forms its windows from the streams and halo slots
+of its own tile column, so where two copies of one tower differ, each tile
+uses its own.
 
 Crossings
 ~~~~~~~~~
@@ -116,7 +119,9 @@ crossing N, a crossing N+2 that starts 25 cycles later leaves the flag of N+1
 as it was, and an accept of N+1 then returns the candidates of the previous
 lap.
 
-Every crossing, well formed or malformed, gives exactly one candidate set.
+Every crossing, well formed or malformed, gives exactly one candidate set,
+unless ``rst_n`` acts in any cycle from s+1 to s+45, in which case it gives
+none.
 ``cand_valid`` is 1 in cycle s+46 alone, 25 cycles after the cycle of the last
 column, with ``cand_crossing`` equal to the crossing number. A malformed
 crossing gives eight empty candidates. Malformed crossings are counted.
@@ -224,9 +229,9 @@ A missing crossing is a slot in which the stream sent no crossing. After a
 crossing with number N starts in cycle s, if no crossing starts in cycles s+1
 to s+25, crossing N+1 (modulo 256) is declared missing in cycle s+25, and the
 count goes on from there: N+2 is declared in s+50 unless a crossing starts in
-between, and so on. Every crossing start restarts the count from its own
-number. Before the first crossing start after reset nothing is declared.
-Missing crossings are counted.
+cycles s+26 to s+50, and so on. Every crossing start restarts the count from
+its own number. Before the first crossing start after reset nothing is
+declared. Missing crossings are counted.
 
 An accept in cycle a is stale when the flag of its address is clear at the
 start of cycle a, or when a flag clear or a write at that address happens in
@@ -295,10 +300,10 @@ cycle and is 0 in every other cycle and for writes. The master may drop
 ``csr_req`` or present the next request in the cycle after ``csr_ack``, so
 back-to-back transfers complete every second cycle.
 
-While ``reg_rst_n`` is acting, ``csr_ack`` stays 0 and requests are not
-taken. A request in the first cycle after reset is acknowledged in the next.
-The port never waits on ``clk``: while ``rst_n`` is acting, reads of the
-counters return the values of the last snapshot taken before it.
+While ``reg_rst_n`` is acting, requests are not taken (see Resets). A request
+in the first cycle after reset is acknowledged in the next.
+The port never waits on ``clk``, also while ``rst_n`` acts (see Register
+map).
 
 Register map
 ~~~~~~~~~~~~
@@ -306,9 +311,9 @@ Register map
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes;
 writes to read-only registers are ignored. Both are acknowledged.
 
-=========  ===================  ====  ===================  ================================================
+========== ===================  ====  ===================  ================================================
 address    name                 type  reset                contents
-=========  ===================  ====  ===================  ================================================
+========== ===================  ====  ===================  ================================================
 ``0x0000`` ``ID``               RO    ``0x4A455401``       block identifier
 ``0x0001`` ``CUT_F``            RW    ``0x00000080``       ``[7:0]`` f, EM fraction cut
 ``0x0002`` ``CUT_G``            RW    ``0x00000040``       ``[7:0]`` g, ring isolation cut
@@ -319,17 +324,21 @@ address    name                 type  reset                contents
 ``0x0013`` ``CNT_ACCEPTS``      RO    0                    ``[15:0]`` accepts queued
 ``0x0014`` ``CNT_DROPPED``      RO    0                    ``[15:0]`` accepts dropped, queue full
 ``0x0015`` ``CNT_STALE``        RO    0                    ``[15:0]`` stale packets
-=========  ===================  ====  ===================  ================================================
+========== ===================  ====  ===================  ================================================
 
 Unused bits read 0. ``CUT_F``, ``CUT_G`` and ``ET_THRESHOLD`` are reset by
 ``reg_rst_n``. The counters count in the ``clk`` domain, are reset by
-``rst_n`` and wrap at 16 bits. They are read through a snapshot that the
-``clk`` domain takes continuously: a read returns the counters as they stood
-at a snapshot taken no more than 12 ``reg_clk`` cycles before its
-``csr_ack``, all six from the same snapshot. In the first 12 ``reg_clk``
-cycles after ``reg_rst_n`` has acted, counter reads may return 0 in place of
-a snapshot. While ``rst_n`` acts the snapshot loop stops, and the register
-side goes on answering from the last snapshot it received.
+``rst_n`` and wrap at 16 bits. A counter includes an event within four
+``clk`` cycles of it, a malformed crossing counting as an event of its end
+slot s+22. The counters are read through a snapshot that the ``clk`` domain
+takes continuously: a read returns the counters as they stood at a snapshot
+taken no more than 12 ``reg_clk`` cycles before its ``csr_ack``, all six from
+the same snapshot. In the first 12 ``reg_clk`` cycles after ``reg_rst_n`` has
+acted, counter reads may return 0 in place of a snapshot. A read never
+returns an older snapshot than the read before it, apart from the zeros
+allowed after ``reg_rst_n``. While ``rst_n`` acts the snapshot loop stops, and
+the register side goes on answering from the last snapshot it received, also
+for up to 12 ``reg_clk`` cycles after ``rst_n`` has acted.
 
 Configuration in force
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -338,38 +347,45 @@ The register side sends f, g and the threshold to the ``clk`` domain in a
 continuous loop, and the ``clk`` domain loads the last values received at
 each crossing start. Every window of a crossing is judged with the values
 loaded at its start, in all sixteen tiles, so a crossing that starts while a
-write is on its way uses either all old or all new values. A written value is in force for
-every crossing that starts at least 20 ``reg_clk`` cycles after the
-write's ``csr_ack``, and for no crossing that started before it. After
-``rst_n`` alone the crossings use f = 0x80, g = 0x40 and threshold 0x40 until
-the loop has delivered the register side's values, again within 20
-``reg_clk`` cycles. After ``reg_rst_n`` alone the register values return to
-their reset values, and those reach the crossings in the same way.
+write is on its way uses either all old or all new values. A written value
+is in force for every crossing that starts at least 20 ``reg_clk`` cycles
+after the edge that ends the write's ``csr_ack`` cycle, and for no crossing
+that started before that edge. After ``rst_n`` alone the crossings use
+f = 0x80, g = 0x40 and threshold 0x40 until the loop has delivered the
+register side's values, again within 20 ``reg_clk`` cycles.
+
+``reg_rst_n`` returns the register values to their reset values. A crossing
+that starts while it acts, or less than 20 ``reg_clk`` cycles after it ends,
+uses either the reset values or the values that it would use without the
+reset. Later crossings use the reset values.
 
 Resets
 ~~~~~~
 
-============  =============  ===================================================
+============= =============  ===================================================
 reset         minimum        clears
-============  =============  ===================================================
+============= =============  ===================================================
 ``rst_n``     4 ``clk``      every ``clk`` register but the stream and sum
                              pipelines, the counters, the written flags, the
                              accept queue, the readout and the tiles' lists
 ``reg_rst_n`` 4 ``reg_clk``  the configuration registers and the register port
-============  =============  ===================================================
+============= =============  ===================================================
 
 Each reset input passes a two-flop synchroniser and then acts synchronously,
 so it takes effect two cycles after it is asserted and ends two cycles after
-it is released. The ``clk`` reset reaches tile (r, c) through the
-configuration pipeline, c+1 cycles after the top, in step with the stream, so
-every tile sees the same crossings. Four cycles cover the two-cycle
-synchroniser and the two cycles for which a list in flight between two tiles
-must meet a tile in reset. On the register side, four ``reg_clk`` cycles
-cover the two-cycle synchroniser and the two stages of the acknowledge
-synchroniser, which must hold the ``clk`` side's true acknowledge before the
-register side raises a new request. Either reset may act alone and the other
-domain carries on. To leave ``test_mode``, both resets are asserted before
-its fall and held for at least their minimum lengths after it.
+it is released. With the input low in cycles k to m-1 of its clock, the reset
+acts in cycles k+2 to m+1. Outputs that it clears hold their reset values
+from cycle k+3, no transfer into the block in cycles k+2 to m+1 is taken,
+and m+2 is the first cycle after reset. A register request taken in
+``reg_clk`` cycle k+1 is still acknowledged in k+2, and a write so
+acknowledged is replaced by the reset value.
+
+The ``clk`` reset reaches tile (r, c) through the configuration pipeline, c+1
+cycles after the top, in step with the stream, so every tile sees the same
+crossings. The minimum lengths are derived in Specification, Resets. Either
+reset may act alone and the other domain carries on. To leave ``test_mode``,
+both resets are asserted before its fall and held for at least their minimum
+lengths after it.
 
 Ports of ``jet_tile``
 ---------------------
@@ -452,9 +468,9 @@ then column count, then local phi, which is the rank of the candidates.
 Tile timing. Let u be the cycle in which a crossing's first column is on
 ``tower_in`` (u = s + c for tile column c). The tile applies the crossing
 rules above to ``tower_valid_in``. Its own list, the four passing windows of
-highest rank of its 72 (empty for a malformed crossing), is held from cycle
-u+29 until it is merged, and carries the crossing number of cycle u. The list
-merge works as follows:
+highest rank of its ``18*LANES`` (empty for a malformed crossing), is
+held from cycle u+29 until it is merged, and carries the crossing number of
+cycle u. The list merge works as follows:
 
 - ``list_in`` and ``list_valid_in`` go into a hop register at every edge;
   the east list's crossing number is not needed, because the merged list

@@ -242,9 +242,9 @@ configuration word at each crossing start. The word travels with the stream,
 one register per hop, and every tile latches it at the crossing's first
 column and keeps that copy for all windows of the crossing. Without the
 per-crossing copy, new cuts arriving with the next crossing reached a tile
-while the last windows of the old crossing were still being tested. A written
-value is in force from the first crossing that starts 20 ``reg_clk`` cycles
-after its ``csr_ack`` (Interface, Configuration in force).
+while the last windows of the old crossing were still being tested. When a
+written value comes into force is stated in Interface, Configuration in
+force.
 
 Clocks
 ------
@@ -353,22 +353,29 @@ What each reset clears is listed in Interface, Resets.
 Either reset may act alone while the other domain carries on. After
 ``rst_n`` alone the configuration loop delivers the register values again
 within one loop and one crossing, and register reads of the counters are
-answered from the last snapshot while ``clk`` is in reset. After
-``reg_rst_n`` alone the reset values reach the crossings in the same way.
+answered from the last snapshot while ``clk`` is in reset. The values that
+the crossings use after ``reg_rst_n`` alone are given in Interface,
+Configuration in force. The register reset also passes from a ``reg_clk``
+register through a two-flop synchroniser into the ``clk`` domain, and while
+it acts there it returns the last values received to the reset values, so
+that no crossing keeps a value that the reset replaced.
 
 Minimum lengths
 
-=============  ===============  ========================================
+=============  ===============  ==========================================
 reset          minimum          made of
-=============  ===============  ========================================
-``rst_n``      4 ``clk``        2 synchroniser cycles, 2 acting cycles
-``reg_rst_n``  4 ``reg_clk``    2 synchroniser cycles, 2 acting cycles
-=============  ===============  ========================================
+=============  ===============  ==========================================
+``rst_n``      4 ``clk``        4 acting cycles, 2 cycles after the input
+``reg_rst_n``  4 ``reg_clk``    4 acting cycles, 2 cycles after the input
+=============  ===============  ==========================================
 
-The two acting cycles of ``rst_n`` come from the list path. The reset
+Two of the acting cycles of ``rst_n`` are needed by the list path. The reset
 travels east one tile a cycle while lists travel west, and a list that is
-between two tiles when the reset starts must still meet a tile in reset. Two
-cycles in each tile are enough for that, and the synchroniser adds two.
+between two tiles when the reset starts must still meet a tile in reset,
+which two cycles in each tile ensure. Two of the acting cycles of
+``reg_rst_n`` are needed by the acknowledge synchroniser, which must hold the
+``clk`` side's true acknowledge before the register side raises a new
+request.
 
 ``test_mode`` holds both synchronised resets inactive, so what is shifted into
 the synchronisers and the reset pipeline cannot act. Scan shift is therefore
@@ -696,6 +703,14 @@ run                covers
 =================  ===========================================================
 
 The tile has a bench of its own for gate-level speed.
+
+Two directed benches cover rules that the runs above do not reach. The sort
+bench drives the tile's column sort with every reachable lane set and rank
+order (``make sort-test``). The configuration bench writes ``ET_THRESHOLD``
+and asserts ``reg_rst_n`` from one cycle before the write's ``csr_ack`` to
+four cycles after it, at LANES 5 and 3 and four ``reg_clk`` phases, and
+checks every crossing against Interface, Configuration in force (``make
+config-reset-test``).
 
 The project's own scripts cover what the sign-off command does not measure.
 

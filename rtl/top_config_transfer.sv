@@ -22,6 +22,8 @@ module top_config_transfer (
   logic             capture;
   logic [30:0]      staged;
   logic [5:0][15:0] counter_snapshot;
+  logic             register_reset;
+  logic             register_reset_synced;
 
   // register side
   sync_2ff u_acknowledge_sync (
@@ -38,6 +40,13 @@ module top_config_transfer (
     end else if (request & acknowledge_synced) begin
       request <= 1'b0;
     end
+  end
+
+  // The register reset holds the request low, so nothing crosses while it
+  // acts. It crosses on its own, from a register, so that the clk side takes
+  // the reset values in place of the last word transferred.
+  always_ff @(posedge reg_clk) begin
+    register_reset <= reg_reset;
   end
 
   // the data changes only after the clk side has seen the request low
@@ -62,6 +71,12 @@ module top_config_transfer (
     .data_out(request_synced)
   );
 
+  sync_2ff u_register_reset_sync (
+    .clk(clk),
+    .data_in(register_reset),
+    .data_out(register_reset_synced)
+  );
+
   assign capture = request_synced & ~acknowledge & ~reset;
 
   // the acknowledge holds through reset, so a handshake in flight is never
@@ -72,8 +87,9 @@ module top_config_transfer (
     end
   end
 
+  // either reset returns the staged word to the reset values
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | register_reset_synced) begin
       staged <= CONFIG_RESET;
     end else if (capture) begin
       staged <= request_data;

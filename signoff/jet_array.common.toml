@@ -45,6 +45,11 @@ from = ["u_config_transfer.request", "u_config_transfer.acknowledge"]
 reason = "the four-phase handshake of the configuration transfer, one two-flop synchroniser each way"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config_transfer.register_reset"]
+reason = "the register reset, from a reg_clk register through a two-flop synchroniser, returns the clk side's staged configuration to its reset values"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_transfer.request_data"]
 to = ["u_config_transfer.staged"]

@@ -98,16 +98,16 @@ review finding or a failing test, named in its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants of both levels, the proofs of `make formal` and their failing cases, the directed sort bench and its mutant, the feed-point comparison's failing case, the tile flow through placement with its checks, and `signoff --early` on both levels |
+| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants of both levels, the proofs of `make formal` and their failing cases, the directed sort bench and its mutant, the configuration bench across a register reset and its case without the mend, the feed-point comparison's failing case, the tile flow through placement with its checks, and `signoff --early` on both levels |
 | `make synth` | synthesis of both levels into `build/jet_tile` and `build/jet_array` |
 | `make tile-place`, `make array-place` | the back end of each level through detailed placement |
 | `make tile-final` | the tile through clock tree, repair, routing, fill, GDS and hand-off views |
 | `make tile-growth` | the tile's cell area at each stage by class against its synthesis, and its hold buffers by endpoint class |
 | `make array-final` | the top from its netlist through floorplan, placement, clock tree, repair, routing, five ECO rounds on the extracted top (the fourth after a trim of the routed clock tree), fill and GDS on the tile's views; it fails while a configuration's supply feed points differ from the tables that the flow writes |
-| `make formal`, `make sort-test` | the proofs that no two adjacent lanes pass and that the three-slot insertion equals the four-slot one, and the directed bench of the column sort |
+| `make formal`, `make sort-test`, `make config-reset-test` | the proofs that no two adjacent lanes pass and that the three-slot insertion equals the four-slot one, the directed bench of the column sort, and the directed bench of the configuration in force across a register reset |
 | `make flat-timing`, `make targets`, `make scan-shift`, `make fourstate` | the project's own checks on the final data |
 | `make handoff`, `make handoff-compare`, `make handoff-readback` | the hand-off views with their manifest, the comparison of each level's Liberty with flat timing, and the read-back of the SDC files |
-| `make floorplan-check-case`, `make floorplan-check-strap-case`, `make targets-case`, `make targets-outline-case`, `make abutments-case`, `make handoff-compare-case`, `make handoff-views-case`, `make power-sources-case`, `make formal-case`, `make sort-test-case` | each check of the project on a bad input, which it must fail |
+| `make floorplan-check-case`, `make floorplan-check-strap-case`, `make targets-case`, `make targets-outline-case`, `make abutments-case`, `make handoff-compare-case`, `make handoff-views-case`, `make power-sources-case`, `make formal-case`, `make sort-test-case`, `make config-reset-test-case` | each check of the project on a bad input, which it must fail |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on `jet_tile` and `jet_array` and the project's own checks and `make handoff`, in five lanes side by side |
 
 `build/` holds every generated file and is not committed. CI runs
@@ -141,5 +141,5 @@ script's check that every inter-tile pin pair lies on one track stands in.
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the specification's limits |
 | `doc/` | specification, interface, design review, tile budgets, integration notes |
 | `tests/cases/` | test inputs written by the project, with their generators |
-| `tests/formal/`, `tests/sort/`, `tests/scan/` | the proofs, the directed sort bench and the scan shift benches |
+| `tests/formal/`, `tests/sort/`, `tests/config_reset/`, `tests/scan/` | the proofs, the directed sort and configuration benches, and the scan shift benches |
 | `runs/` | run table, run records, layout pictures and report excerpts |
