@@ -23,8 +23,11 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 if {$sdc_mode eq "shift"} {
-  # every scan flop takes its scan input
-  set_case_analysis 1 [get_ports scan_en]
+  # Every scan flop takes its scan input. The enable is held at the scan
+  # flops' SE pins, not at the port, since OpenSTA passes no clock edge
+  # through an ICG whose SE is held at 1, and the registers behind the clock
+  # gates would go unclocked.
+  set_case_analysis 1 [get_pins -hierarchical -filter "lib_pin_name == SE" -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
 }
 
 # every port

@@ -152,16 +152,6 @@ if {$stage eq "final"} {
   set_propagated_clock [all_clocks]
 }
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# left 12,710 flops and 3 abutments untimed in shift. Here scan_en is held
-# at the scan flops alone, and the gates' SE is left free.
-if {$mode eq "shift"} {
-  set scan_enables [get_pins -hierarchical -filter "lib_pin_name == SE" -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  puts "$label: scan_en held at [llength $scan_enables] scan flops, clock gates left free"
-}
-
 # whole array
 foreach name $unannotated {
   lappend failures "no parasitics on $name"

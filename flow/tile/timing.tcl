@@ -31,9 +31,10 @@ proc read_tile_constraints {drive} {
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
-  # Both sign-off modes hold scan_en, so its own paths to the scan and
-  # clock-gate enables are timed in neither. The flow leaves it free only to
-  # time the shift paths, and does not repair those paths at 1 ns.
+  # func holds scan_en at 0, and shift holds the scan flops' enables at 1,
+  # so its own paths are timed only to the clock gates, at the shift period.
+  # The flow leaves it free to time the shift paths, and does not repair its
+  # own paths at 1 ns.
   if {![info exists ::env(SIGNOFF_MODE)]} {
     set_false_path -from [get_ports scan_en]
   }

@@ -309,9 +309,10 @@ proc top_constraints_after_tree {{parasitics {estimate_parasitics -placement}}} 
   set ::clock_tree_built 1
   read_constraints $top_sdc
 
-  # Both sign-off modes hold scan_en and test_mode, so their own paths are
-  # timed in neither. The flow leaves them free only to time the shift
-  # paths, and does not repair their own paths at 1 ns.
+  # Both sign-off modes hold test_mode, and each holds the scan flops'
+  # enables, so scan_en is timed only to the clock gates, at the shift
+  # period. The flow leaves both free to time the shift paths, and does not
+  # repair their own paths at 1 ns.
   if {![info exists ::env(SIGNOFF_MODE)]} {
     set_false_path -from [get_ports {scan_en test_mode}]
   }

@@ -29,15 +29,6 @@ read_constraints $top_sdc
 # after the parasitics is timed wrongly until they are read again.
 read_spef $top_dir/6_final.spef
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and in
-# shift the registers behind the clock gates would go unclocked. Here scan_en
-# is held at the scan flops alone, and the gates' SE is left free.
-if {$mode eq "shift"} {
-  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-  unset_case_analysis [get_ports $scan_enable_port]
-  set_case_analysis 1 $scan_enables
-}
-
 set report $top_dir/reports/6_final_${mode}_[string tolower $corner].rpt
 puts "final timing, mode $mode, corner $corner, extracted parasitics"
 report_corner_slack [string tolower $corner]

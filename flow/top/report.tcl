@@ -10,16 +10,6 @@ estimate_parasitics -placement
 
 set mode $::env(SIGNOFF_MODE)
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and in
-# shift the registers behind the clock gates would go unclocked. Here scan_en
-# is held at the scan flops alone, and the gates' SE is left free, which
-# passes the clock as well.
-if {$mode eq "shift"} {
-  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-  unset_case_analysis [get_ports $scan_enable_port]
-  set_case_analysis 1 $scan_enables
-}
-
 set report $top_dir/reports/3_2_$mode.rpt
 file mkdir $top_dir/reports
 puts "placed timing, mode $mode, corner $slow_corner, placement parasitics, clocks ideal, tiles by their Liberty model"
