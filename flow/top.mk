@@ -127,7 +127,17 @@ $(ARRAY_DIR)/5_2_eco5.odb: $(ARRAY_DIR)/5_2_eco4.odb $(ARRAY_DIR)/reports/5_2_ec
 	$(call array_stage,5_2_eco5,flow/top/eco.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_eco4.spef \
 		ECO_SOURCE=$(ARRAY_DIR)/5_2_eco4.odb ECO_OUT=$@ ECO_REROUTE_ALL=0)
 
-$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_eco5.odb flow/top/fill.tcl flow/top/settings.tcl
+$(ARRAY_DIR)/reports/5_2_eco5.spef: $(ARRAY_DIR)/5_2_eco5.odb flow/top/extract.tcl
+	$(call array_stage,5_2_eco5_extract,flow/top/extract.tcl,EXTRACT_DB=$< EXTRACT_SPEF=$@)
+
+# register clock pins over 60 ps at the slow corner on the extracted top:
+# their buffer moves to the middle of its long wire, and only its nets are
+# routed again
+$(ARRAY_DIR)/5_2_clock_slew.odb: $(ARRAY_DIR)/5_2_eco5.odb $(ARRAY_DIR)/reports/5_2_eco5.spef flow/top/clock_slew.tcl $(ARRAY_FINISH)
+	$(call array_stage,5_2_clock_slew,flow/top/clock_slew.tcl,ROUTE_SPEF=$(ARRAY_DIR)/reports/5_2_eco5.spef \
+		ECO_SOURCE=$(ARRAY_DIR)/5_2_eco5.odb ECO_OUT=$@)
+
+$(ARRAY_DIR)/5_3_fill.odb: $(ARRAY_DIR)/5_2_clock_slew.odb flow/top/fill.tcl flow/top/settings.tcl
 	$(call array_stage,5_3_fill,flow/top/fill.tcl)
 
 $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef &: \
@@ -186,7 +196,7 @@ array-cts: $(ARRAY_DIR)/4_1_cts.odb
 array-repair: $(ARRAY_DIR)/4_2_repair.odb
 array-grt: $(ARRAY_DIR)/5_1_grt.odb
 array-route: $(ARRAY_DIR)/5_2_route.odb
-array-eco: $(ARRAY_DIR)/5_2_eco5.odb
+array-eco: $(ARRAY_DIR)/5_2_clock_slew.odb
 array-final: $(ARRAY_DIR)/6_final.odb $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final.spef \
 	array-power-sources
 

@@ -1,7 +1,7 @@
 source flow/top/settings.tcl
 set_thread_count $top_threads
 
-read_db $top_dir/5_2_eco5.odb
+read_db $top_dir/5_2_clock_slew.odb
 
 # Plain fillers only: the decap cells carry M1 shapes, which routed wires
 # were not kept clear of. Each flavour in use has its fillers.
