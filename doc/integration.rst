@@ -8,7 +8,8 @@ east edge. It contains 16 hardened ``jet_tile`` instances in a 4 x 4 array and
 a control band on the west side with six ``fakeram_256x64`` SRAMs. Ports,
 formats and registers are defined in the Interface document.
 
-These notes are those of release 1.1. Its top is release 1.0's routed top
+These notes are those of release 1.1, and Release 2.0 below gives the
+figures of release 2.0's second build. Release 1.1's top is release 1.0's routed top
 with the readout parity ECO (run record Readout parity ECO), which adds the
 parity bits of the readout header (see Readout header below). It changes no
 port, pin, outline or tile of release 1.0, and moves, resizes or removes
@@ -27,6 +28,68 @@ from a clean clone of 155083e (the run record Release 1.0). The outline
 and pin tables were written by ``make integration-pins`` from that run's
 final databases. The top is not signed off: the README lists the open
 item.
+
+Release 2.0
+-----------
+
+Release 2.0 is not released. It rebuilds both levels from RTL with the
+readout parity in it, a tile of 36 steps, the register reset carried into
+the configuration transfer and the ``shift`` constraints that clock every
+flop (README, Release 2.0). Its second build (the run record Release 2.0,
+second build) gives the figures below; the sections after this one keep
+those of release 1.1 until release 2.0's run. Its port names, budgets,
+pin layers and supply grid are those of release 1.1.
+
+==========================================  ========================  ==========================
+item                                        release 1.1               release 2.0, second build
+==========================================  ========================  ==========================
+die                                         295.488 x 427.68 um       288.576 x 427.68 um
+tile                                        63.936 x 99.36 um         62.208 x 99.36 um
+utilisation, tile and band                  57.5%, 51.2%              57.3%, 51.6%
+mean ``clk`` insertion, range               597.8 ps, 569.3 to 637.8  610.9 ps, 592.0 to 686.4
+skew over every ``clk`` register            68.5 ps                   94.4 ps
+setup, ``func``, SS / TT / FF               +14.2 / -- / +237.9 ps    +11.2 / +163.4 / +240.3 ps
+hold, ``func``, SS / TT / FF                +21.5 / -- / +6.3 ps      +8.0 / +12.0 / +8.1 ps
+setup and hold, ``shift``, SS               +695.9, +25.9 ps          +702.4, +8.0 ps
+setup and hold, ``shift``, FF               +853.0, +8.6 ps           +856.5, +8.1 ps
+tile, ``shift``, SS and FF                  not timed in full         +3,678.6, +23.2 ps; +3,830.4, +3.7 ps
+scan flops, chains                          53,110 in 36              52,521 in 36
+shift cycles on ``clk`` and ``reg_clk``     1,548 and 181             1,528 and 182
+IR drop of the top, VDD and VSS             1.08%, 1.41%              1.21%, 1.43%
+power at TT                                 178.2 mW                  174.6 mW
+==========================================  ========================  ==========================
+
+The top's sign-off on this data reads SIGNOFF OPEN, with 28 checks passed
+and the parasitics check open on its 'tool:' row (README, Tools). The
+skew of 94.4 ps and the latest register at 686.4 ps are those of three
+readout registers behind the buffer that the flow's clock-slew stage moved
+to take their clock pins under 60 ps of slew; before the move the skew was
+71.8 ps.
+
+Timing figures of 2.0 are those of the top's sign-off and, for the tile's
+``shift`` mode, of the read-back of its hand-off SDC (``make
+handoff-readback``); release 1.1's come from
+the text below, its ``shift`` figures from the read-back of its hand-off
+SDC, and -- marks a figure that these notes did not give. Release
+1.1's ``shift`` figures were timed with ``scan_en`` held at its port, which
+leaves every flop behind a clock gate without a clock: the 2.0 tile has 671
+such flops, and held so, its ``shift`` reports time 2,385 of its 3,056
+register pins. The 2.0 constraints hold only the scan flops' SE pins, and
+every flop is timed in ``shift`` at both levels.
+
+Scan chains of 2.0: each of the 32 row chains is four tile segments of
+382 flops, 1,528 flops, output not inverted. The top chains 32 and 33 hold
+1,148 flops each (not inverted) and chain 34 holds 1,147 (inverted); chain
+35 on ``reg_clk`` holds 182 (not inverted). The test mode sequence below
+then shifts 1,528 cycles on ``clk`` and 182 on ``reg_clk``. These are the
+lengths and polarities of the scan shift simulation on the second build's
+final netlists.
+
+The hand-off comparison of the tile's fast view misses its tolerance at one
+port: the view gives ``cfg_out[14]`` a setup slack of +161.1 ps where the
+layout reads +155.9 ps, 5.2 ps kinder than the layout against a tolerance
+of 5 ps. An integrator timing the tile's fast view should allow those 5.2
+ps at the tile's ``cfg_out`` pins until the view is written again.
 
 Outline and pins
 ----------------

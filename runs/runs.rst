@@ -56,12 +56,18 @@ trial D, 36 steps      jet_tile   global route    +10.1     0          +5.0     
 2.0 build              jet_array  global route    +11.3     0          +1.4       0         n/a     3,548.3
 2.0 build              jet_array  detailed route  -28.4     -57.6      -15.9      0         0       3,548.3
 2.0 build, ECO 3       jet_array  detailed route  -23.1     -52.5      -5.3       0         n/a     n/a
+2.0 second build       jet_tile   GDS             +12.5     0          +3.7       0         0       3,507.8
+2.0 second build       jet_array  global route    +22.2     0          -3.8       0         n/a     3,521.5
+2.0 second build       jet_array  detailed route  -23.8     -46.0      -8.3       0         0       3,521.5
+2.0 second, ECO 4      jet_array  detailed route  +11.2     0          +4.0       0         0       3,534.3
+2.0 second, ECO 5      jet_array  GDS             +11.2     0          +8.0       0         0       3,534.9
+2.0 second, slew       jet_array  GDS             +11.2     0          +8.0       0         0       3,534.9
 =====================  =========  ==============  ========  =========  =========  ========  ======  ==========
 
 Records: Trial synthesis and the choice of LANES; Placed and routed tile;
 Placed top; First full sign-off of the tile; First full pass of the top;
 Closure pass; Release 1.0; Readout parity ECO; Release 1.1; Area recovery
-trial; Release 2.0 build. The closure pass's tile row gives sign-off's figures; its top
+trial; Release 2.0 build; Release 2.0, second build. The closure pass's tile row gives sign-off's figures; its top
 rows give the flow's figures after repair (placement parasitics), and the
 36.288 um band's overflow is that of a three-round diagnostic route, since
 the stage's own route was stopped after 80 rounds. The
@@ -101,3 +107,11 @@ The readout parity rows are the fourth run of the ECO stage, at 52d1354,
 and its sixth, at ad1e3bf, each on release 1.0's top, with sign-off's
 figures; their DRC column is the deck's count on sign-off's 258 windows
 (run record Readout parity ECO).
+
+The second build's rows of release 2.0 (run record Release 2.0, second
+build): the tile's GDS row from its ``signoff run``; the top's global route
+after its repair and its detailed route as extracted (the flow's figures,
+hold at FF); the fourth ECO round as the fifth reads it on the extracted
+top; and the GDS rows from the top's two ``signoff run`` passes, before
+and after the clock-slew stage, whose hold is sign-off's least over all
+corners and whose DRC column is the deck's verdict on its 250 windows.

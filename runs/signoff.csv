@@ -1,19 +1,19 @@
 name,figure,value
 jet_array,bench_candidate_latency_cycles,25
 jet_array,bench_crossing_interval_cycles,25
-jet_array,cell_area_um2,3470.56
-jet_array,core_area_um2,126055
-jet_array,die_area_um2,126374
-jet_array,excepted_endpoints,524
+jet_array,cell_area_um2,3534.89
+jet_array,core_area_um2,123107
+jet_array,die_area_um2,123418
+jet_array,excepted_endpoints,528
 jet_array,exceptions,11
-jet_array,hold_slack_ns,0.006806
+jet_array,hold_slack_ns,0.008037
 jet_array,max_delays_ns,1
 jet_array,period_ns,1
-jet_array,power_mw,178.119
-jet_array,setup_slack_ns,0.023495
-jet_array,synth_cells,18214
-jet_array,timed_endpoints,36612
-jet_array,wire_length_um,491139
+jet_array,power_mw,174.645
+jet_array,setup_slack_ns,0.011232
+jet_array,synth_cells,18345
+jet_array,timed_endpoints,36669
+jet_array,wire_length_um,495129
 jet_tile,bench_cycles,31
 jet_tile,cell_area_um2,3507.77
 jet_tile,core_area_um2,6147.39

@@ -35,13 +35,14 @@ stand in its run record.
 
 ## Release 2.0, in progress
 
-Release 2.0 changes the design in three ways, and the function at every
-port in `func` mode stays that of release 1.1, bit for bit and cycle for
-cycle:
+Release 2.0 changes the design in five ways. Outside a register reset, the
+function at every port in `func` mode stays that of release 1.1, bit for
+bit and cycle for cycle:
 
 - The readout parity of release 1.1 is in the RTL, bench and model, and
-  `+test=parity` is one of the top's bench runs. The ECO configuration,
-  stage and checks are gone from `make signoff` and CI.
+  `+test=parity` is one of the top's bench runs. The ECO's patches, scripts
+  and configurations are kept in `eco/release_1.1/` as at 03e59bb, where
+  they run; the build, `make signoff` and CI do not read them.
 - The tile's column sort keeps `(LANES + 1) / 2` slots, since two adjacent
   lanes never pass together (proved in CI by `make formal`).
 - The tile is 36 steps of the 1.728 um grid wide, 62.208 x 99.36 um, and
@@ -49,24 +50,41 @@ cycle:
   area came from sort slot 3, the tile's output port buffers and a scan
   order that walks one clock net after another (run record Area recovery
   trial).
+- A register reset reaches the `clk` side of the configuration transfer
+  through a two-flop synchroniser and returns the staged values to their
+  reset values, so a write acknowledged just before `reg_rst_n` is no
+  longer replaced by the old value for the length of the reset (Interface,
+  Configuration in force). `make config-reset-test` checks it in CI.
+- The `shift` constraints of both levels hold `scan_en` at the scan flops'
+  SE pins and leave the clock gates' SE free, so every flop is clocked and
+  timed in `shift`; with the port held, the tile's 671 flops behind its
+  clock gates had no clock edge.
 
 Scan chains keep their number and length limit, but their order and lengths
 change, so shift-mode behaviour at the ports is not that of release 1.1.
 
-Status of the first build (run record Release 2.0 build):
+Status of the second build (run record Release 2.0, second build), a
+development build in the working checkout from an empty `build/`:
 
-- `jet_tile`: SIGNOFF PASS, 27 passed, under `signoff run --record`. Setup
-  +12.3 ps at SS, hold +3.7 ps at FF, 3,507.8 um2 of cells, 57.3% with
-  taps, hold buffers 4.30% of cell area, 8.83 mW.
-- `jet_array`: not finished. Routed with no overflow and no router
-  violation, it read -28.4 ps of setup at SS after route and -23.1 ps after
-  three ECO rounds, on the stream control inputs of column-0 tiles. The
-  routed clock tree spreads 142.6 ps, with tile rows 2 and 3 about 40 ps
-  after rows 0 and 1, beyond what the flow's trim takes out. The build was
-  stopped there, before GDS, sign-off and the project's own checks.
-- CI: `.ci/run` on a clean clone with an empty HOME passed (5 passed, 0
-  failed) in 14 min 57 s at c5f19b2 with nothing else running, and in
-  17 min 28 s at 6968e30 beside the top's route.
+- `jet_tile`: SIGNOFF PASS, 28 passed, at 60b7a7f, with the record check
+  15 of 15. Setup +12.5 ps at SS and hold +3.7 ps at FF in `func`; in
+  `shift`, with all 3,056 flops timed, +3,678.6 and +23.2 ps at SS and
+  +3,830.4 and +3.7 ps at FF. 3,507.8 um2 of cells, 8.83 mW.
+- `jet_array`: SIGNOFF OPEN under `signoff run --record`, 28 passed, with
+  the parasitics check open on its 'tool:' row (see Tools). Setup +11.2 ps
+  at SS and hold +8.0 ps at SS and +8.1 ps at FF in `func`; +702.4 and
+  +8.0 ps at SS and +856.5 and +8.1 ps at FF in `shift`. 3,534.9 um2 of
+  cells, 174.6 mW at TT, IR drop 1.21% (VDD) and 1.43% (VSS), clock skew
+  94.4 ps against the 100 ps target. `runs/signoff.csv` holds this run's
+  figures of the top and the first build's of the tile.
+- Own checks on the final data: flat timing passes in `func` and `shift`
+  at SS and FF, the targets script passes 12 of 12, the scan shift passes
+  at both levels, and the hand-off views are written and read back. `make
+  handoff-compare` fails on one port: the tile's fast view gives
+  `cfg_out[14]` 5.2 ps more setup slack than the layout, over its 5 ps
+  tolerance; the cause is not established and the views were not written
+  again.
+- Not a release run: release 2.0 is not released.
 
 ## Hand-off views
 
@@ -84,8 +102,8 @@ file's run, commit, size and SHA-256:
 `make handoff-compare` compares each level's Liberty with flat timing at
 each corner, and `make handoff-readback` reads each level's netlist, SPEF
 and SDC files back in sta at SS and FF. doc/integration.rst is the
-integrator's reference; its figures are those of release 1.1 until release
-2.0's run.
+integrator's reference; its figures are those of release 1.1, with a
+section that gives those of release 2.0's second build.
 
 ## RTL freeze
 
@@ -103,7 +121,7 @@ review finding or a failing test, named in its commit.
 | `make tile-place`, `make array-place` | the back end of each level through detailed placement |
 | `make tile-final` | the tile through clock tree, repair, routing, fill, GDS and hand-off views |
 | `make tile-growth` | the tile's cell area at each stage by class against its synthesis, and its hold buffers by endpoint class |
-| `make array-final` | the top from its netlist through floorplan, placement, clock tree, repair, routing, five ECO rounds on the extracted top (the fourth after a trim of the routed clock tree), fill and GDS on the tile's views; it fails while a configuration's supply feed points differ from the tables that the flow writes |
+| `make array-final` | the top from its netlist through floorplan, placement, clock tree, repair, routing, five ECO rounds on the extracted top (the fourth after a trim of the routed clock tree), a stage that moves the buffer of any register clock pin over 60 ps of slew at SS to the middle of its long wire, fill and GDS on the tile's views; it fails while a configuration's supply feed points differ from the tables that the flow writes |
 | `make formal`, `make sort-test`, `make config-reset-test` | the proofs that no two adjacent lanes pass and that the three-slot insertion equals the four-slot one, the directed bench of the column sort, and the directed bench of the configuration in force across a register reset |
 | `make flat-timing`, `make targets`, `make scan-shift`, `make fourstate` | the project's own checks on the final data |
 | `make handoff`, `make handoff-compare`, `make handoff-readback` | the hand-off views with their manifest, the comparison of each level's Liberty with flat timing, and the read-back of the SDC files |
@@ -125,7 +143,7 @@ One item of `signoff` cannot serve this design as it stands: its parasitics
 check counts the 7,848 nets between abutting tiles, which meet at their
 shared edge with no wire of the top, as nets without parasitics, although
 its routing check finds no open on them (seen again with `signoff` 1.6d on
-all three routed tops of the split band, the final top, the release run at 155083e and the ECO's sixth routed top). That item stays open in
+all three routed tops of the split band, the final top, the release run at 155083e, the ECO's sixth routed top and release 2.0's top). That item stays open in
 `signoff/pending` as a row whose reason starts with 'tool:', and the targets
 script's check that every inter-tile pin pair lies on one track stands in.
 
