@@ -85,6 +85,8 @@ development build in the working checkout from an empty `build/`:
   tolerance; the cause is not established and the views were not written
   again.
 - Not a release run: release 2.0 is not released.
+- CI: `.ci/run` on a clean clone of 9cc628b with an empty HOME passed
+  (5 passed, 0 failed) in 17 min 24 s, with nothing else running.
 
 ## Hand-off views
 
