@@ -133,8 +133,9 @@ $(TILE_DIR)/reports/6_final_%.rpt: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.s
 	$(call tile_stage,report_$*,flow/tile/final_report.tcl,SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z))
 
 # views, each Liberty file in a session with its corner alone
-$(TILE_DIR)/views/jet_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef flow/tile/views.tcl $(TILE_FINISH)
-	$(call tile_stage,views_$*,flow/tile/views.tcl,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
+$(TILE_DIR)/views/jet_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef flow/tile/views.tcl $(TILE_FINISH) \
+		constraints/view_derates.sdc
+	$(call tile_stage,views_$*,flow/tile/views.tcl,VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SDC=constraints/view_derates.sdc)
 
 $(TILE_DIR)/views/jet_tile.lef: $(TILE_DIR)/views/jet_tile_ss.lib
 

@@ -144,14 +144,19 @@ proc clock_wire {port} {
 }
 
 # clock-to-output
-# write_timing_model gives the latest arrival without the derates. Each
-# table is measured instead over clock transition and load as the derated
-# latest arrival, divided by the late cell derate that the parent applies.
+# write_timing_model scales each arc with the load by its driving cell's
+# table alone, without the derates, and gives the driving cell's transition.
+# Each table is measured instead at the pin over clock transition and
+# external load as the derated latest arrival, divided by the late cell
+# derate that the parent applies, with the latest transition. Its load axis
+# is the pin's capacitance in the model plus the external load, which is
+# the total output capacitance that the parent looks the table up at.
 # An arc has one delay, and OpenSTA reads only the first of two timing
 # groups between the same pins, so hold reads the same table under the
 # parent's early derate of the view. The session stops where that leaves
 # the table above an output's earliest arrival.
 set delays [dict create]
+set transitions [dict create]
 set worst_ratio {}
 foreach load $output_loads {
   set_load $load [all_outputs]
@@ -171,6 +176,7 @@ foreach load $output_loads {
           set worst_ratio [list $ratio $name $edge $clock_slew $load $early $late]
         }
         dict set delays $name $edge $clock_slew $load [format %.5f $delay]
+        dict set transitions $name $edge $clock_slew $load [format %.5f [get_property $pin slew_max_$edge]]
       }
     }
   }
@@ -289,10 +295,10 @@ proc check_table {key} {
   return [join $rows {, }]
 }
 
-proc delay_table {name edge} {
+proc output_table {values name edge} {
   set rows {}
   foreach clock_slew $::clock_slews {
-    lappend rows "\"[join [lmap load $::output_loads {dict get $::delays $name $edge $clock_slew $load}] {, }]\""
+    lappend rows "\"[join [lmap load $::output_loads {dict get $values $name $edge $clock_slew $load}] {, }]\""
   }
   return [join $rows {, }]
 }
@@ -316,7 +322,8 @@ foreach port [all_inputs] {
 }
 
 # hand-off view
-# The model is copied with each check and clock-to-output table replaced.
+# The model is copied with each check, clock-to-output and output
+# transition table replaced.
 set source [open $model_path]
 set lines [split [read -nonewline $source] \n]
 close $source
@@ -325,9 +332,12 @@ set replaced 0
 set pin ""
 set related ""
 set type ""
+set pin_capacitance ""
 for {set number 0} {$number < [llength $lines]} {incr number} {
   set line [lindex $lines $number]
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set pin_capacitance ""
+  }
   regexp {^\s*related_pin : "([^"]+)";} $line -> related
   regexp {^\s*timing_type : (\w+);} $line -> type
   if {[regexp {^  lu_table_template\(template_1\)} $line]} {
@@ -344,15 +354,18 @@ for {set number 0} {$number < [llength $lines]} {incr number} {
     puts $view "    index_2(\"[axis $output_loads]\");"
     puts $view "  }"
   }
-  if {[regexp {^(\s*)capacitance : ([0-9.]+);} $line -> indent value] && [dict exists $capacitances $pin]} {
-    lassign [dict get $capacitances $pin] low high
-    set high [format %.4f [expr {max($high, $value)}]]
-    puts $view $line
-    foreach edge {rise fall} {
-      puts $view "$indent${edge}_capacitance : $high;"
-      puts $view "$indent${edge}_capacitance_range ([format %.4f $low], $high);"
+  if {[regexp {^(\s*)capacitance : ([0-9.]+);} $line -> indent value]} {
+    set pin_capacitance $value
+    if {[dict exists $capacitances $pin]} {
+      lassign [dict get $capacitances $pin] low high
+      set high [format %.4f [expr {max($high, $value)}]]
+      puts $view $line
+      foreach edge {rise fall} {
+        puts $view "$indent${edge}_capacitance : $high;"
+        puts $view "$indent${edge}_capacitance_range ([format %.4f $low], $high);"
+      }
+      continue
     }
-    continue
   }
   if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
     set table [check_table [list $pin $related $type $edge]]
@@ -367,16 +380,24 @@ for {set number 0} {$number < [llength $lines]} {incr number} {
       continue
     }
   }
-  if {$type eq "rising_edge" && [regexp {^(\s*)cell_(rise|fall)\(template_\d+\) \{} $line -> indent edge]} {
+  if {$type eq "rising_edge" && [regexp {^(\s*)(cell|)_?(rise|fall)(_transition|)\(template_\d+\) \{} $line -> indent cell edge transition]} {
+    if {($cell eq "") == ($transition eq "")} {
+      error "views: unexpected table at $pin: $line"
+    }
+    if {$pin_capacitance eq ""} {
+      error "views: $pin has no capacitance in the model"
+    }
     regexp {index_1\("([^"]*)"\)} [lindex $lines $number+1] -> values
     if {[lmap value [split $values ,] {string trim $value}] ne $output_loads} {
       error "views: the model's loads of $pin are not [join $output_loads {, }]"
     }
+    set table [expr {$cell ne "" ? "cell_$edge" : "${edge}_transition"}]
+    set values [expr {$cell ne "" ? $delays : $transitions}]
     incr number 3
-    puts $view "${indent}cell_$edge\(clock_template) {"
+    puts $view "$indent$table\(clock_template) {"
     puts $view "$indent  index_1(\"[axis $clock_slews]\");"
-    puts $view "$indent  index_2(\"[axis $output_loads]\");"
-    puts $view "$indent  values([delay_table $pin $edge]);"
+    puts $view "$indent  index_2(\"[axis [lmap load $output_loads {expr {$pin_capacitance + $load}}]]\");"
+    puts $view "$indent  values([output_table $values $pin $edge]);"
     puts $view "$indent}"
     incr replaced
     continue
@@ -385,7 +406,7 @@ for {set number 0} {$number < [llength $lines]} {incr number} {
 }
 close $view
 file delete $model_path
-set expected [expr {2 * ([llength $checks] + [llength $outputs])}]
+set expected [expr {2 * [llength $checks] + 4 * [llength $outputs]}]
 if {$replaced != $expected} {
   error "views: $replaced tables replaced, $expected expected"
 }

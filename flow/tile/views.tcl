@@ -14,57 +14,125 @@ read_spef $tile_dir/6_final.spef
 # The driving cell stays out, since write_timing_model would count the clock
 # port's driver into every arc. Each arc is given for a range of port
 # transitions instead, so that the top's own transition at every pin is
-# timed.
+# timed. The late cell derate, which the top also applies to the view, is
+# noted as the SDC is read.
+rename set_timing_derate sdc_set_timing_derate
+set late_derate {}
+proc set_timing_derate {args} {
+  sdc_set_timing_derate {*}$args
+  if {"-late" in $args && "-cell_delay" in $args && [llength $args] == 3} {
+    set ::late_derate [lsearch -inline -not -regexp $args {^-[a-z]}]
+  }
+}
 set ::clock_tree_built 1
 read_constraints $tile_sdc
+rename set_timing_derate {}
+rename sdc_set_timing_derate set_timing_derate
+if {$late_derate eq {}} {
+  error "views: $tile_sdc gives no late cell derate"
+}
+# the early derate that the top gives this view
+read_constraints $::env(VIEW_SDC)
+set view_early_derate [dict get $sdc_view_early_derates $tile_name]
 
 file mkdir $tile_dir/views
 set library ${tile_name}_[string tolower $corner]
+set model_path $tile_dir/views/$library.model
 set clock_port [get_ports clk]
 set data_ports [get_ports [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]]
 set data_slews {10 40 80 160 320}
 set clock_slews {10 40 80 160}
-
-# clock-to-output, one model for each clock transition
-# write_timing_model leaves the derates out, which suits these arcs, since
-# the top derates them as cell delays. An arc has a single delay, the late
-# one, which the top also uses for hold from a tile output, so flat timing
-# remains the hold check there. After a timing query the reduced parasitics
-# keep the SDC's loads, so the SPEF is read again before each model.
-set_input_transition 0 $data_ports
-foreach slew $clock_slews {
-  set_input_transition $slew $clock_port
-  read_spef $tile_dir/6_final.spef
-  write_timing_model -library_name $library -cell_name $tile_name $tile_dir/views/$library.clock_$slew
+set clock_loads {}
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend clock_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
 }
 
-proc model_tables {path} {
-  set tables [dict create]
+# The model gives the arcs, pins and pin capacitances that the view keeps.
+# After a timing query the reduced parasitics keep the SDC's loads, so the
+# SPEF is read again before the model and before each load below.
+set_input_transition 0 $data_ports
+set_input_transition [lindex $clock_slews 0] $clock_port
+read_spef $tile_dir/6_final.spef
+write_timing_model -library_name $library -cell_name $tile_name $model_path
+
+proc model_arcs {path} {
+  set arcs {}
   set pin ""
-  set type ""
-  set table ""
   set file [open $path]
   while {[gets $file line] >= 0} {
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-    regexp {^\s*timing_type : (\w+);} $line -> type
-    regexp {^\s*(\w+)\(\w+\) \{} $line -> table
-    if {[regexp {^\s*values\("([^"]*)"\);} $line -> values]} {
-      dict set tables $pin $type $table $values
+    if {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      lappend arcs [list $pin $type]
     }
   }
   close $file
-  return $tables
+  return $arcs
+}
+set arcs [model_arcs $model_path]
+set checks [lsearch -all -inline -regexp $arcs {(setup|hold)_rising$}]
+set outputs [lmap arc [lsearch -all -inline -regexp $arcs {rising_edge$}] {lindex $arc 0}]
+if {[llength [lsort -unique $outputs]] != [llength $outputs]} {
+  error "views: an output has two clock-to-output arcs"
 }
 
-set clock_models [lmap slew $clock_slews {model_tables $tile_dir/views/$library.clock_$slew}]
-set checks {}
-dict for {pin types} [lindex $clock_models 0] {
-  foreach type {setup_rising hold_rising} {
-    if {[dict exists $types $type]} {
-      lappend checks [list $pin $type]
+proc arrival {pin side edge} {
+  set value [get_property $pin arrival_${side}_$edge]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "views: no $side $edge arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# clock-to-output
+# write_timing_model scales each arc with the load by its driving cell's
+# table alone, and gives the driving cell's transition. Where the tile's own
+# wire from that cell to the pin is long, the pin is later, and its
+# transition slower, the more the top loads it. Each arc is measured instead
+# at the pin over clock transition and external load, as the derated latest
+# arrival divided by the late cell derate that the top applies, with the
+# latest transition. Its load axis is the pin's capacitance in the model
+# plus the external load, which is the total output capacitance that the
+# top looks the table up at. An arc has one delay, which hold at the top
+# reads under its early derate of the view. The lowest ratio of an output's
+# earliest arrival to its table is given beside that derate, with the
+# clock's wire up to its first cells left out of the arrival, since the top
+# times a net only up to the pin. The hand-off comparison judges hold
+# through the view against the layout.
+set output_loads {0 2.88 5.76 11.52 23.04 46.08 92.16}
+set port_pins [dict create]
+foreach name $outputs {
+  dict set port_pins $name [sta::get_port_pins_error port [get_ports $name]]
+}
+set delays [dict create]
+set transitions [dict create]
+set worst_ratio {}
+foreach load $output_loads {
+  set_load $load [all_outputs]
+  read_spef $tile_dir/6_final.spef
+  foreach slew $clock_slews {
+    set_input_transition $slew $clock_port
+    set wire [tcl::mathfunc::min {*}[lmap pin $clock_loads {arrival $pin min rise}]]
+    foreach name $outputs {
+      set pin [dict get $port_pins $name]
+      foreach edge {rise fall} {
+        set late [arrival $pin max $edge]
+        set early [expr {[arrival $pin min $edge] - $wire}]
+        set delay [expr {$late / $late_derate}]
+        set ratio [expr {$early / $delay}]
+        if {$worst_ratio eq {} || $ratio < [lindex $worst_ratio 0]} {
+          set worst_ratio [list $ratio $name $edge $slew $load $early $late]
+        }
+        dict set delays $name $edge $slew $load [format %.5f $delay]
+        dict set transitions $name $edge $slew $load [format %.5f [get_property $pin slew_max_$edge]]
+      }
     }
   }
 }
+lassign $worst_ratio ratio name edge slew load early late
+puts [format "views: %s %s %s at %s ps and %s fF: earliest %.1f ps, latest %.1f ps, %.3f of the table, early derate of the view %s" \
+  $library $name $edge $slew $load $early $late $ratio $view_early_derate]
 
 # setup and hold at the data pins
 # write_timing_model gives these without the derates, which the top does not
@@ -141,12 +209,6 @@ proc measure_clock {side} {
   }
 }
 
-set clock_loads {}
-foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend clock_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-}
 set clock_arrivals [dict create]
 set clock_wires [dict create]
 measure_clock max
@@ -197,20 +259,30 @@ proc axis {values} {
 }
 
 # hand-off view
-# The first clock model is copied with each check and clock-to-output table
-# replaced by its table over both transitions.
-set source [open $tile_dir/views/$library.clock_[lindex $clock_slews 0]]
+# The model is copied with each check, clock-to-output and output
+# transition table replaced by its measured table.
+proc output_table {values name edge} {
+  set rows {}
+  foreach slew $::clock_slews {
+    lappend rows "\"[join [lmap load $::output_loads {dict get $values $name $edge $slew $load}] {, }]\""
+  }
+  return [join $rows {, }]
+}
+
+set source [open $model_path]
 set lines [split [read -nonewline $source] \n]
 close $source
-regexp {index_1\("([^"]*)"\)} [lindex $lines [lsearch -regexp $lines {lu_table_template\(template_1\)}]+2] -> loads
 set view [open $tile_dir/views/$library.lib w]
 set replaced 0
 set scalars 0
 set pin ""
 set type ""
+set pin_capacitance ""
 for {set number 0} {$number < [llength $lines]} {incr number} {
   set line [lindex $lines $number]
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set pin_capacitance ""
+  }
   regexp {^\s*timing_type : (\w+);} $line -> type
   if {[regexp {^  lu_table_template\(template_1\)} $line]} {
     puts $view "  lu_table_template(check_template) {"
@@ -223,18 +295,21 @@ for {set number 0} {$number < [llength $lines]} {incr number} {
     puts $view "    variable_1 : input_net_transition;"
     puts $view "    variable_2 : total_output_net_capacitance;"
     puts $view "    index_1(\"[axis $clock_slews]\");"
-    puts $view "    index_2(\"$loads\");"
+    puts $view "    index_2(\"[axis $output_loads]\");"
     puts $view "  }"
   }
-  if {[regexp {^(\s*)capacitance : ([0-9.]+);} $line -> indent value] && [dict exists $capacitances $pin]} {
-    lassign [dict get $capacitances $pin] low high
-    set high [format %.4f [expr {max($high, $value)}]]
-    puts $view $line
-    foreach edge {rise fall} {
-      puts $view "$indent${edge}_capacitance : $high;"
-      puts $view "$indent${edge}_capacitance_range ([format %.4f $low], $high);"
+  if {[regexp {^(\s*)capacitance : ([0-9.]+);} $line -> indent value]} {
+    set pin_capacitance $value
+    if {[dict exists $capacitances $pin]} {
+      lassign [dict get $capacitances $pin] low high
+      set high [format %.4f [expr {max($high, $value)}]]
+      puts $view $line
+      foreach edge {rise fall} {
+        puts $view "$indent${edge}_capacitance : $high;"
+        puts $view "$indent${edge}_capacitance_range ([format %.4f $low], $high);"
+      }
+      continue
     }
-    continue
   }
   if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
     incr scalars
@@ -247,14 +322,20 @@ for {set number 0} {$number < [llength $lines]} {incr number} {
     incr replaced
     continue
   }
-  if {$type eq "rising_edge" && [regexp {^(\s*)(cell_rise|cell_fall)\(template_\d+\) \{} $line -> indent table]} {
-    set index [lindex $lines $number+1]
+  if {$type eq "rising_edge" && [regexp {^(\s*)(cell|)_?(rise|fall)(_transition|)\(template_\d+\) \{} $line -> indent cell edge transition]} {
+    if {($cell eq "") == ($transition eq "")} {
+      error "views: unexpected table at $pin: $line"
+    }
+    if {$pin_capacitance eq ""} {
+      error "views: $pin has no capacitance in the model"
+    }
+    set table [expr {$cell ne "" ? "cell_$edge" : "${edge}_transition"}]
+    set values [expr {$cell ne "" ? $delays : $transitions}]
     incr number 3
-    set rows [lmap model $clock_models {string cat \" [dict get $model $pin $type $table] \"}]
     puts $view "$indent$table\(clock_template) {"
     puts $view "$indent  index_1(\"[axis $clock_slews]\");"
-    puts $view [string map {index_1 index_2} $index]
-    puts $view "$indent  values([join $rows {, }]);"
+    puts $view "$indent  index_2(\"[axis [lmap load $output_loads {expr {$pin_capacitance + $load}}]]\");"
+    puts $view "$indent  values([output_table $values $pin $edge]);"
     puts $view "$indent}"
     incr replaced
     continue
@@ -262,13 +343,15 @@ for {set number 0} {$number < [llength $lines]} {incr number} {
   puts $view $line
 }
 close $view
-foreach slew $clock_slews {
-  file delete $tile_dir/views/$library.clock_$slew
-}
+file delete $model_path
 if {$scalars != 2 * [llength $checks]} {
   error "views: [llength $checks] checks in the model, but $scalars scalar tables"
 }
-puts "views: $library with [llength $checks] setup and hold checks over [llength $data_slews] data and [llength $clock_slews] clock transitions, $replaced tables"
+set expected [expr {2 * [llength $checks] + 4 * [llength $outputs]}]
+if {$replaced != $expected} {
+  error "views: $replaced tables replaced, $expected expected"
+}
+puts "views: $library with [llength $checks] setup and hold checks over [llength $data_slews] data and [llength $clock_slews] clock transitions, [llength $outputs] clock-to-output arcs over [llength $clock_slews] clock transitions and [llength $output_loads] loads, $replaced tables"
 
 if {$corner eq $slow_corner} {
   write_abstract_lef -bloat_occupied_layers $tile_dir/views/$tile_name.lef
