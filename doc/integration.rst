@@ -85,11 +85,11 @@ then shifts 1,528 cycles on ``clk`` and 182 on ``reg_clk``. These are the
 lengths and polarities of the scan shift simulation on the second build's
 final netlists.
 
-The hand-off comparison of the tile's fast view misses its tolerance at one
-port: the view gives ``cfg_out[14]`` a setup slack of +161.1 ps where the
-layout reads +155.9 ps, 5.2 ps kinder than the layout against a tolerance
-of 5 ps. An integrator timing the tile's fast view should allow those 5.2
-ps at the tile's ``cfg_out`` pins until the view is written again.
+The hand-off comparison passes at every corner on both levels of 2.0. The
+view that comes nearest its layout is the tile's slow view at
+``list_out[83]``, whose hold reads 0.5 ps kinder than the layout against the
+tolerance of 5 ps; at every other corner and level each view is less kind
+than its layout at every port.
 
 Outline and pins
 ----------------
@@ -447,9 +447,14 @@ Notes on the views:
   allow those 2.3 ps of hold at its inputs.
 - The Liberty views give setup and hold at every data input as tables over
   the transitions at the data and clock pins, and each clock-to-output delay
-  as a table over the clock transition and the load. A check is that of the
-  input's worst path in the derated layout with its SPEF, and it leaves out
-  the level's own wire at a pin where that wire would make it kinder. A
+  and output transition as a table over the clock transition and the load.
+  A check is that of the input's worst path in the derated layout with its
+  SPEF, and it leaves out the level's own wire at a pin where that wire
+  would make it kinder. A clock-to-output delay and transition are measured
+  at the pin itself, the level's wire from its last cell included, with
+  external loads from 0 (tile) or 1.44 fF (top) to 92.16 fF; the load axis
+  of each table is the pin's capacitance in the view plus that load, which
+  is the total output capacitance that a parent looks the table up at. A
   clock-to-output delay, once the parent applies its late cell derate of
   1.05, gives the layout's latest arrival. ``VDD`` and ``VSS`` appear in the
   views as plain inputs. One view a corner serves both modes.
@@ -461,6 +466,13 @@ Notes on the views:
   the writer of the top's views stops where the derate would leave hold from
   an output kinder than the layout. The cost is hold margin at the top's
   outputs, where the view reads up to 36 ps less slack than the layout.
+  The tile's writer does not stop; it reports the lowest ratio of an
+  output's earliest arrival, less the clock's wire inside the tile, to its
+  table. On the second build of 2.0 that ratio is below 0.88 at
+  ``list_out[83]`` with no external load and a 10 ps clock transition:
+  0.866 at SS, 0.869 at TT and 0.871 at FF. There the view's hold can read
+  up to 3.5 ps (SS) kinder than the layout, within the comparison's
+  tolerance; the comparison at its own load reads 0.5 ps at SS.
 
 ``make handoff-compare`` holds each level's Liberty views to its layout. At
 each corner it times, in ``func``, a wrapper of the view under the level's

@@ -187,15 +187,77 @@ The project's own checks on the final data after the stage:
   and +8.1 ps at FF; in ``shift``, the tile +3,678.6 and +23.2 ps at SS
   and +3,830.4 and +3.7 ps at FF, the top +702.4 and +8.0 ps at SS and
   +856.5 and +8.1 ps at FF (setup and hold).
-- view comparison (``make handoff-compare``): FAIL on one port. Both
-  levels pass at SS and TT, and the top at FF; the tile's fast view gives
-  ``cfg_out[14]`` +161.1 ps of setup where the layout reads +155.9 ps,
-  5.2 ps kinder than the layout against the 5 ps tolerance. The same
-  port read the same on the layout before the stage, whose tile is the
-  same. Its cause is not established; the tile's views were not written
-  again.
+- view comparison (``make handoff-compare``) on the views as first
+  written: FAIL on one port. Both levels passed at SS and TT, and the top
+  at FF; the tile's fast view gave ``cfg_out[14]`` +161.1 ps of setup
+  where the layout read +155.9 ps, 5.2 ps kinder than the layout against
+  the 5 ps tolerance. The views were then written again (Views written
+  again, below).
 
 ``jet_array_2.0_routed.png`` in this folder is the routed top of this
 build after the clock-slew stage, drawn by ``make
 build/jet_array/jet_array_routed.png`` and reduced in colours with
 ImageMagick.
+
+Views written again
+-------------------
+
+Cause of the comparison's miss. ``cfg_out[14]`` is driven inside the tile
+by ``place1731`` (``BUFx2_ASAP7_75t_L``) through a long wire: in the fast
+corner with 5 fF outside the pin, 26.3 ps of the path lie on that wire and
+the transition grows from 52 ps at the cell to 92 ps at the pin (sta on
+the final netlist and SPEF, derates off, 10 ps at ``clk``). Timed so, the
+pin arrives 182.7, 195.2, 211.1 and 239.1 ps after the clock edge with 0,
+5, 11.52 and 23.04 fF outside, about 2.4 ps for each fF, whereas the view's
+table rose by 1.15 ps for each fF, the slope of the cell's own table:
+``write_timing_model`` fits an output's arc at the load that the session
+gives the pin and scales it with the load through its driving cell's table
+alone, and gives that cell's transition as the pin's. With 5 fF the view
+was thus 6.7 ps early against the undereated layout. The top's writer
+measured each delay at the pin already, but labelled the table with the
+external load, where a parent looks a table up at the pin's capacitance
+plus that load, and it kept the model's transitions.
+
+Mend (2669873). Both writers measure each clock-to-output delay and output
+transition at the pin in the derated layout, over the four clock
+transitions and seven external loads, and index each table by the pin's
+capacitance in the view plus the external load. The tile's writer reports
+the lowest ratio of an output's earliest arrival to its table beside the
+view's early derate. Neither the layout nor any constraint changed, so the
+layout was not run again.
+
+Run. In the working checkout on the data of this build. The views of the
+tile were written by ``make`` at SS and TT (415.6 and 413.3 s, two side by
+side) and, at FF, by the same committed script on the same database and
+SPEF in a scratch folder, with ``constraints/jet_tile.sdc`` for the
+tile's copy ``1_synth.sdc``, whose content is the same (350.1 s), and
+copied into ``build/jet_tile/views``. The checkout had been laid anew
+again before this run, so the saved files were given later dates in their
+own order as before; after the tile's new views, the top's layout files
+were given later dates again in their own order, since the top's flow
+reads the tile's slow view and ``make`` would otherwise lay the top out
+anew. The top's layout therefore stays the one built against the tile's
+views as first written. ``make handoff`` then wrote the top's views (247.8
+to 278.0 s, three side by side at four threads) and ``make handoff-compare``
+compared them.
+
+Results (``excerpts/handoff_compare_2.0_views.txt``):
+
+- view comparison: PASS at SS, TT and FF on both levels. At the tile's
+  ``cfg_out[14]`` side, east output setup, the fast view is now 1.5 ps
+  less kind than the layout (``tower_out[182]``). The nearest any view
+  comes to its layout is the tile's slow view at ``list_out[83]``, hold
+  0.5 ps kinder; every other corner and level is less kind than its
+  layout at every port (tile -0.7 and -1.2 ps at TT and FF, top -0.8,
+  -0.8 and -0.7 ps).
+- the tile's lowest ratio of earliest arrival to table, with the clock's
+  wire inside the tile left out: 0.866 at SS, 0.869 at TT and 0.871 at FF,
+  each at ``list_out[83]`` with no external load and a 10 ps clock, under
+  the early derate of 0.88 that the top gives the view. At those points the
+  view's hold can read up to 3.5, 1.9 and 1.3 ps kinder than the layout.
+  The top's writer read 0.862, 0.861 and 0.857 at ``csr_rdata[1]``, over
+  its derate of 0.85.
+- ``make handoff-compare-case`` fails on ``halo_south_in[5]`` (53.0 ps
+  kinder) and ``make handoff-views-case`` stops on ``csr_rdata[1]``
+  (0.862 against 0.95), as they must.
+

@@ -80,10 +80,10 @@ development build in the working checkout from an empty `build/`:
 - Own checks on the final data: flat timing passes in `func` and `shift`
   at SS and FF, the targets script passes 12 of 12, the scan shift passes
   at both levels, and the hand-off views are written and read back. `make
-  handoff-compare` fails on one port: the tile's fast view gives
-  `cfg_out[14]` 5.2 ps more setup slack than the layout, over its 5 ps
-  tolerance; the cause is not established and the views were not written
-  again.
+  handoff-compare` passes at SS, TT and FF on both levels: the nearest a
+  view comes to its layout is the tile's slow view, whose hold at
+  `list_out[83]` reads 0.5 ps kinder than the layout against the 5 ps
+  tolerance.
 - Not a release run: release 2.0 is not released.
 - CI: `.ci/run` on a clean clone of 9cc628b with an empty HOME passed
   (5 passed, 0 failed) in 17 min 24 s, with nothing else running.
@@ -100,6 +100,12 @@ file's run, commit, size and SHA-256:
   at each corner, SDC of `func` and `shift`, and the early derates that a
   parent applies to the views.
 - `jet_tile`: the same set, with its own GDS.
+
+Each Liberty view is written in a session with its corner alone. Its
+clock-to-output delays and output transitions are measured at the pin over
+clock transition and external load, the level's own wire from its last cell
+to the pin included, and its setup and hold tables over the data and clock
+transitions.
 
 `make handoff-compare` compares each level's Liberty with flat timing at
 each corner, and `make handoff-readback` reads each level's netlist, SPEF
