@@ -257,6 +257,21 @@ Results (``excerpts/handoff_compare_2.0_views.txt``):
   view's hold can read up to 3.5, 1.9 and 1.3 ps kinder than the layout.
   The top's writer read 0.862, 0.861 and 0.857 at ``csr_rdata[1]``, over
   its derate of 0.85.
+- sign-off with the new views (``excerpts/jet_array_2.0_views.txt`` and
+  ``excerpts/jet_tile_2.0_views.txt``): the tile's ``signoff run -j 3``,
+  SIGNOFF PASS, 28 passed, its last check at 1,487 s; then the top's ``signoff run -j 14``,
+  SIGNOFF OPEN, 29 passed with the record check 17 of 17 against
+  ``runs/signoff.csv``, parasitics open on its 'tool:' row (7,848 of 37,991
+  nets at each corner), its last check at 1,994 s. The top's worst slacks are those it had
+  through the views as first written: +11.2 and +8.0 ps at SS in ``func``,
+  +240.3 and +8.1 ps at FF, +702.4 and +8.0 ps at SS in ``shift``; 174.65
+  mW. A first top run with ``--record``, started beside the tile's run,
+  failed the levels check (no run of the tile's own had judged its GDS
+  when the check read it) and counted no tile power (33.4 mW); its figures
+  were not kept.
+- own checks on the same data: flat timing PASS in ``func`` and ``shift``
+  at SS and FF, targets 12 of 12, scan shift SCAN PASS at both levels, and
+  the read-back of the SDC files with the figures above.
 - ``make handoff-compare-case`` fails on ``halo_south_in[5]`` (53.0 ps
   kinder) and ``make handoff-views-case`` stops on ``csr_rdata[1]``
   (0.862 against 0.95), as they must.

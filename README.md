@@ -66,17 +66,23 @@ change, so shift-mode behaviour at the ports is not that of release 1.1.
 Status of the second build (run record Release 2.0, second build), a
 development build in the working checkout from an empty `build/`:
 
-- `jet_tile`: SIGNOFF PASS, 28 passed, at 60b7a7f, with the record check
-  15 of 15. Setup +12.5 ps at SS and hold +3.7 ps at FF in `func`; in
+- `jet_tile`: SIGNOFF PASS, 28 passed, at 60b7a7f and again at 2669873 on
+  the same GDS, with the record check 15 of 15. Setup +12.5 ps at SS and hold +3.7 ps at FF in `func`; in
   `shift`, with all 3,056 flops timed, +3,678.6 and +23.2 ps at SS and
   +3,830.4 and +3.7 ps at FF. 3,507.8 um2 of cells, 8.83 mW.
-- `jet_array`: SIGNOFF OPEN under `signoff run --record`, 28 passed, with
-  the parasitics check open on its 'tool:' row (see Tools). Setup +11.2 ps
+- `jet_array`: SIGNOFF OPEN, 29 passed with the record check 17 of 17,
+  and the parasitics check open on its 'tool:' row (see Tools), in the
+  plain `signoff run` at 2669873, which times the tiles through their
+  views as now written. Setup +11.2 ps
   at SS and hold +8.0 ps at SS and +8.1 ps at FF in `func`; +702.4 and
   +8.0 ps at SS and +856.5 and +8.1 ps at FF in `shift`. 3,534.9 um2 of
   cells, 174.6 mW at TT, IR drop 1.21% (VDD) and 1.43% (VSS), clock skew
-  94.4 ps against the 100 ps target. `runs/signoff.csv` holds this run's
+  94.4 ps against the 100 ps target. `runs/signoff.csv` holds these
   figures of the top and the first build's of the tile.
+- Hand-off views: written again from this build's routed data with the
+  writers of 2669873, which measure each output's delay and transition at
+  the pin; the layout was not run again, and the top's layout stays the one
+  laid out against the tile's views as first written.
 - Own checks on the final data: flat timing passes in `func` and `shift`
   at SS and FF, the targets script passes 12 of 12, the scan shift passes
   at both levels, and the hand-off views are written and read back. `make
