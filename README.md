@@ -91,8 +91,8 @@ development build in the working checkout from an empty `build/`:
   `list_out[83]` reads 0.5 ps kinder than the layout against the 5 ps
   tolerance.
 - Not a release run: release 2.0 is not released.
-- CI: `.ci/run` on a clean clone of 9cc628b with an empty HOME passed
-  (5 passed, 0 failed) in 17 min 24 s, with nothing else running.
+- CI: `.ci/run` on a clean clone of c72e874 with an empty HOME passed
+  (5 passed, 0 failed) in 16 min 59 s, with nothing else running.
 
 ## Hand-off views
 
